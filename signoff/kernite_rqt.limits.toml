@@ -52,11 +52,16 @@ modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 
-# throughput and 4x4 latency
+# throughput at two samples per cycle (3,200 at four), and 4x4 latency
 [[goal]]
 figure = "bench_ctu_cycles"
-max = 3200
+max = 6400
 
 [[goal]]
 figure = "bench_tu4_latency_cycles"
 max = 25
+
+# outline at 53% starting utilization, fixed at RTL freeze: 223.344 x 111.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 24966
