@@ -226,8 +226,10 @@ Floorplan
 The die is a rectangle twice as wide as it is tall. Its core area is the synthesized cell
 area with scan (flip-flops counted at the size of their scan twins) plus the macro area of
 3,745 um2, over a starting utilization of 53%, with a margin of 2.16 um around the core.
-At two samples per cycle this gives a die of 223.344 x 111.780 um and a core of
-219.024 x 107.460 um. Coefficients enter on the
+At two samples per cycle this gave a die of 223.344 x 111.780 um and a core of
+219.024 x 107.460 um, which were fixed at the RTL freeze. The floorplan settings hold that
+outline, so the abstract keeps its size whatever later netlists need, and the floorplan
+step prints the utilization that the current netlist gives in it. Coefficients enter on the
 west edge, residuals leave on the east edge, and the AXI4-Lite, scan, reset and clock pins
 sit on the south edge, with ``clk`` at its middle.
 

@@ -180,6 +180,11 @@ def main():
     margin = float(settings["core_margin"])
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
+    # outline fixed at the RTL freeze
+    fixed = [float(value) for value in settings["die"]]
+    checks.report(die[0] == 0 and die[1] == 0 and abs(die_width - fixed[0]) < 0.001 and abs(die_height - fixed[1]) < 0.001,
+                  "die outline", f"die {die_width:.3f} x {die_height:.3f} um against the fixed {fixed[0]:.3f} x {fixed[1]:.3f} um")
+
     # aspect ratio
     aspect = die_width / die_height
     target = float(settings["aspect"])
@@ -204,9 +209,9 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
     wanted = float(settings["utilization"])
-    checks.report(not unknown and abs(utilization - wanted) <= 0.005, "utilization at floorplan",
+    checks.report(not unknown and utilization <= wanted + 0.005, "utilization at floorplan",
                   f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
-                  f"core {core_area:.0f} um2) against {100 * wanted:.0f}% within 0.5"
+                  f"core {core_area:.0f} um2) against at most {100 * wanted:.0f}% plus 0.5"
                   + (f"; no size for {sorted(unknown)[:3]}" if unknown else ""))
 
     # pin sides

@@ -35,25 +35,11 @@ foreach band [concat $flow(bands) top] {
     puts [format "floorplan: band %-9s cells %9.1f um2 macros %7.1f um2" $band $cell_area($band) $macro_area($band)]
 }
 
-# die twice as wide as tall, core inside a margin
+# fixed outline, core inside a margin
 set margin $flow(core_margin)
-set core_area [expr {($cells + $macros) / $flow(utilization)}]
-set aspect $flow(aspect)
-set die_height [expr {(2.0 * $margin * (1.0 + $aspect) + sqrt(pow(2.0 * $margin * (1.0 + $aspect), 2) - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
-set best 1e9
-set steps [expr {($die_height - 2.0 * $margin) / $flow(row_step)}]
-foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
-    set rows_height [expr {$flow(row_step) * $count}]
-    set rows_width [expr {$flow(column_step) * round($core_area / $rows_height / $flow(column_step))}]
-    set error [expr {abs(($rows_width + 2.0 * $margin) / ($rows_height + 2.0 * $margin) - $aspect)}]
-    if {$error < $best} {
-        set best $error
-        set core_height $rows_height
-        set core_width $rows_width
-    }
-}
-set die_width [expr {$core_width + 2.0 * $margin}]
-set die_height [expr {$core_height + 2.0 * $margin}]
+lassign $flow(die) die_width die_height
+set core_width [expr {$die_width - 2.0 * $margin}]
+set core_height [expr {$die_height - 2.0 * $margin}]
 set core_left $margin
 set core_right [expr {$margin + $core_width}]
 set core_bottom $margin
@@ -62,8 +48,9 @@ initialize_floorplan -site $tech(site) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
 source $tech(platform)/openRoad/make_tracks.tcl
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.4f" \
-    $die_width $die_height $core_width $core_height [expr {($cells + $macros) / ($core_width * $core_height)}]]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%% against %.0f%% planned" \
+    $die_width $die_height $core_width $core_height [expr {100.0 * ($cells + $macros) / ($core_width * $core_height)}] \
+    [expr {100.0 * $flow(utilization)}]]
 
 # band widths at an even density, then widened where their macros need room
 set stacked [expr {$die_height >= $flow(stack_height)}]

@@ -1,4 +1,5 @@
-# floorplan
+# floorplan, outline fixed at the RTL freeze
+set flow(die) {223.344 111.780}
 set flow(utilization) 0.53
 set flow(aspect) 2.0
 set flow(core_margin) 2.16

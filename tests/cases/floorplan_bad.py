@@ -4,27 +4,38 @@ import re
 import subprocess
 import sys
 
-# a placed DEF with one west pin moved to the north edge must fail the pin-side check
+# two bad copies of the placed DEF, each of which must fail its own check: one west pin moved
+# to the north edge, and a die 10 um wider than the fixed outline
 placed, bad = sys.argv[1], sys.argv[2]
 build = os.path.dirname(os.path.abspath(placed))
 checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "check_floorplan.py")
 
 text = open(placed).read()
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+if not die:
+    sys.exit("floorplan_bad: no DIEAREA")
 top = int(die.group(4))
 pin = re.search(r"(- coef_data\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.S)
 if not pin:
     sys.exit("floorplan_bad: no placed pin coef_data[0]")
 moved = text[:pin.start()] + f"{pin.group(1)}{(int(die.group(1)) + int(die.group(3))) // 2} {top}{pin.group(4)}" + text[pin.end():]
-with open(bad, "w") as handle:
-    handle.write(moved)
+wider = text[:die.start(3)] + str(int(die.group(3)) + 10 * units) + text[die.end(3):]
 
-result = subprocess.run([sys.executable, checker, bad, "--floorplan", os.path.join(build, "scan_swap.def"),
-                         "--tech", os.path.join(build, "tech", "tech.json")], capture_output=True, text=True)
-print(result.stdout, end="")
-failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
-if result.returncode == 1 and len(failed) == 1 and failed[0].startswith("FAIL pin sides") and "coef_data[0]" in failed[0]:
-    print("floorplan_bad: the moved pin fails the check, as it must")
-    sys.exit(0)
-print("floorplan_bad: the checker did not catch the moved pin alone")
-sys.exit(1)
+cases = [("moved pin", moved, "FAIL pin sides", "coef_data[0]", True),
+         ("wider die", wider, "FAIL die outline", "against the fixed", False)]
+missed = 0
+for name, content, line, detail, alone in cases:
+    with open(bad, "w") as handle:
+        handle.write(content)
+    result = subprocess.run([sys.executable, checker, bad, "--floorplan", os.path.join(build, "scan_swap.def"),
+                             "--tech", os.path.join(build, "tech", "tech.json")], capture_output=True, text=True)
+    failed = [row for row in result.stdout.splitlines() if row.startswith("FAIL ")]
+    caught = [row for row in failed if row.startswith(line) and detail in row]
+    if result.returncode == 1 and caught and (not alone or len(failed) == 1):
+        print(f"floorplan_bad: the {name} fails the check, as it must: {caught[0]}")
+    else:
+        print(f"floorplan_bad: the checker did not catch the {name}" + (" alone" if alone else ""))
+        print(result.stdout, end="")
+        missed += 1
+sys.exit(1 if missed else 0)
