@@ -100,6 +100,72 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# latency at the registers, late at the slow corner and early at the fast one
+proc latency {clock} {
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    set result {}
+    foreach values [list $late $early] {
+        set sorted [lsort -real $values]
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        lappend result [lindex $sorted 0] [expr {$sum / [llength $values]}] [lindex $sorted end]
+    }
+    return $result
+}
+
+proc report_latency {out title} {
+    puts $out $title
+    puts $out [format "  %-8s %8s %8s %8s   %8s %8s %8s   %s" clock "SS min" mean max "FF min" mean max registers]
+    foreach clock {clk cfg_clk} {
+        puts $out [format "  %-8s %8.1f %8.1f %8.1f   %8.1f %8.1f %8.1f   %d" $clock {*}[latency $clock] \
+            [llength [all_registers -clock $clock -clock_pins]]]
+    }
+}
+
+proc crossing_hold {out} {
+    foreach {from to} {cfg_clk clk clk cfg_clk} {
+        set paths [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 100000 -slack_max 0]
+        set worst 0.0
+        foreach path $paths { set worst [expr {min($worst, [get_property $path slack])}] }
+        puts $out [format "  %s to %s: %d hold misses before repair, worst %.1f ps" $from $to [llength $paths] $worst]
+    }
+}
+
+# cfg_clk drives a few hundred registers, so its tree is far shallower than clk's, and its
+# crossings would need hold buffers for the difference. A chain of buffers at its root takes its
+# mean late latency at the slow corner to clk's.
+set out [open $build/reports/cts_latency.txt w]
+report_latency $out "latency at the registers after the trees, ps"
+crossing_hold $out
+set target [lindex [latency clk] 1]
+set delays 0
+set root [get_nets -of_objects [get_ports cfg_clk]]
+set port_box [[$block findBTerm cfg_clk] getBBox]
+set port_x [ord::dbu_to_microns [$port_box xCenter]]
+set port_y [ord::dbu_to_microns [$port_box yMax]]
+while {$delays < $flow(clock_delay_limit)} {
+    set gap [expr {$target - [lindex [latency cfg_clk] 1]}]
+    if {$gap < $flow(clock_delay_step) / 2.0} break
+    insert_buffer -net [get_full_name $root] -buffer_cell $flow(clock_delay_buffer) \
+        -location [list $port_x [expr {$port_y + 3.0 + 0.27 * $delays}]] \
+        -buffer_name cfg_clk_delay_$delays -net_name cfg_clk_delay_net_$delays
+    set root [get_nets -of_objects [get_ports cfg_clk]]
+    incr delays
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts $out "cfg_clk delay chain: $delays buffers of $flow(clock_delay_buffer)"
+report_latency $out "latency at the registers after the delay chain, ps"
+crossing_hold $out
+close $out
+puts [exec cat $build/reports/cts_latency.txt]
 report_clock_skew
 report_cts -out_file $build/reports/cts_tree.txt
 

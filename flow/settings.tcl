@@ -45,6 +45,9 @@ set flow(pin_layer_vertical) M5
 set flow(cts_buffer) BUFx12f_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(macro_clock_pins) {clk rclk wclk}
+set flow(clock_delay_buffer) BUFx4_ASAP7_75t_L
+set flow(clock_delay_step) 27.0
+set flow(clock_delay_limit) 20
 
 # routing
 set flow(signal_layers) {M1 M7}

@@ -27,8 +27,7 @@ NO_PLACE = [
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 
 # setup margins in ps, by stage, above the optimism that the slack correlation measured on the
-# 500 worst endpoints. Placement's leaves out the reset paths into the error flags, which hold
-# repair after the tree slows by some 180 ps.
+# 500 worst endpoints
 MARGINS = {"place": 50, "cts": 30, "grt": 15}
 HOLD_MARGIN = 10
 
