@@ -111,7 +111,7 @@ def main():
     synth_dont_use = dont_use + ["*_ASAP7_75t_SL"]
 
     libs = {}
-    for corner_name, corner in (("slow", "SS"), ("fast", "FF")):
+    for corner_name, corner in (("slow", "SS"), ("typical", "TT"), ("fast", "FF")):
         libs[corner_name] = [lib_file(platform, group, vt, corner) for vt in VTS for group in LIB_GROUPS]
     macro_libs = [os.path.join(platform, "lib", "NLDM", f"{m}.lib") for m in MACROS]
     macro_lefs = [os.path.join(platform, "lef", f"{m}.lef") for m in MACROS]
@@ -154,6 +154,7 @@ def main():
         "rc_rules": rc_rules,
         "libs_slow": libs["slow"],
         "libs_fast": libs["fast"],
+        "libs_typical": libs["typical"],
         "libs_synth": [lib_file(platform, group, vt, "SS") for vt in ("RVT", "LVT") for group in LIB_GROUPS],
         "macro_libs": macro_libs,
         "macro_sizes": macro_sizes,
@@ -185,7 +186,7 @@ def main():
         lines.append(f"set tech({key}) {setup[key]}")
     for key in ("row_height", "site_width", "hold_margin_ps"):
         lines.append(f"set tech({key}) {setup[key]}")
-    for key in ("cell_lefs", "macro_lefs", "cell_gds", "libs_slow", "libs_fast", "libs_synth", "macro_libs",
+    for key in ("cell_lefs", "macro_lefs", "cell_gds", "libs_slow", "libs_typical", "libs_fast", "libs_synth", "macro_libs",
                 "dont_use", "synth_dont_use", "cts_buffers", "hold_buffers", "fillers"):
         lines.append(f"set tech({key}) {tcl_list(setup[key])}")
     lines.append("set tech(scan_twins) " + tcl_list(f"{a} {b}" for a, b in twins.items()))
