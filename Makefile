@@ -126,20 +126,34 @@ final: $(FINAL_DIR)/kernite_rqt.gds
 
 # hand-off views of the finished layout
 VIEWS_DIR := $(BUILD_DIR)/views
-CORNERS := slow fast
+VIEWS_WORK := $(BUILD_DIR)/views_work
+CORNERS := slow typical fast
+MODES := func shift
+VIEWS = $(addprefix $(VIEWS_DIR)/kernite_rqt,.gds .lef .v) \
+	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/kernite_rqt_$(corner).lib $(VIEWS_DIR)/kernite_rqt_$(corner).spef) \
+	$(foreach mode,$(MODES),$(VIEWS_DIR)/kernite_rqt_$(mode).sdc) \
+	$(addprefix $(VIEWS_DIR)/tech/,tech.json tech.tcl rc.tcl)
+export VIEWS_WORK
 
-$(VIEWS_DIR)/undriven.sdc: $(SDC) $(FINAL_DIR)/kernite_rqt.def
+$(VIEWS_WORK)/undriven.sdc: $(SDC) $(FINAL_DIR)/kernite_rqt.def
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(SDC) > $@
-$(VIEWS_DIR)/kernite_rqt.lef: $(FINAL_DIR)/kernite_rqt.def flow/views.tcl
+$(VIEWS_DIR)/kernite_rqt.lef $(VIEWS_DIR)/kernite_rqt.v &: $(FINAL_DIR)/kernite_rqt.def flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
-$(VIEWS_DIR)/kernite_rqt_%.lib: $(VIEWS_DIR)/undriven.sdc flow/views_corner.tcl
+$(VIEWS_DIR)/kernite_rqt_%.lib $(VIEWS_DIR)/kernite_rqt_%.spef: $(VIEWS_WORK)/undriven.sdc $(TECH_DIR)/tech.tcl flow/views_corner.tcl $(FLOW_COMMON)
 	CORNER=$* $(PNR_RUN) flow/views_corner.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+$(VIEWS_DIR)/kernite_rqt_%.sdc: constraints/%.sdc $(FINAL_DIR)/kernite_rqt.def $(TECH_DIR)/tech.tcl flow/views_mode.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEWS_WORK)
+	MODE=$* $(PNR_RUN) flow/views_mode.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 $(VIEWS_DIR)/kernite_rqt.gds: $(FINAL_DIR)/kernite_rqt.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
+$(VIEWS_DIR)/tech/%: $(TECH_DIR)/tech.tcl
+	@mkdir -p $(dir $@)
+	cp $(TECH_DIR)/$* $@
 
-views: $(VIEWS_DIR)/kernite_rqt.lef $(VIEWS_DIR)/kernite_rqt.gds $(foreach corner,$(CORNERS),$(VIEWS_DIR)/kernite_rqt_$(corner).lib)
+views: $(VIEWS)
 
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl

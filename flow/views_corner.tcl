@@ -11,7 +11,7 @@ write_spef $views/kernite_rqt_$corner.spef
 
 # the constraints lack the ports' driving cells, which the model would count into every arc
 set ::clock_tree_built 1
-read_sdc $views/undriven.sdc
+read_sdc $::env(VIEWS_WORK)/undriven.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/kernite_rqt_$corner.spef
 report_worst_slack -max
