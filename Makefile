@@ -155,6 +155,22 @@ $(VIEWS_DIR)/tech/%: $(TECH_DIR)/tech.tcl
 
 views: $(VIEWS)
 
+# the views against the layout and its own timing; it builds nothing, so a missing view fails
+.PHONY: check-views
+VIEWS_CHECK_DIR = $(CHECK_DIR)/views
+VIEWS_TABLES ?= $(VIEWS_CHECK_DIR)
+
+check-views:
+	@test -f $(FINAL_DIR)/kernite_rqt.odb || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.odb is missing"; exit 1; }
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay\|^source\|at_mean_arrival' $(SDC) > $(VIEWS_CHECK_DIR)/unbudgeted.sdc
+	@for corner in $(CORNERS); do \
+		CORNER=$$corner VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR_RUN) flow/views_block.tcl > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 \
+			|| { echo "FAIL $$corner block timing: see $(VIEWS_CHECK_DIR)/$$corner.log"; exit 1; }; \
+	done
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
+		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) --tables $(VIEWS_TABLES)
+
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(FINAL_DIR)/kernite_rqt_full.png $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOG_DIR)/final_picture.log
