@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # one corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
 set views $build/views
+file mkdir $views
 read_db $build/final/kernite_rqt.odb
 foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] { read_liberty $lib }
 

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
 set views $build/views
+file mkdir $views
 read_db $build/final/kernite_rqt.odb
 
 # every corner at once, so that the reference register of the port budgets suits them all
