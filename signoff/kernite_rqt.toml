@@ -95,6 +95,15 @@ command = "make check-slvt"
 says = "30.00% against 25%"
 needs = ["build/flow/placed.def"]
 
+[[fault]]
+name = "views_late_model"
+build = "python3 tests/faults/views_late_model.py build/flow/views/kernite_rqt_fast.lib"
+command = "make check-views"
+says = "FAIL fast late coef_ready"
+needs = ["build/flow/final/kernite_rqt.odb", "build/flow/final/kernite_rqt.def", "build/flow/tech/tech.tcl",
+    "build/flow/views/kernite_rqt.lef", "build/flow/views/kernite_rqt_slow.lib", "build/flow/views/kernite_rqt_typical.lib",
+    "build/flow/views/kernite_rqt_fast.lib"]
+
 # these two need a routed layout, a whole sign-off run and the fitted RC table in use
 [[fault]]
 name = "rc_table_off"
