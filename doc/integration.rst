@@ -1,44 +1,359 @@
-Integration notes
-=================
+Kernite-RQT integration notes
+=============================
 
-These notes list what the chip must provide around ``kernite_rqt`` and what it can rely on.
-Ports and registers are in doc/interface.rst.
+``kernite_rqt`` is delivered as one flat hard block of 223.344 x 111.780 um on ASAP7. Its
+signal pins sit on M4 and M5 at the die edge and its supply pins on M9. These notes give
+what the chip must provide around the block and what it can rely on. Ports, beat formats
+and registers are defined in the Kernite-RQT interface.
+
+Sign-off figures come from the whole sign-off run signoff-2 of commit 4ac0c8a (Runs, and
+Sign-off closure). Timer figures come from ``make views`` and ``make check-views`` on the
+layout of commit 92bce5e, which is the layout that signoff-2 judged (its DEF has the same
+SHA-256, beginning b8d3a6415b31). Both sets are renewed from the layout that closes.
+
+Pins
+----
+
+Each signal pin is a rectangle of 0.024 x 0.084 um that touches the die edge. Positions
+are those of the pin centres, from the lower left corner of the die. The north edge has no
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 38
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - M4
+     - ``coef_*`` (77 inputs) and ``coef_ready``
+     - y = 46.38 to 53.77
+   * - east
+     - M4
+     - ``res_*`` (114 outputs) and ``res_ready``
+     - y = 46.38 to 65.39
+   * - south
+     - M5
+     - ``s_axil_*`` (57 inputs, 41 outputs)
+     - x = 21.13 to 46.28
+   * - south
+     - M5
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - x = 111.66, 103.69, 107.05, 103.79
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x = 7.69 to 215.15
+   * - top
+     - M9
+     - ``VDD`` (40 straps) and ``VSS`` (41 straps), 1.6 um wide, each net at a pitch of
+       5.4 um, from y = 2.151 to 109.629
+     - ``VSS`` from x = 1.91 and ``VDD`` from x = 4.61 (left edges), alternating every
+       2.7 um
+
+The abstract obstructs all layers from M1 to M9 over the whole die, and no wiring of the
+chip may cross the block. The chip's grid must join the M9 straps with vias from above,
+because M9 around them is obstructed.
 
 Clocks
 ------
 
 ``clk`` runs at 1.0 GHz and ``cfg_clk`` at 500 MHz, divided from the same source outside
-the block. The block times every path between the two as a synchronous path, with rising
+the block. The block times the paths between the two as synchronous paths, with rising
 edges of ``cfg_clk`` coincident with every second rising edge of ``clk`` at the block's
 pins. The chip must deliver the two clocks to the pins with a skew of at most 20 ps, in
-either direction, at every corner. The block's constraints add 20 ps to the setup and hold
+either direction, at all corners. The block's constraints add 20 ps to the setup and hold
 uncertainty of each crossing between the domains, so any skew within that bound is
 already covered by the block's sign-off. There is no synchronizer, and a larger skew
 cannot be repaired from outside the block.
 
-Both clock pins sit at the middle of the south edge. The SRAM clock pins hang on the
-register tree, so the clock latency given in the timing model covers the macros too.
+The two trees inside the block are not balanced against each other, as the means in the
+table below show. Because sign-off times the crossings with both trees propagated, this
+asks nothing of the chip beyond the 20 ps at the pins. The SRAMs' clock pins hang on the
+register tree.
+
+The insertion delay from each clock pin to the clock pins of the registers is given below
+for an ideal edge at the pin and without derates, from the timer on the final layout with
+a fresh extraction (``make check-views``). The SRAMs are left out. With the sign-off's
+derates of 5% the early and late figures spread by that share. The sign-off run measured
+a mean arrival of 190.7 ps for ``clk`` and 73.3 ps for ``cfg_clk`` at SS, and 114.4 ps and
+44.0 ps at FF, which also counts the BUFx8 cell that the constraints put in front of each
+clock pin.
+
+.. include:: clock_insertion.inc
 
 Resets
 ------
 
 ``rst_n`` and ``cfg_rst_n`` are synchronous and active low, each in its own clock domain,
-and must meet setup and hold at the pins like any other input. They may be asserted
-independently. Hold each for at least two cycles of its clock.
+and must meet setup and hold at the pins like any other input (budgets below). They may be
+asserted independently. Each must be held for at least two cycles of its clock. The
+Kernite-RQT interface (Resets, and Requests that meet) defines the behaviour in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Domain
+     - While it is asserted alone
+   * - ``rst_n``
+     - ``clk``
+     - ``coef_ready`` and ``res_valid`` are low, the TUs in flight and the held beats are
+       dropped, and the error flags and counters clear. The AXI4-Lite slave goes on
+       serving, the configuration registers keep their values, and STATUS, TU_COUNT,
+       CTU_COUNT and ERROR read 0.
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
+       ``s_axil_rvalid`` are low and the registers return to their reset values. The core
+       goes on, TUs already issued keep the configuration in their descriptors, and a CTU
+       record taken meanwhile samples the reset values.
 
 Streams
 -------
 
 The west and east streams use valid/ready handshakes in which a beat moves at a rising
-edge of ``clk`` where both are high. Every output comes from a register, and every input
+edge of ``clk`` where both are high. Each output comes from a register, and each input
 except ``res_ready`` goes to exactly one register. ``res_ready`` drives the load enables
 of the east output register, so it has the same 450 ps input budget but a fan-out inside
-the block. The entropy decoder may hold ``coef_valid`` high with the next beat at any time;
-the block lowers ``coef_ready`` itself where it must hold back the last quad of a 4x4 TU.
+the block. The entropy decoder may hold ``coef_valid`` high with the next beat at any
+time. The block lowers ``coef_ready`` itself where it must hold back the last quad of a
+4x4 TU.
 
-Modes
+Port budgets
+------------
+
+Each port has a budget, the time that the chip may take outside the block. An input may
+change up to the max input delay after the clock edge and must hold until the min input
+delay. An output is needed the max output delay before the next edge, and the chip's hold
+at its end is the min output delay. Budgets count from the clock edge as it arrives at the
+block's registers, not from the edge at the clock pin. At SS an input budget of 450 ps
+therefore ends 450 ps plus the mean insertion delay of ``clk`` (table above) after the
+edge at the ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Mode
+     - Input, max / min (ps)
+     - Output, max / min (ps)
+   * - ``coef_*``, ``res_ready``, ``coef_ready``, ``res_*``
+     - ``clk``
+     - both
+     - 450 / 0
+     - 500 / 0
+   * - ``s_axil_*``
+     - ``cfg_clk``
+     - both
+     - 800 / 0
+     - 800 / 0
+   * - ``rst_n``
+     - ``clk``
+     - both
+     - 450 / 0
+     -
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - both
+     - 450 / 0
+     -
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - func
+     - 500 / 0
+     - 500 / 0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - func
+     - 1000 / 0
+     - 1000 / 0
+   * - ``scan_in``, ``scan_out``
+     - own clock
+     - shift
+     - 4000 / 0
+     - 4000 / 0
+
+The committed constraints find the mean clock arrival when they are read, with procedures
+that the sign-off command installs. The handed-over constraints (``kernite_rqt_func.sdc``
+and ``kernite_rqt_shift.sdc``) are written by the timer after the tree and hold the
+budgets as plain numbers, each with ``-reference_pin`` on the clock pin of one register,
+the one whose arrival lies nearest the mean at all corners. For this layout these are
+``u_transpose_buffer.queue_place[5]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_config_regs.w_data[17]$_DFFE_PP_/CLK`` for ``cfg_clk``. Read with the netlist and a
+SPEF file, they need nothing else. Sign-off chooses its reference register at each corner
+separately. A port path that shares more of the tree with the written one gets more
+common-path credit than at sign-off, and its slack read with these files is optimistic by
+that credit.
+
+At the chip, the timing models state the same contract at the pins, where their setup,
+hold and clock-to-output arcs count from the clock edge at the block's clock pin.
+
+Scan
+----
+
+In functional mode ``scan_en`` must be held low. Scan shift holds ``scan_en`` high and
+runs both clocks at 100 MHz (10 ns), still in step. The chains enter at ``scan_in`` and
+leave at ``scan_out``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 14
+     - ``clk``
+     - 617 in the even chains from 0 to 12, 618 in the odd chains and in chain 14
+   * - 15
+     - ``cfg_clk``
+     - 214, all the ``cfg_clk`` flip-flops of the block
+
+The lengths are those of the stitching's chain list for the layout above. Chain 15 must be
+shifted with ``cfg_clk`` running. A load takes 618 cycles, which is 6.18 us at 100 MHz.
+Each scan flip-flop passes on the complement of the bit it took, so a chain of odd length
+returns its input inverted. In shift mode the block has 5.7 ns of setup slack at SS
+(signoff-2). The timing models are written for the functional mode. The chip can time
+shift from the netlist, the SPEF and ``kernite_rqt_shift.sdc``.
+
+Power
 -----
 
-In functional mode ``scan_en`` must be held low. Scan shift runs both clocks at 10 ns with
-``scan_en`` high. The 16 chains enter at ``scan_in`` and leave at ``scan_out``; chain 15
-holds only ``cfg_clk`` flip-flops, so it must be shifted with ``cfg_clk`` running.
+On the bench's workload run, 50.1 us of activity with both clocks at speed, the block
+draws 92.4 mW at TT (signoff-2, power check). Glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power (mW)
+   * - SRAMs (eight)
+     - 61.4
+   * - combinational cells
+     - 15.9
+   * - flip-flops
+     - 10.9
+   * - clock tree
+     - 4.2
+   * - total
+     - 92.4
+   * - of which leakage
+     - 1.1
+
+The SRAMs' share rests on their typical-only views and on the power per macro in the
+sign-off configuration (4 mW for each 256x64 RAM and 3 mW for each register file), and the
+power is an estimate.
+
+Supply
+------
+
+The block's supply is VDD and VSS at a nominal 0.70 V, delivered on the M9 straps listed
+under Pins. Sign-off measured the block's static drop at the workload's power with ideal
+supplies on those straps (signoff-2, ir check). The worst points lie at the transpose
+banks, ``u_transpose_buffer.u_bank0`` for VDD and ``u_bank2`` for VSS. The specification
+allows a static drop of 2% per rail from the chip's supply to any cell. Because static
+drops add across levels, the chip's grid may lose only the rest of the 2% on its way to
+the block's M9 straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rail
+     - Drop inside the block
+     - Left for the chip, up to the M9 straps
+   * - VDD
+     - 1.36% (9.5 mV)
+     - 0.64% (4.5 mV)
+   * - VSS
+     - 1.55% (10.8 mV)
+     - 0.45% (3.2 mV)
+
+The drop rests on the same estimate of the SRAMs' power. The register files' separate
+grids on M5 and M6 are part of the measured drop.
+
+Views
+-----
+
+``make views`` builds the views from the finished layout into ``build/flow/views/``.
+Nothing there is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - File
+     - Corner
+     - Content and use
+   * - ``kernite_rqt.gds``
+     - all
+     - the layout. The eight SRAM cells are empty, because the kit's example macros have
+       no layout, and must be filled when the chip is merged.
+   * - ``kernite_rqt.lef``
+     - all
+     - the abstract: size, pins as above, M1 to M9 obstructed over the die
+   * - ``kernite_rqt.v``
+     - all
+     - the routed netlist with the scan chains stitched, without taps and fillers
+   * - ``kernite_rqt_slow.lib``
+     - SS, 0.63 V, 100 C
+     - timing model, functional mode
+   * - ``kernite_rqt_typical.lib``
+     - TT, 0.70 V, 25 C
+     - timing model, functional mode
+   * - ``kernite_rqt_fast.lib``
+     - FF, 0.77 V, 0 C
+     - timing model, functional mode
+   * - ``kernite_rqt_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - one a corner
+     - parasitics of the routed layout. The three files hold the same extraction, because
+       the kit has one set of RC rules.
+   * - ``kernite_rqt_func.sdc``, ``kernite_rqt_shift.sdc``
+     - all
+     - the constraints of each mode as the timer wrote them, with drivers, loads, derates
+       and uncertainties
+   * - ``tech/tech.json``, ``tech/tech.tcl``, ``tech/rc.tcl``
+     - SS, TT, FF
+     - the technology set-up: libraries of each corner, don't-use list, clock-tree and
+       hold buffers, fillers and tap cell, and the fitted RC table that the layout used
+
+The views that time the SRAMs use their typical-only Liberty at all three corners, with
+a derate of 10%. No port path crosses an SRAM, because the ports are registered at the
+boundary, but the block's internal timing, its power and its supply drop rest on that
+estimate.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own corner, from the functional constraints
+without their driving cells, which the model would otherwise count into every arc. For
+each port it holds setup and hold against the port's clock and the clock-to-output delays,
+late in the plain groups and early in the groups that carry an ``sdf_cond``. For each
+clock pin it holds the insertion delay (min and max clock tree path), the minimum period
+and the pulse widths. The setup and hold arcs include the block's derates (5%, and 10% on
+the SRAMs) and none of its uncertainty. The clock-to-output and insertion arcs are
+nominal, and the chip's derates act on them as on any cell. An output pin's capacitance is
+the wire inside the block on that port, which the chip's timer adds to the load. Unused
+inputs (``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and five bits of ``s_axil_wdata``)
+have no arcs.
+
+``make check-views`` compares each model with the block's own timing at the same corner.
+It times the finished layout with a fresh extraction, undriven ports and the clocks
+propagated, reads each arc of the model at an undriven pin with the constraints' 4 fF load
+plus the pin's capacitance, and requires the arcs of ``coef_*``, ``s_axil_*``, ``res_*``
+and ``coef_ready``, and the insertion delays, to agree within 1 ps. It also compares the
+abstract with the DEF: size, each signal pin's name, direction, edge, layer and shape,
+the supply straps on M9, and obstructions over the whole die on M1 to M8. On the layout
+above all items pass, and the largest difference of an arc is 0.5 ps. The table gives,
+for each group of ports, the port with the largest requirement or delay, or the smallest
+early delay.
+
+.. include:: model_against_block.inc
