@@ -496,6 +496,11 @@ def check_timing(report, corner, model, block, latency, rows, insertion):
         insertion.append((corner, clock, count, low, mean, high))
 
 
+def same_shapes(ours, theirs):
+    return len(ours) == len(theirs) and all(
+        a[0] == b[0] and all(abs(p - q) < 1e-3 for p, q in zip(a[1], b[1])) for a, b in zip(sorted(ours), sorted(theirs)))
+
+
 def check_abstract(report, lef_path, def_path):
     size, layout_pins = parse_def(def_path)
     macro, pins, obstructions = parse_lef(lef_path)
@@ -518,12 +523,11 @@ def check_abstract(report, lef_path, def_path):
         layers = {layer for layer, box in shapes}
         layout_edges = {edge_of(box, size) for layer, box in layout["shapes"]}
         layout_layers = {layer for layer, box in layout["shapes"]}
-        same_shapes = len(shapes) == len(layout["shapes"]) and all(
-            a[0] == b[0] and all(abs(p - q) < 1e-3 for p, q in zip(a[1], b[1])) for a, b in zip(shapes, sorted(layout["shapes"])))
         edge = "/".join(sorted(edges))
         entry = by_edge.setdefault((edge, "/".join(sorted(layers))), [0, 0])
         entry[0] += 1
-        if edges != layout_edges or layers != layout_layers or not same_shapes or pin["direction"] != layout["direction"]:
+        if edges != layout_edges or layers != layout_layers or not same_shapes(shapes, layout["shapes"]) \
+                or pin["direction"] != layout["direction"]:
             entry[1] += 1
             report.line(False, f"pin {name}: abstract {edge} {'/'.join(sorted(layers))} {pin['direction']}, layout "
                                f"{'/'.join(sorted(layout_edges))} {'/'.join(sorted(layout_layers))} {layout['direction']}")
@@ -538,10 +542,7 @@ def check_abstract(report, lef_path, def_path):
             report.line(False, f"supply {net}: missing from the {'abstract' if pin is None else 'layout'}")
             continue
         layers = {layer for layer, box in pin["shapes"]}
-        same = sorted(pin["shapes"]) == sorted(layout["shapes"]) or (
-            len(pin["shapes"]) == len(layout["shapes"]) and all(
-                a[0] == b[0] and all(abs(p - q) < 1e-3 for p, q in zip(a[1], b[1]))
-                for a, b in zip(sorted(pin["shapes"]), sorted(layout["shapes"]))))
+        same = same_shapes(pin["shapes"], layout["shapes"])
         report.line(pin["use"] == use and layers == {SUPPLY_LAYER} and same,
                     f"supply {net}: {len(pin['shapes'])} shapes on {'/'.join(sorted(layers)) or 'no layer'} (USE {pin['use']}), "
                     f"{len(layout['shapes'])} in the layout")
@@ -632,6 +633,9 @@ def main():
         check_abstract(report, os.path.join(args.views, "kernite_rqt.lef"), args.def_path)
     except Unreadable as error:
         report.line(False, f"unreadable: {error}")
+        sys.exit(1)
+    except (ValueError, IndexError, KeyError) as error:
+        report.line(False, f"unreadable: a view or report has an unexpected line ({type(error).__name__}: {error})")
         sys.exit(1)
 
     if args.tables:
