@@ -191,8 +191,10 @@ separately. A port path that shares more of the tree with the written one gets m
 common-path credit than at sign-off, and its slack read with these files is optimistic by
 that credit.
 
-At the chip, the timing models state the same contract at the pins, where their setup,
-hold and clock-to-output arcs count from the clock edge at the block's clock pin.
+The block was signed off with a BUFx4 driving each input (a BUFx8 on each clock) and a
+load of 4 fF on each output. At the chip, the timing models state the same contract at the
+pins, where their setup, hold and clock-to-output arcs count from the clock edge at the
+block's clock pin, for the chip's own drivers and loads.
 
 Scan
 ----
@@ -354,6 +356,7 @@ abstract with the DEF: size, each signal pin's name, direction, edge, layer and 
 the supply straps on M9, and obstructions over the whole die on M1 to M8. On the layout
 above all items pass, and the largest difference of an arc is 0.5 ps. The table gives,
 for each group of ports, the port with the largest requirement or delay, or the smallest
-early delay.
+early delay. ``make check-views VIEWS_TABLES=doc`` rewrites it and the table of insertion
+delays.
 
 .. include:: model_against_block.inc
