@@ -169,7 +169,8 @@ check-views:
 			|| { echo "FAIL $$corner block timing: see $(VIEWS_CHECK_DIR)/$$corner.log"; exit 1; }; \
 	done
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
-		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) --tables $(VIEWS_TABLES)
+		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(MODES),--mode $(mode)) \
+		--tables $(VIEWS_TABLES)
 
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl

@@ -352,11 +352,13 @@ It times the finished layout with a fresh extraction, undriven ports and the clo
 propagated, reads each arc of the model at an undriven pin with the constraints' 4 fF load
 plus the pin's capacitance, and requires the arcs of ``coef_*``, ``s_axil_*``, ``res_*``
 and ``coef_ready``, and the insertion delays, to agree within 1 ps. It also compares the
-abstract with the DEF: size, each signal pin's name, direction, edge, layer and shape,
-the supply straps on M9, and obstructions over the whole die on M1 to M8. On the layout
-above all items pass, and the largest difference of an arc is 0.5 ps. The table gives,
-for each group of ports, the port with the largest requirement or delay, or the smallest
-early delay. ``make check-views VIEWS_TABLES=doc`` rewrites it and the table of insertion
-delays.
+abstract with the DEF: size, each signal pin's name, direction, edge, layer and shape, the
+supply straps on M9, and obstructions over the whole die on M1 to M8. Last, it reads the
+constraints of each mode and requires that every port other than the clocks and
+``scan_en`` has a max and a min budget given as a number, and that nothing is sourced and
+no library is named. On the layout above all items pass, and the largest difference of an
+arc is 0.5 ps. The table gives, for each group of ports, the port with the largest
+requirement or delay, or the smallest early delay. ``make check-views VIEWS_TABLES=doc``
+rewrites it and the table of insertion delays.
 
 .. include:: model_against_block.inc
