@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # one corner a session, or the fast view takes the slow clock-to-output
 set corner $::env(CORNER)
 set views $build/views
+file mkdir $views
 read_db $build/final/kernite_rqt.odb
 foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] { read_liberty $lib }
 
@@ -11,7 +12,7 @@ write_spef $views/kernite_rqt_$corner.spef
 
 # the constraints lack the ports' driving cells, which the model would count into every arc
 set ::clock_tree_built 1
-read_sdc $views/undriven.sdc
+read_sdc $::env(VIEWS_WORK)/undriven.sdc
 set_propagated_clock [all_clocks]
 read_spef $views/kernite_rqt_$corner.spef
 report_worst_slack -max
