@@ -210,7 +210,7 @@ clean-flow:
 		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR)
 
 # own checks of what sign-off does not measure
-.PHONY: check-reset check-scan check-slvt check-rc check-slack rc-extract rc-table
+.PHONY: check-reset check-scan check-slvt check-rc check-slack rc-extract rc-table rc-study
 
 CHECK_DIR := build/checks
 
@@ -240,6 +240,29 @@ check-rc: rc-extract
 
 rc-table: rc-extract
 	$(RC_FIT) --write flow/layer_rc_fitted.tcl --fit-only
+
+# one fit over the nets of several routed layouts, against their separate fits and the table in use
+RC_LAYOUTS ?=
+RC_EARLIER ?=
+RC_STUDY_DIR := $(RC_DIR)/study
+
+rc-study:
+	@test -n "$(strip $(RC_LAYOUTS))" || { echo "FAIL inputs: RC_LAYOUTS names no routed layout"; exit 1; }
+	@names="$(foreach layout,$(RC_LAYOUTS),$(basename $(notdir $(layout))))"; \
+		test $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) -eq $(words $(RC_LAYOUTS)) \
+		|| { echo "FAIL inputs: two layouts in RC_LAYOUTS share a name ($$names)"; exit 1; }
+	@for db in $(RC_LAYOUTS); do \
+		out=$(RC_DIR)/$$(basename $${db%.*}); \
+		test -f $$db || { echo "FAIL inputs: $$db is missing"; exit 1; }; \
+		if [ $$out/routed.def -nt $$db ] && [ $$out/routed.def -nt flow/rc_extract.tcl ]; then continue; fi; \
+		mkdir -p $$out; rm -f $$out/routed.def $$out/routed.spef; \
+		RC_DB=$$db RC_OUT=$$out RC_RULES=$(PLATFORM)/rcx_patterns.rules $(PNR_RUN) flow/rc_extract.tcl > $$out/extract.log 2>&1 \
+			|| { rm -f $$out/routed.def $$out/routed.spef; echo "FAIL extraction: see $$out/extract.log"; exit 1; }; \
+	done
+	@mkdir -p $(RC_STUDY_DIR)
+	python3 scripts/rc_study.py --committed flow/layer_rc_fitted.tcl --platform-rc $(PLATFORM)/setRC.tcl --write $(RC_STUDY_DIR) \
+		$(foreach name,$(basename $(notdir $(RC_LAYOUTS))),--layout $(name) $(RC_DIR)/$(name)/routed.def $(RC_DIR)/$(name)/routed.spef) \
+		$(foreach table,$(RC_EARLIER),--earlier $(table)) | tee $(RC_STUDY_DIR)/report.txt
 
 # endpoint slack of each stage against sign-off
 SIGNOFF_TIMING ?= build/signoff/kernite_rqt/timing/func

@@ -57,10 +57,13 @@ def via_cut(name, layer):
     return f"V{int(layer[1:])}" if layer and layer[1:].isdigit() else None
 
 
-def read_def(path):
+def read_def(path, strict=False):
     nets = {}
     units = 1000
     inside = False
+    declared = None
+    statements = 0
+    closed = False
     statement = []
     with open(path) as handle:
         for line in handle:
@@ -68,19 +71,32 @@ def read_def(path):
                 if line.startswith("UNITS DISTANCE MICRONS"):
                     units = int(line.split()[3])
                 inside = line.startswith("NETS ")
+                if inside and strict:
+                    declared = int(line.split()[1])
                 continue
             if line.startswith("END NETS"):
+                closed = True
                 break
             statement.append(line)
             if line.rstrip().endswith(";"):
-                parse_net("".join(statement), units, nets)
+                parse_net("".join(statement), units, nets, strict)
+                statements += 1
                 statement = []
+    if strict:
+        if not inside:
+            raise ValueError(f"{path} has no NETS section")
+        if not closed or statement:
+            raise ValueError(f"{path} ends inside its NETS section")
+        if statements != declared:
+            raise ValueError(f"{path} declares {declared} nets and holds {statements}")
     return nets
 
 
-def parse_net(text, units, nets):
+def parse_net(text, units, nets, strict=False):
     words = text.replace("(", " ( ").replace(")", " ) ").split()
     if len(words) < 2 or words[0] != "-":
+        if strict:
+            raise ValueError(f"unparsed net statement: {text.strip()[:80]}")
         return
     name = plain(words[1])
     use = "SIGNAL"
@@ -115,6 +131,8 @@ def parse_net(text, units, nets):
                 index += 2 if word in ("TAPERRULE", "STYLE", "MASK") else 1
                 continue
             cut = via_cut(word, layer)
+            if strict and not re.match(r"(?i)via\d_?\d", word):
+                raise ValueError(f"unparsed word {word} in the route of net {name}")
             if cut in vias:
                 vias[cut] += 1
             index += 1
@@ -122,7 +140,37 @@ def parse_net(text, units, nets):
         nets[name] = (use, lengths, vias)
 
 
-def read_spef(path):
+SPEF_HEADER = ("*SPEF", "*DESIGN", "*DATE", "*VENDOR", "*PROGRAM", "*VERSION", "*DESIGN_FLOW", "*DIVIDER",
+               "*DELIMITER", "*BUS_DELIMITER", "*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT", "*POWER_NETS",
+               "*GROUND_NETS", "*END")
+SPEF_SECTIONS = {"*NAME_MAP": "map", "*PORTS": "ports", "*D_NET": None, "*CONN": "conn", "*CAP": "cap", "*RES": "res"}
+
+
+def spef_line_known(words, section):
+    if not words or words[0].startswith("//") or words[0] in SPEF_HEADER:
+        return True
+    if section == "map":
+        return len(words) == 2
+    if section == "ports":
+        return len(words) >= 2 and words[1] in ("I", "O", "B")
+    if section == "conn":
+        return words[0] in ("*I", "*P")
+    if section == "cap":
+        return len(words) in (3, 4) and number(words[-1])
+    if section == "res":
+        return len(words) == 4 and number(words[-1])
+    return False
+
+
+def number(word):
+    try:
+        float(word)
+    except ValueError:
+        return False
+    return True
+
+
+def read_spef(path, strict=False):
     names = {}
     totals = {}
     cap_scale = {"PF": 1000.0, "FF": 1.0, "NF": 1e6}
@@ -131,8 +179,19 @@ def read_spef(path):
     net = None
     section = None
     resistance = 0.0
+    strict_section = None
     with open(path) as handle:
-        for line in handle:
+        for line_number, line in enumerate(handle, 1):
+            if strict:
+                words = line.split()
+                if words and words[0] in SPEF_SECTIONS:
+                    if words[0] == "*D_NET" and (net is not None or len(words) != 3):
+                        raise ValueError(f"{path}:{line_number}: *D_NET out of place or malformed")
+                    strict_section = SPEF_SECTIONS[words[0]]
+                elif words[:1] == ["*END"]:
+                    strict_section = None
+                elif not spef_line_known(words, strict_section):
+                    raise ValueError(f"{path}:{line_number}: unparsed line: {line.strip()[:80]}")
             if line.startswith("*C_UNIT"):
                 words = line.split()
                 c_unit = float(words[1]) * cap_scale[words[2].upper()]
@@ -163,6 +222,10 @@ def read_spef(path):
                     totals[net][1] += float(words[3]) * r_unit
     if c_unit is None or r_unit is None:
         raise ValueError(f"{path} gives no *C_UNIT or *R_UNIT")
+    if strict and net is not None:
+        raise ValueError(f"{path} ends inside net {net}")
+    if strict and not totals:
+        raise ValueError(f"{path} holds no *D_NET")
     return totals
 
 
@@ -174,6 +237,49 @@ def fit(rows, values, columns):
     for i, value in zip(used, solution):
         result[columns[i]] = float(value)
     return result
+
+
+def net_rows(nets, extracted):
+    rows = {"SIGNAL": [], "CLOCK": []}
+    caps = {"SIGNAL": [], "CLOCK": []}
+    resistances = {"SIGNAL": [], "CLOCK": []}
+    unmatched = 0
+    for name, (use, lengths, vias) in nets.items():
+        if use not in rows or name not in extracted:
+            unmatched += name not in extracted and use in rows
+            continue
+        capacitance, resistance = extracted[name]
+        if capacitance < SMALL_NET_FF or sum(lengths.values()) == 0:
+            continue
+        rows[use].append([lengths[layer] for layer in LAYERS] + [vias[cut] for cut in CUTS])
+        caps[use].append(capacitance)
+        resistances[use].append(resistance)
+    return rows, caps, resistances, unmatched
+
+
+def fit_layers(rows, resistances, caps):
+    signal_r = fit(rows, resistances, LAYERS + CUTS)
+    # the estimate before routing has no via capacitance, so the vias' share goes to the layers
+    signal_c = fit([row[:len(LAYERS)] for row in rows], caps, LAYERS)
+    signal_c.update(dict.fromkeys(CUTS, 0.0))
+    return signal_r, signal_c
+
+
+def wire_means(rows, caps, resistances, signal_r, signal_c):
+    # one value for every layer, weighted by the routed length of each
+    totals = np.array(rows["SIGNAL"]).sum(axis=0)
+    weights = totals[:len(LAYERS)] / totals[:len(LAYERS)].sum()
+    signal_mean = (float(sum(w * signal_r[l] for w, l in zip(weights, LAYERS) if signal_r[l] is not None)),
+                   float(sum(w * signal_c[l] for w, l in zip(weights, LAYERS) if signal_c[l] is not None)))
+    if not rows["CLOCK"]:
+        return signal_mean, None
+    clock_rows = np.array(rows["CLOCK"])
+    clock_length = clock_rows[:, :len(LAYERS)].sum()
+    clock_c = float(np.sum(caps["CLOCK"]) / clock_length)
+    # the via part of the clock nets' resistance is taken off with the signal nets' via fit
+    via_part = float(np.sum(clock_rows[:, len(LAYERS):] @ np.array([signal_r[c] or 0.0 for c in CUTS])))
+    clock_r = float((np.sum(resistances["CLOCK"]) - via_part) / clock_length)
+    return signal_mean, (clock_r, clock_c)
 
 
 def error(table, fitted):
@@ -189,8 +295,9 @@ def net_error(rows, values, coefficients):
     return bias, spread
 
 
-def write_table(path, fitted_r, fitted_c, platform_vias, signal, clock, source):
-    lines = [f"# generated by scripts/check_rc.py (make rc-table) from the extraction of {source}; do not edit",
+def write_table(path, fitted_r, fitted_c, platform_vias, signal, clock, source,
+                generator="scripts/check_rc.py (make rc-table)"):
+    lines = [f"# generated by {generator} from the extraction of {source}; do not edit",
              "# per-layer unit resistance (kohm/um) and capacitance (fF/um) fitted over the routed signal nets"]
     for layer in LAYERS:
         lines.append(f"set_layer_rc -layer {layer} -resistance {fitted_r[layer]:.6g} -capacitance {fitted_c[layer]:.6g}")
@@ -225,28 +332,12 @@ def main():
     nets = read_def(args.def_file)
     extracted = read_spef(args.spef)
 
-    rows = {"SIGNAL": [], "CLOCK": []}
-    caps = {"SIGNAL": [], "CLOCK": []}
-    resistances = {"SIGNAL": [], "CLOCK": []}
-    unmatched = 0
-    for name, (use, lengths, vias) in nets.items():
-        if use not in rows or name not in extracted:
-            unmatched += name not in extracted and use in rows
-            continue
-        capacitance, resistance = extracted[name]
-        if capacitance < SMALL_NET_FF or sum(lengths.values()) == 0:
-            continue
-        rows[use].append([lengths[layer] for layer in LAYERS] + [vias[cut] for cut in CUTS])
-        caps[use].append(capacitance)
-        resistances[use].append(resistance)
+    rows, caps, resistances, unmatched = net_rows(nets, extracted)
     if len(rows["SIGNAL"]) < 100:
         print(f"FAIL inputs: {len(rows['SIGNAL'])} routed signal nets matched the extraction")
         return 1
     columns = LAYERS + CUTS
-    signal_r = fit(rows["SIGNAL"], resistances["SIGNAL"], columns)
-    # the estimate before routing has no via capacitance, so the vias' share goes to the layers
-    signal_c = fit([row[:len(LAYERS)] for row in rows["SIGNAL"]], caps["SIGNAL"], LAYERS)
-    signal_c.update(dict.fromkeys(CUTS, 0.0))
+    signal_r, signal_c = fit_layers(rows["SIGNAL"], resistances["SIGNAL"], caps["SIGNAL"])
     totals = np.array(rows["SIGNAL"]).sum(axis=0)
     length_total = totals[:len(LAYERS)].sum()
     print(f"routed signal nets: {len(rows['SIGNAL'])}, {length_total:.0f} um; clock nets: {len(rows['CLOCK'])}"
@@ -274,20 +365,7 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {layer} {100 * share:5.1f}%  {table[0]:.5f}  {fitted[0]:.5f}  {100 * errors[0]:+6.1f}%"
               f"   {table[1]:.5f}  {fitted[1]:.5f}  {100 * errors[1]:+6.1f}%")
 
-    # one value for every layer, weighted by the routed length of each
-    weights = totals[:len(LAYERS)] / length_total
-    signal_mean = (float(sum(w * signal_r[l] for w, l in zip(weights, LAYERS) if signal_r[l] is not None)),
-                   float(sum(w * signal_c[l] for w, l in zip(weights, LAYERS) if signal_c[l] is not None)))
-    if rows["CLOCK"]:
-        clock_rows = np.array(rows["CLOCK"])
-        clock_length = clock_rows[:, :len(LAYERS)].sum()
-        clock_c = float(np.sum(caps["CLOCK"]) / clock_length)
-        # the via part of the clock nets' resistance is taken off with the signal nets' via fit
-        via_part = float(np.sum(clock_rows[:, len(LAYERS):] @ np.array([signal_r[c] or 0.0 for c in CUTS])))
-        clock_r = float((np.sum(resistances["CLOCK"]) - via_part) / clock_length)
-        clock_mean = (clock_r, clock_c)
-    else:
-        clock_mean = None
+    signal_mean, clock_mean = wire_means(rows, caps, resistances, signal_r, signal_c)
     for kind, mean in (("signal", signal_mean), ("clock", clock_mean)):
         table = wire_values(table_wires, kind, table_layers)
         if mean is None or table is None:
