@@ -95,7 +95,8 @@ def table_fit(path):
 
 
 def worst(values):
-    return max(values, key=abs)
+    # ties at the printed resolution go to the positive side, so like tables print alike
+    return max(values, key=lambda value: (round(abs(value), 3), value))
 
 
 def percent(value):
