@@ -1,76 +1,208 @@
 Notes for the next block through the flow
 =========================================
 
-Kernite-RQT was the first block through this flow on ASAP7. These notes give what its
-runs showed about the RC table and the stage margins, for the block that follows. The
-figures come from the whole sign-off run recorded in runs/closure.rst.
+Kernite-RQT was the first block through this flow on ASAP7, one flat block of about
+63,000 placed cells at 1.0 GHz. These notes give the RC table and the stage margins as
+they stand for the layout of commit daee456, and how the next block derives its own. Each
+figure names the layout and the run that made it.
 
 RC table
 --------
 
-The platform's per-layer RC table is far from extraction on this kit: resistance is 55.8%
-high on M2 and 12.6% on M4, and capacitance 32.1% high on M6 and 20.7% on M4. The clock
-wire values are off by 12.8% in resistance and 19.8% in capacitance. The technology set-up
-therefore reads a table fitted to the block's own extraction (``make rc-table`` writes one
-fit, ``make check-rc`` compares the table with a routed layout, M2 to M7, within 5%).
+The stages estimate wires with a per-layer table of unit resistance and capacitance,
+``flow/layer_rc_fitted.tcl``, fitted by least squares to the extraction of routed layouts
+(``make rc-table``). The platform's own table is far from this kit's extraction. Against
+the layout of commit daee456 its resistance is 55.8% high on M2, 16.1% on M3 and 12.6% on
+M4, its capacitance is 33.1% high on M6 and 21.2% on M4 and 11.3% low on M7, and its clock
+wire resistance is 135% high.
 
-Resistance fits to 0.1% and stays put. The split of capacitance between layers moves by
-5% to 10% from one layout of the same block to the next, so a table fitted on one layout
-can fail the 5% check on the next. The table in use is the mean of the fits of three
-consecutive layouts. A new block should start from this table, route three times, and
-replace it by the mean of its own fits.
+The table in use is the mean of the separate fits of three layouts made during the
+sign-off closure. Against the extraction of the two latest layouts it reads as follows.
 
-The global router's reported wire length is about 35% above the detailed route's, because
-it adds one gcell per wire; its timing estimate follows the routes and is not affected.
-Clock nets are estimated about 14% high in capacitance, because their wires extract lower
-than the signal wires on which the table is fitted.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 11 9 11 12 12 13 13
+
+   * - Layer
+     - Share of signal wire
+     - R (kohm/um)
+     - R error
+     - C (fF/um)
+     - C error, 92bce5e
+     - C error, daee456
+     - C spread, two layouts
+     - C spread, five fits
+   * - M2
+     - 14.6%
+     - 0.02967
+     - 0.0%
+     - 0.1968
+     - +2.6%
+     - +2.2%
+     - 0.4%
+     - 4.2%
+   * - M3
+     - 23.8%
+     - 0.03128
+     - 0.0%
+     - 0.1661
+     - -2.2%
+     - -2.4%
+     - 0.2%
+     - 3.9%
+   * - M4
+     - 24.1%
+     - 0.01803
+     - 0.0%
+     - 0.1573
+     - -0.4%
+     - +0.6%
+     - 1.0%
+     - 5.5%
+   * - M5
+     - 19.9%
+     - 0.01899
+     - 0.0%
+     - 0.1630
+     - +0.3%
+     - -0.7%
+     - 1.1%
+     - 5.6%
+   * - M6
+     - 8.9%
+     - 0.01188
+     - 0.0%
+     - 0.1311
+     - -0.1%
+     - -0.9%
+     - 0.8%
+     - 9.9%
+   * - M7
+     - 8.6%
+     - 0.01251
+     - 0.0%
+     - 0.1699
+     - +1.1%
+     - +2.6%
+     - 1.4%
+     - 3.3%
+
+The layout of commit 92bce5e is the closing layout of the sign-off closure, before the
+clock tree balance, and that of commit daee456 the one after it. An error is the table's
+value over the layout's own fit, less one, as ``make check-rc`` prints it, and the limit
+is 5%. A spread is the largest fit less the smallest over their mean, from
+``make rc-study`` on the two layouts together with the three fits of which the table is
+the mean. The share and the resistance error are those of the layout of commit daee456,
+and for the other layout they differ by 0.1% at most.
+
+Resistance fits to within 0.05% on every layer in all five fits. Capacitance is where the
+layers trade against each other. The standard error of a single fit is 1.0% to 2.3% by
+layer (M6 and M7 have the least wire), and two fits differ by about 1.4 times that from
+noise alone. The two latest layouts were routed anew (only 11,090 of 66,721 signal nets
+kept their length on every layer), and their fits agree within 1.4%, which is no more
+than that noise. The five fits spread by 3.3% to 9.9%. On M4, M5 and M6 this is about
+twice the range that noise alone gives five fits, so part of the earlier movement came
+with those layouts, and a table fitted on one layout can fail the 5% limit on the next.
+The table is therefore a mean of separate fits.
+
+One fit over the nets of both layouts together lands within 0.01% of the mean of their
+separate fits on every layer, because both hold about 19,000 signal nets of like mix. It
+settles the split no better, and unlike the mean it cannot take a fit whose extraction is
+gone, so the mean is kept.
+
+The split matters little to the estimate of a net. With any of the five fits, the total
+capacitance of the signal nets of either layout is within 1.2% of extraction, and the
+error of a single net has a median of 10.3% to 10.5%, which no per-layer value removes.
+
+For the layout of commit daee456 the global router reports 465,024 um of wire against
+347,223 um after detailed routing, 34% more, because its figure adds one gcell per wire.
+Its timing estimate follows the routes and is not affected. On the closing layout the
+clock nets were estimated about 14% high in capacitance, since the tree's wires extract
+lower than the signal wires on which the layer table is fitted (Sign-off closure, section
+"RC table and the global-route estimate").
 
 Stage margins
 -------------
 
-The setup margins are 50 ps at placement, 30 ps at the clock tree and 15 ps at global
-routing, and the hold margin is 10 ps. Against sign-off, on the 500 worst endpoints:
+Each stage repairs setup to a margin above zero slack, 50 ps at placement, 30 ps at the
+clock tree and 15 ps at global routing, and hold to 10 ps. A margin must cover the
+stage's optimism, the largest amount by which the stage's slack exceeds sign-off's over
+the 500 worst endpoints of sign-off. ``make check-slack`` measures it, and also fails an
+endpoint that meets a margin and fails sign-off. For the layout of commit daee456, against
+its timing-only sign-off run (``signoff run --only slack,electrical,clocks``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 34 16 22 28
 
-   * - Stage
+   * - Stage and side
      - Margin
-     - Measured optimism
-     - Verdict
+     - Optimism
+     - Smallest margin that covers it
    * - placement, setup
      - 50 ps
-     - 140 ps (29 ps without three endpoints)
-     - not covered
+     - +29.3 ps
+     - 30 ps
    * - clock tree, setup
      - 30 ps
-     - 18 ps
-     - covered
+     - +2.4 ps
+     - 5 ps
    * - global routing, setup
      - 15 ps
-     - -4 ps
-     - covered
+     - -2.3 ps
+     - 0 ps
    * - clock tree, hold
      - 10 ps
-     - 9.5 ps
-     - covered
+     - +9.5 ps
+     - 10 ps
    * - global routing, hold
      - 10 ps
-     - 8.5 ps
-     - covered
+     - +8.1 ps
+     - 10 ps
 
-Global-route slack lies within 25 ps of sign-off slack at every one of the 500 endpoints,
-with a mean of -12.1 ps. About 8.5 ps of that is the flow's own extraction reading below
-the sign-off's, and most of the rest is the clock nets' estimate.
+Every margin covers its stage, and no endpoint that meets a margin fails sign-off. The
+hold margin has the least room, 0.5 ps at the clock tree.
 
-The placement margin is not covered because of three endpoints, the error flags of the
-register block, whose D input is shared by ``rst_n`` and by a ``cfg_clk`` to ``clk``
-crossing. Hold repair after the clock tree puts about 180 ps of buffers on that shared
-input, which the ``rst_n`` path then carries too. A placement margin of 140 ps made 32.8%
-of the placed cells SLVT, over the 25% limit, so the margin stays at 50 ps and the miss is
-listed. A block with such a shared input should separate the reset from the crossing in
-its RTL, or take a placement margin only on those endpoints.
+The placement margin is covered since the two clock trees are balanced (Clock tree
+balance). Before that, ``cfg_clk`` reached its registers 130 ps ahead of ``clk``, hold
+repair strung buffers onto the crossings, and three endpoints whose D input such a
+crossing shares with ``rst_n`` lost 140 ps after placement. Clocks from one source that
+are timed together must reach their registers together, or the placement's optimism
+follows the hold repair rather than the wires.
+
+Global-route slack follows sign-off at the 500 worst endpoints of the same run. No setup
+slack is more than 25 ps away. The largest offset is -21.5 ps, at
+``u_column_engine.out_data[13]$_SDFF_PP0_/D``, and the mean is -11.7 ps. Hold slack is at
+most 8.1 ps away, with a mean of +1.4 ps. The worst setup slack is +25.4 ps at global
+routing, +34.3 ps on the finished layout with the flow's own extraction, and +39.4 ps at
+sign-off at the slow corner. About 5 ps of the pessimism at the worst path therefore lies
+between the two extractions, and the rest in the estimate before routing.
+
+Deriving the next block's own
+-----------------------------
+
+A new block starts from this table and these margins, and replaces them by its own
+measurements as follows.
+
+#. After the first route, run ``make check-rc``. If every layer and both wire kinds are
+   within 5%, the table stays.
+#. Otherwise route two more layouts of the same floorplan, run
+   ``make rc-study RC_LAYOUTS="a.odb b.odb c.odb"``, and take the mean of the separate
+   fits, which it writes to ``build/checks/rc/study/layer_rc_mean.tcl``, as the table. A
+   layer whose spread stays well above the fits' standard error moves with the layouts,
+   and no single value will follow it closer than that.
+#. Run a timing-only sign-off on the routed layout and
+   ``make check-slack SIGNOFF_TIMING=<run>/timing/func``. Each line gives the smallest
+   margin that covers its stage. Set each margin at or above it, with a few picoseconds in
+   hand for hold.
+#. Raise a margin rather than lower one. Lower margins were tried on this block, and hold
+   repair then padded other endpoints, which raised the placement's optimism to 197 ps
+   (Sign-off closure, section "Slack correlation and stage margins"). The placement
+   margin is also bounded by the SLVT limit of 25%, which a margin of 140 ps broke with
+   32.8% of the placed cells.
+#. Measure again after any change to the clock tree, the RC table or hold repair, since
+   each moves the optimism. Balancing the trees took the placement's from 139.8 ps to
+   29.3 ps.
 
 Other findings
 --------------
