@@ -134,6 +134,8 @@ def main():
             name = name or os.path.splitext(os.path.basename(path))[0]
             if not os.path.isfile(path):
                 raise InputError(f"{path} is missing")
+            if name in names or name in earlier:
+                raise InputError(f"the name {name} is taken twice")
             earlier[name] = table_fit(path)
         committed = table_fit(args.committed)
 
@@ -170,6 +172,10 @@ def main():
               + ", their mean, the joint fit, and the largest standard error of a separate fit")
         print("layer " + "".join(f"{name:>{width}}" for name in all_fits) + "  spread" + ("  all fits" if earlier else "")
               + "      mean     joint  joint/mean  std.err")
+        columns = len(LAYERS) + len(CUTS) if quantity == "R" else len(LAYERS)
+        standard = [standard_errors(layout["rows"]["SIGNAL"],
+                                    (layout["resistances"] if quantity == "R" else layout["caps"])["SIGNAL"], columns)
+                    for layout in layouts]
         errors = {}
         for layer in LAYERS:
             values = [fit[quantity][layer] for fit in all_fits.values()]
@@ -178,12 +184,7 @@ def main():
             line += f"  {100 * spread(measured):5.1f}%" + (f"  {100 * spread(values):7.1f}%" if earlier else "")
             line += f"  {mean[quantity][layer]:8.{digits}f}  {joint[quantity][layer]:8.{digits}f}"
             line += f"  {percent(error(joint[quantity][layer], mean[quantity][layer])):>10}"
-            spreads = []
-            for layout in layouts:
-                values_of = layout["resistances"] if quantity == "R" else layout["caps"]
-                columns = len(LAYERS) + len(CUTS) if quantity == "R" else len(LAYERS)
-                spreads.append(standard_errors(layout["rows"]["SIGNAL"], values_of["SIGNAL"], columns)[layer])
-            line += f"  {100 * max(spreads):6.2f}%"
+            line += f"  {100 * max(errors_of[layer] for errors_of in standard):6.2f}%"
             print(line)
             for name, candidate in candidates.items():
                 errors[name, layer] = {fit_name: error(candidate[quantity][layer], fit[quantity][layer])
