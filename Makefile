@@ -241,7 +241,7 @@ check-floorplan: $(BUILD_DIR)/placed.odb
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.guide \
-		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR)
+		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 # own checks of what sign-off does not measure
 .PHONY: check-reset check-scan check-slvt check-rc check-slack rc-extract rc-table rc-study

@@ -329,8 +329,12 @@ def main():
             return 1
 
     table_layers, table_vias, table_wires = read_table(args.table)
-    nets = read_def(args.def_file)
-    extracted = read_spef(args.spef)
+    try:
+        nets = read_def(args.def_file, strict=True)
+        extracted = read_spef(args.spef, strict=True)
+    except ValueError as problem:
+        print(f"FAIL inputs: {problem}")
+        return 1
 
     rows, caps, resistances, unmatched = net_rows(nets, extracted)
     if len(rows["SIGNAL"]) < 100:
