@@ -27,34 +27,24 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.34 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# The macros' M4 supply pins join the mesh through stacks where the M9 straps cross them. A register
-# file is narrow enough that only one strap of a net may cross it, and a stack's V5 is a single cut,
-# so the register files get M5 and M6 straps of the widths that the wide power vias take. Two M5
-# straps of each net are centred on the macro, away from the signal pins along one edge.
+# The macros' M4 supply pins join the mesh through via stacks where the M9 straps cross them.
+# A stack's V5 is a single cut whatever the options, because the kit's M5-M6 rule allows only
+# 24 nm and 32 nm pads there. The register files therefore take more stacks instead: the M9
+# pitch gives each net at least two crossings of every pin, and their stacks get four columns.
 set halo [lrepeat 4 $flow(macro_halo)]
 define_pdn_grid -name rams -macro -cells fakeram_256x64 -voltage_domains CORE -halo $halo
 add_pdn_connect -grid rams -layers {M4 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
+# cuts at 0.114 um meet the V4 to V8 spacings, and four columns keep the M7 pad under 0.64 um
 define_pdn_grid -name files -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo $halo
-set width $flow(file_m5_width)
-set pitch $flow(file_m5_pitch)
-add_pdn_stripe -grid files -layer M5 -width $width -spacing [expr {$pitch / 2.0 - $width}] -pitch $pitch \
-    -offset [expr {([lindex [dict get $tech(macro_sizes) fakeregfile_64x64] 0] - 1.5 * $pitch) / 2.0}] -number_of_straps 2
-set width $flow(file_m6_width)
-set pitch $flow(file_m6_pitch)
-add_pdn_stripe -grid files -layer M6 -width $width -spacing [expr {$pitch / 2.0 - $width}] -pitch $pitch \
-    -offset $flow(file_m6_offset)
-add_pdn_connect -grid files -layers {M4 M5}
-add_pdn_connect -grid files -layers {M5 M6}
-add_pdn_connect -grid files -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
+add_pdn_connect -grid files -layers {M4 M9} -cut_pitch {0.114 0.08} -max_columns 4
 
 pdngen
 
 # Where a macro grid's edge cuts an M9 strap, the rails' stacks on the strap's remnant outside the
 # grid are narrow, and the M8 straps start right beside their M8 pads (M8.S.5, spacing to an 80 nm
 # strap end). Every via and fill centred on a remnant is taken out, and the rails there are fed from
-# the full stacks beside it. This also drops a register file's M6 stacks to a strap that its grid's
-# edge cuts.
+# the full stacks beside it.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo [expr {round($flow(macro_halo) * $units)}]

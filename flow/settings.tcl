@@ -50,16 +50,9 @@ set flow(signal_layers) {M1 M7}
 set flow(supply_layers) {M8 M9}
 set flow(mesh_m8_width) 0.08
 set flow(mesh_m8_pitch) 5.4
-# both nets' M9 straps must cross the narrowest macro, so the pitch plus a strap stays under 8.36 um
-set flow(mesh_m9_width) 1.6
-set flow(mesh_m9_pitch) 5.4
-# register files: the widths that the wide M4-M5 and M5-M6 power vias take, two M5 straps of each
-# net centred on the macro, and M6 straps inside its 28 um height
-set flow(file_m5_width) 0.216
-set flow(file_m5_pitch) 2.16
-set flow(file_m6_width) 0.288
-set flow(file_m6_pitch) 5.4
-set flow(file_m6_offset) 2.0
+# each net's M9 straps cross every register file pin at least twice, wherever the macro lies
+set flow(mesh_m9_width) 0.8
+set flow(mesh_m9_pitch) 2.7
 
 # scan
 set flow(chains) 16
