@@ -50,9 +50,10 @@ set flow(signal_layers) {M1 M7}
 set flow(supply_layers) {M8 M9}
 set flow(mesh_m8_width) 0.08
 set flow(mesh_m8_pitch) 5.4
-# each net's M9 straps cross every register file pin at least twice, wherever the macro lies
+# each net's M9 straps cross every register file pin at least twice, wherever the macro lies, and the
+# two nets' straps stay 1 um apart, as M9.S.8 asks of long M9 edges
 set flow(mesh_m9_width) 0.8
-set flow(mesh_m9_pitch) 2.7
+set flow(mesh_m9_pitch) 3.64
 
 # scan
 set flow(chains) 16
