@@ -207,9 +207,10 @@ measurements as follows.
 Other findings
 --------------
 
-- Each register file (``fakeregfile_64x64``) is crossed by only one M9 strap of each net,
-  and the default via rule gives a single cut on V5, so its supply needs a macro grid of
-  its own on M5 and M6 (doc/plan.rst, Floorplan).
+- A via stack's V5 is a single cut in this kit, whatever the grid's via options, so a
+  narrow macro (``fakeregfile_64x64``, 8.36 um) fed through one stack a pin drops too
+  much. The M9 pitch is set so that each net crosses every such pin at least twice, with
+  the two nets' straps 1 um apart for M9.S.8 (runs/supply_grid.rst).
 - Vias and fill left on a strap remnant beside a macro grid break M8.S.5, and the DRC deck
   runs on a sample of windows only, so such remnants are removed by script after the grid
   is built rather than found by the deck.

@@ -266,18 +266,15 @@ The die is over 100 um tall, so the banks of each pair are stacked, and the chan
 between them is 23.5 um, above the 15 um that the stream pins and their logic need. Each
 macro is placed flush with the core edge, with a 0.54 um halo and a 1.62 um soft keep-out
 along its pins for hold buffers. Signals route on M1 to M7. The supply mesh runs on M8
-(horizontal, 0.08 um straps at a 5.4 um pitch) and M9 (vertical, 1.6 um straps at a
-5.4 um pitch, so that both nets cross the narrowest macro), with cell rails on M1 and M2
-and via stacks between them. The M4 supply pins of the 256x64 RAMs are tied straight to
-the M9 straps over them. Each register file, which a single strap of each net crosses,
-has a grid of its own: two M5 straps a net (0.216 um), centred on the macro, and M6 straps
-(0.288 um) every 5.4 um, at the widths that take the kit's wide power vias, so that every
-pin reaches the mesh through several cuts on each via layer. These M5 and M6 straps depart
-from the rule that power runs on M8 and M9 only; they are confined to the register files'
-footprints, which block M1 to M4 already, and the departure is listed as open. The mesh is sized by the
+(horizontal, 0.08 um straps at a 5.4 um pitch) and M9 (vertical, 0.8 um straps at a
+3.64 um pitch for each net), with cell rails on M1 and M2 and via stacks between them.
+Every macro's M4 supply pins are tied straight to the M9 straps over them by via stacks.
+A stack's V5 is a single cut in this kit, so a register file pin needs several stacks: at
+this pitch each net's straps cross every register file pin at least twice wherever the
+macro lies, and the register files' stacks have four columns of cuts. The pitch is the
+smallest at which the two nets' straps stay 1 um apart (M9.S.8). The mesh is sized by the
 static drop: with 4 mW for each 256x64 RAM and 3 mW for each register file on top of the
-cells' power, the drop is 1.36% on VDD and 1.55% on VSS against the limit of 2% per rail
-(runs/closure.rst).
+cells' power, the drop is held under the limit of 2% per rail (runs/supply_grid.rst).
 
 Flow
 ----

@@ -3,10 +3,11 @@ Supply grid at the register files
 
 The register files (``fakeregfile_64x64``, 8.36 um wide, 18 VDD and 18 VSS pins on M4)
 now join the M8 and M9 mesh through via stacks alone, as the 256x64 RAMs do, and their
-own M5 and M6 straps are gone. The M9 straps are 0.8 um wide at a 2.7 um pitch, so each
-net crosses every register file pin at least twice wherever the macro lies, and the
-register files' stacks have four columns of cuts at 0.114 um. The static drop is 0.99% on
-both rails against the limit of 2%.
+own M5 and M6 straps are gone. The M9 straps are 0.8 um wide at a 3.64 um pitch, so each
+net crosses every register file pin at least twice wherever the macro lies and the two
+nets' straps stay 1.02 um apart. The register files' stacks have four columns of cuts at
+0.114 um. A first choice at a 2.7 um pitch (0.99% on both rails) left only 0.55 um between
+the straps, and was set aside for the reason given under Attempts.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,8 @@ both rails against the limit of 2%.
      - 0.8 um at 2.7 um
 
 The left column is the closure's whole sign-off, and the right one the confirming run
-below.
+below, at the 2.7 um pitch. The grid at 3.64 um is judged by the closing whole sign-off
+(runs/README.rst).
 
 How the drop arises
 -------------------
@@ -98,12 +100,27 @@ M9 pins. The signal routes stayed where they were. The M5 and M6 grid reads 1.36
      - 0.99%
      - 1.05%
      - VDD ``u_bank0``, VSS ``u_bank2``
-     - clips clean, sign-off below
+     - clips clean, sign-off below; M9.S.8 markers
    * - 3 and 1b, six columns
      - 0.91%
      - 0.91%
      - ``u_bank0``, ``u_bank1``
      - not run
+   * - 4. M9 at 0.8 um and 3.64 um, two columns at 0.34 um
+     - 1.85%
+     - 1.27%
+     - ``u_bank0`` to ``u_bank3``
+     - not run
+   * - 4 and 1b, four columns at 0.17 um
+     - 1.45%
+     - 1.27%
+     - ``u_bank0`` to ``u_bank3``
+     - not run
+   * - 4 and 1b, four columns at 0.114 um (chosen)
+     - 1.43%
+     - 0.99%
+     - ``u_bank0`` to ``u_bank3``
+     - closing run
 
 Attempt 1 looked for more cuts in each stack. Split cuts left V5 at one cut, and the
 analysis found every register file pin cut off from the mesh, so the split stacks did not
@@ -147,12 +164,22 @@ judges (M9.S.8 asks 1 um, and is counted among the rules that stock blocks break
 0.37 um of the RAMs' stacks instead of 0.60 um, under the 0.64 um of M7.W.2, for under
 0.1% of drop.
 
+The confirming run of the 2.7 um pitch (below) then showed 136 markers of M9.S.8 in the
+deck's 56 windows, the 0.55 um gap between the nets' straps, where M9.S.8 asks 1 um
+beside any M9 edge of 1 um or more. The deck counts that rule among those that stock
+blocks break, so it was not judged, but the grid before had none. Attempt 4 keeps the
+strap width and sets the pitch to 3.64 um, the smallest at which the gap reaches 1 um.
+Each net's straps still cross every register file pin twice, since 8.36 um less a strap
+exceeds the pitch. With fewer stacks VDD rises to 1.43%, and every register file reads
+the same. Four columns at 0.17 um gave nearly the same drop, and two columns at 0.34 um
+left only 0.15% in hand.
+
 The RAMs keep their stacks of two columns at 0.34 um, and the clean-up of strap remnants
 at the macro grids' edges is unchanged. It found six remnants on this floorplan, as
 before, and took out 3,194 vias and fills.
 
-Confirming run
---------------
+Confirming run at 2.7 um
+------------------------
 
 ``make final`` on commit 4fe4fee, then ``signoff run signoff/kernite_rqt.toml --only
 routing,grid,ir,drc -j 2``:
@@ -226,3 +253,7 @@ Open and unchecked
   many as before, so slack and electrical were run on the same layout as well
   (``--only slack,electrical``), and passed with setup slack +39.3 ps at SS and hold slack
   +4.7 ps at FF. LVS and the rest of sign-off were not run on this layout.
+- The clips of the 3.64 um grid were run through the sign-off deck as well. Against the
+  2.7 um clips they lose M9.S.8 and show M5.W.5, M6.W.5, M7.W.5 and M8.S.7, which also
+  appear in the clips of the unchanged RAMs. Where these lie was not traced; the closing
+  whole sign-off judges the whole layout in its sampled windows.
