@@ -180,10 +180,11 @@ final-picture: $(FINAL_DIR)/kernite_rqt.png
 
 # sign-off of the finished layout, whole or its timing alone; RECORD=1 adds the run to the record
 SIGNOFF_CONFIG := signoff/kernite_rqt.toml
-# the own checks run on the same layout whatever the verdict, and the target fails if either does
-OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack
-signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) || status=1; \
+# the own checks run on the same layout whatever the verdict, and the target fails if either does;
+# RELEASE=1 adds the release bars and faults
+OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
+signoff: final views
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff_timing

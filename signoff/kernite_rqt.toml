@@ -102,7 +102,7 @@ command = "make check-views"
 says = "FAIL fast late coef_ready"
 needs = ["build/flow/final/kernite_rqt.odb", "build/flow/final/kernite_rqt.def", "build/flow/tech/tech.tcl",
     "build/flow/views/kernite_rqt.lef", "build/flow/views/kernite_rqt_slow.lib", "build/flow/views/kernite_rqt_typical.lib",
-    "build/flow/views/kernite_rqt_fast.lib"]
+    "build/flow/views/kernite_rqt_fast.lib", "build/flow/views/kernite_rqt_func.sdc", "build/flow/views/kernite_rqt_shift.sdc"]
 
 # these two need a routed layout, a whole sign-off run and the fitted RC table in use
 [[fault]]
