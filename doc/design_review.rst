@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by read
 and working concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed as stated. The last column names the bench run (``+test=NAME``
 of tb/kernite_rqt_tb.sv, vectors in tests/cases/) or flow run that covers it. A second
-reading of the plan gave findings S1 to S4.
+reading of the plan gave findings S1 to S4, and a reading of the first full layout pass
+gave findings C1 to C5.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,42 @@ reading of the plan gave findings S1 to S4.
      - Such a block is issued as an all-zero TU, closed without coefficient beats, to
        which the luma residual is added. Other uncoded blocks give no output.
      - run ``crosscomp`` (zero TUs for uncoded chroma)
+   * - C1
+     - The two clock trees were built apart: ``cfg_clk`` reached its 214 registers 130 ps
+       before ``clk`` reached its own at SS, the crossings into ``clk`` took 208 hold
+       buffers, and the reset path that shares their D input lost 140 ps of setup slack
+       after the tree, beyond the placement margin of 50 ps.
+     - medium
+     - The clock tree stage adds a delay chain at the ``cfg_clk`` root until its mean
+       latency at the registers matches that of ``clk`` (within 5 ps at SS and FF).
+     - reports/cts_latency.txt of the clock tree stage, ``make check-slack`` (placement
+       optimism 29 ps), runs/clock_balance.rst
+   * - C2
+     - Power did not stay on M8 and M9: the register files needed straps of their own on
+       M5 and M6, because a single via stack a pin, with one V5 cut, dropped VDD 2.11%.
+     - medium
+     - The M9 pitch gives each net two or more crossings of every register file pin, with
+       four-column stacks, and keeps 1 um between the nets' straps.
+     - ``make check-floorplan`` (supply layers), sign-off ``ir``, runs/supply_grid.rst
+   * - C3
+     - The outline followed each synthesis's area, so the abstract that the chip places
+       would move with any later netlist.
+     - medium
+     - The die and core are fixed at the RTL freeze's figures in the floorplan settings;
+       the floorplan step prints the utilization that the netlist gives in them.
+     - ``make check-floorplan`` (die outline), which fails on a wider die
+       (tests/cases/floorplan_bad.py)
+   * - C4
+     - The RC table was the mean of fits that moved by 5% to 10% in capacitance from one
+       layout to the next, so a layout could fail the 5% check.
+     - low
+     - The table is compared with every closing layout, and several layouts are fitted
+       together and apart to judge the spread.
+     - ``make check-rc``, ``make rc-study``, runs/rc_fit.rst
+   * - C5
+     - Continuous integration only reported missing tools, so a new machine could not run
+       it without manual set-up.
+     - low
+     - .ci/run installs the Debian packages and Python packages that it uses where they
+       are absent, and names the tools that no registry carries.
+     - .ci/run with an empty HOME
