@@ -188,6 +188,42 @@ M7 wires were moved to M8 (``no routed length to fit on M7``). ``make check-rc``
 same lines as before the readers gained their strict mode, and with the M4 capacitance of
 the table raised by 10%, as its fault test does, it prints ``FAIL M4`` at +10.7%.
 
-The readers of ``make check-rc`` and ``make rc-table`` still skip lines they do not
-parse, as before. No leave-one-out figure is printed for two layouts, since each would
+``make check-rc`` and ``make rc-table`` now read strictly too, and fail on a line they
+cannot parse. No leave-one-out figure is printed for two layouts, since each would
 only be the other layout's own fit.
+
+Refit for the supply grid at 3.64 um
+------------------------------------
+
+The supply grid then moved to M8 and M9 alone, with M9 straps at a 3.64 um pitch
+(runs/supply_grid.rst). Its rails' stacks changed the neighbourhood of the M5 to M7
+wires, and ``make check-rc`` failed on its first layout (L1, commit ceb000a, with the
+table above):
+
+.. code-block:: text
+
+   FAIL M6   8.5%  0.01188  0.01188    -0.0%   0.13115  0.12282    +6.8%
+
+The table was refitted by the documented procedure, one layout at a time: L2 was routed
+with the fit of L1, L3 with the mean of the fits of L1 and L2, and L4 with the mean of the
+fits of L1 to L3, which is the table of commit 8a8244a. The tables of L2 and L3 were not
+committed. Each of L2 to L4 passed ``make check-rc`` against the table it was routed
+with, with a worst error of 2.7%, 4.9% (M7) and 3.8% (M6) in turn. The fits, from ``make
+rc-study`` over the four layouts:
+
+.. code-block:: text
+
+   layer      L1       L2       L3       L4  spread      mean     joint  joint/mean  std.err
+   M2     0.1982   0.1947   0.1938   0.1972    2.3%    0.1959    0.1959       -0.0%    1.33%
+   M3     0.1701   0.1697   0.1691   0.1708    1.0%    0.1699    0.1700       +0.0%    1.20%
+   M4     0.1586   0.1564   0.1590   0.1548    2.6%    0.1572    0.1572       -0.0%    1.07%
+   M5     0.1690   0.1738   0.1698   0.1698    2.8%    0.1706    0.1705       -0.0%    1.13%
+   M6     0.1228   0.1208   0.1243   0.1275    5.4%    0.1239    0.1240       +0.1%    2.77%
+   M7     0.1706   0.1718   0.1632   0.1630    5.2%    0.1672    0.1671       -0.0%    2.18%
+
+Resistance stayed within 0.2% on every layer. Over four layouts of one grid, capacitance
+moves by up to 5.4% on M6 and 5.2% on M7, the two layers with the smallest share of the
+wire (9%), and by under 3% elsewhere. The joint fit again lands within 0.1% of the mean of
+separate fits, so the joint fit settles the split no better than the mean does, and the
+mean of three layouts keeps each layer of the next within the 5% of the check. The
+closing run is judged on L4.
