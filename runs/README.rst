@@ -87,6 +87,61 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,351
      - closure.rst: SIGNOFF OPEN, only the throughput goal open; IR 1.36% and 1.55%
+   * - balance-1
+     - daee456
+     - 2
+     - timing sign-off
+     - +39.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 9,347
+     - clock_balance.rst: ``cfg_clk`` tree balanced to ``clk``, placement optimism 140 to 29 ps
+   * - grid-1
+     - 4fe4fee
+     - 2
+     - partial sign-off
+     - +39.3
+     - 0
+     - +4.7
+     - 0
+     - 0 / 0
+     -
+     - supply_grid.rst: M9 at 2.7 um, IR 0.99%, set aside for M9.S.8 spacing
+   * - signoff-3
+     - 72a4fba
+     - 2
+     - sign-off
+     - +39.4
+     - 0
+     - +5.5
+     - 0
+     - 0 / 0
+     - 9,347
+     - signoff_4.rst: SIGNOFF FAIL, the views fault found no views
+   * - refit L1 to L4
+     - ceb000a to 8a8244a
+     - 2
+     - final
+     - +28.2 to +37.8
+     - 0
+     - +5.3 to +9.7
+     - 0
+     - 0
+     -
+     - rc_fit.rst: M6 +6.8% on L1, table refitted over three layouts (flow's own timing)
+   * - signoff-4
+     - 8a8244a
+     - 2
+     - sign-off
+     - +44.0
+     - 0
+     - +9.6
+     - 0
+     - 0 / 0
+     - 9,314
+     - signoff_4.rst: SIGNOFF PASS, every own check passes
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
