@@ -6,10 +6,10 @@ signal pins sit on M4 and M5 at the die edge and its supply pins on M9. These no
 what the chip must provide around the block and what it can rely on. Ports, beat formats
 and registers are defined in the Kernite-RQT interface.
 
-Sign-off figures come from the whole sign-off run signoff-2 of commit 4ac0c8a (Runs, and
-Sign-off closure). Timer figures come from ``make views`` and ``make check-views`` on the
-layout of commit 92bce5e, which is the layout that signoff-2 judged (its DEF has the same
-SHA-256, beginning b8d3a6415b31). Both sets are renewed from the layout that closes.
+Every figure comes from the closing run signoff-4, a whole ``make signoff`` of commit
+8a8244a (Runs). Sign-off figures are those of its sign-off command, and timer figures come
+from the ``make views`` and ``make check-views`` of the same run, on the layout that the
+sign-off judged (its DEF has a SHA-256 beginning ef383c3f19c1).
 
 Pins
 ----
@@ -48,10 +48,10 @@ pins.
      - x = 7.69 to 215.15
    * - top
      - M9
-     - ``VDD`` (40 straps) and ``VSS`` (41 straps), 1.6 um wide, each net at a pitch of
-       5.4 um, from y = 2.151 to 109.629
-     - ``VSS`` from x = 1.91 and ``VDD`` from x = 4.61 (left edges), alternating every
-       2.7 um
+     - ``VDD`` (60 straps) and ``VSS`` (61 straps), 0.8 um wide, each net at a pitch of
+       3.64 um, from y = 2.151 to 109.629
+     - ``VSS`` from x = 2.27 and ``VDD`` from x = 4.09 (left edges), alternating every
+       1.82 um
 
 The abstract obstructs all layers from M1 to M9 over the whole die, and no wiring of the
 chip may cross the block. The chip's grid must join the M9 straps with vias from above,
@@ -69,18 +69,22 @@ uncertainty of each crossing between the domains, so any skew within that bound 
 already covered by the block's sign-off. There is no synchronizer, and a larger skew
 cannot be repaired from outside the block.
 
-The two trees inside the block are not balanced against each other, as the means in the
-table below show. Because sign-off times the crossings with both trees propagated, this
-asks nothing of the chip beyond the 20 ps at the pins. The SRAMs' clock pins hang on the
-register tree.
+The two trees inside the block are balanced against each other. A chain of five BUFx4
+cells between the ``cfg_clk`` pin and its tree brings the mean latency of ``cfg_clk`` at
+its registers to that of ``clk`` (Clock tree balance). The clock tree stage sets the chain
+by its estimate at SS, which for signoff-4 put the means at 212.8 ps for ``clk`` and
+216.5 ps for ``cfg_clk``. After routing, ``cfg_clk`` reaches its registers 21.2 ps after
+``clk`` at the slow corner and 7.8 ps after it at the fast corner (table below). Because
+sign-off times the crossings with both trees propagated, this asks nothing of the chip
+beyond the 20 ps at the pins. The SRAMs' clock pins hang on the register tree.
 
 The insertion delay from each clock pin to the clock pins of the registers is given below
 for an ideal edge at the pin and without derates, from the timer on the final layout with
 a fresh extraction (``make check-views``). The SRAMs are left out. With the sign-off's
-derates of 5% the early and late figures spread by that share. The sign-off run measured
-a mean arrival of 190.7 ps for ``clk`` and 73.3 ps for ``cfg_clk`` at SS, and 114.4 ps and
-44.0 ps at FF, which also counts the BUFx8 cell that the constraints put in front of each
-clock pin.
+derates of 5% the early and late figures spread by that share. The clocks check of
+signoff-4 measured a mean arrival of 189.9 ps for ``clk`` and 200.3 ps for ``cfg_clk`` at
+SS, and 114.1 ps and 117.3 ps at FF, which also counts the BUFx8 cell that the constraints
+put in front of each clock pin.
 
 .. include:: clock_insertion.inc
 
@@ -183,13 +187,13 @@ The committed constraints find the mean clock arrival when they are read, with p
 that the sign-off command installs. The handed-over constraints (``kernite_rqt_func.sdc``
 and ``kernite_rqt_shift.sdc``) are written by the timer after the tree and hold the
 budgets as plain numbers, each with ``-reference_pin`` on the clock pin of one register,
-the one whose arrival lies nearest the mean at all corners. For this layout these are
-``u_transpose_buffer.queue_place[5]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_config_regs.w_data[17]$_DFFE_PP_/CLK`` for ``cfg_clk``. Read with the netlist and a
-SPEF file, they need nothing else. Sign-off chooses its reference register at each corner
-separately. A port path that shares more of the tree with the written one gets more
-common-path credit than at sign-off, and its slack read with these files is optimistic by
-that credit.
+the one whose arrival lies nearest the mean at all corners. For the layout of signoff-4
+these are ``u_column_engine.finished_odd[0][24]$_DFF_P_/CLK`` for ``clk`` and
+``u_config_regs.read_tu_count[21]$_SDFF_PP0_/CLK`` for ``cfg_clk``, in both modes. Read
+with the netlist and a SPEF file, they need nothing else. Sign-off chooses its reference
+register at each corner separately. A port path that shares more of the tree with the
+written one gets more common-path credit than at sign-off, and its slack read with these
+files is optimistic by that credit.
 
 The block was signed off with a BUFx4 driving each input (a BUFx8 on each clock) and a
 load of 4 fF on each output. At the chip, the timing models state the same contract at the
@@ -217,18 +221,18 @@ leave at ``scan_out``:
      - ``cfg_clk``
      - 214, all the ``cfg_clk`` flip-flops of the block
 
-The lengths are those of the stitching's chain list for the layout above. Chain 15 must be
-shifted with ``cfg_clk`` running. A load takes 618 cycles, which is 6.18 us at 100 MHz.
-Each scan flip-flop passes on the complement of the bit it took, so a chain of odd length
-returns its input inverted. In shift mode the block has 5.7 ns of setup slack at SS
-(signoff-2). The timing models are written for the functional mode. The chip can time
-shift from the netlist, the SPEF and ``kernite_rqt_shift.sdc``.
+The lengths are those of the stitching's chain list for the layout of signoff-4. Chain 15
+must be shifted with ``cfg_clk`` running. A load takes 618 cycles, which is 6.18 us at 100
+MHz. Each scan flip-flop passes on the complement of the bit it took, so a chain of odd
+length returns its input inverted. In shift mode the block has 5.72 ns of setup slack at
+SS (signoff-4, at ``scan_out[7]``). The timing models are written for the functional mode.
+The chip can time shift from the netlist, the SPEF and ``kernite_rqt_shift.sdc``.
 
 Power
 -----
 
 On the bench's workload run, 50.1 us of activity with both clocks at speed, the block
-draws 92.4 mW at TT (signoff-2, power check). Glitch power is left out, because the
+draws 92.5 mW at TT (signoff-4, power check). Glitch power is left out, because the
 activity comes from a simulation without cell delays.
 
 .. list-table::
@@ -240,13 +244,13 @@ activity comes from a simulation without cell delays.
    * - SRAMs (eight)
      - 61.4
    * - combinational cells
-     - 15.9
+     - 15.8
    * - flip-flops
      - 10.9
    * - clock tree
-     - 4.2
+     - 4.3
    * - total
-     - 92.4
+     - 92.5
    * - of which leakage
      - 1.1
 
@@ -259,8 +263,8 @@ Supply
 
 The block's supply is VDD and VSS at a nominal 0.70 V, delivered on the M9 straps listed
 under Pins. Sign-off measured the block's static drop at the workload's power with ideal
-supplies on those straps (signoff-2, ir check). The worst points lie at the transpose
-banks, ``u_transpose_buffer.u_bank0`` for VDD and ``u_bank2`` for VSS. The specification
+supplies on those straps (signoff-4, ir check). The worst points lie at the transpose
+banks, ``u_transpose_buffer.u_bank2`` for VDD and ``u_bank0`` for VSS. The specification
 allows a static drop of 2% per rail from the chip's supply to any cell. Because static
 drops add across levels, the chip's grid may lose only the rest of the 2% on its way to
 the block's M9 straps:
@@ -273,14 +277,13 @@ the block's M9 straps:
      - Drop inside the block
      - Left for the chip, up to the M9 straps
    * - VDD
-     - 1.36% (9.5 mV)
-     - 0.64% (4.5 mV)
+     - 1.42% (9.97 mV)
+     - 0.58% (4.0 mV)
    * - VSS
-     - 1.55% (10.8 mV)
-     - 0.45% (3.2 mV)
+     - 0.96% (6.70 mV)
+     - 1.04% (7.3 mV)
 
-The drop rests on the same estimate of the SRAMs' power. The register files' separate
-grids on M5 and M6 are part of the measured drop.
+The drop rests on the same estimate of the SRAMs' power.
 
 Views
 -----
@@ -356,9 +359,10 @@ abstract with the DEF: size, each signal pin's name, direction, edge, layer and 
 supply straps on M9, and obstructions over the whole die on M1 to M8. Last, it reads the
 constraints of each mode and requires that every port other than the clocks and
 ``scan_en`` has a max and a min budget given as a number, and that nothing is sourced and
-no library is named. On the layout above all items pass, and the largest difference of an
-arc is 0.5 ps. The table gives, for each group of ports, the port with the largest
-requirement or delay, or the smallest early delay. ``make check-views VIEWS_TABLES=doc``
-rewrites it and the table of insertion delays.
+no library is named. On the layout of signoff-4 all items pass, and the largest difference
+of an arc is 0.55 ps (the late arc of ``coef_ready`` at the typical corner). The table
+gives, for each group of ports, the port with the largest requirement or delay, or the
+smallest early delay. ``make check-views VIEWS_TABLES=doc`` rewrites it and the table of
+insertion delays.
 
 .. include:: model_against_block.inc
