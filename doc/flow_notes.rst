@@ -3,123 +3,117 @@ Notes for the next block through the flow
 
 Kernite-RQT was the first block through this flow on ASAP7, one flat block of about
 63,000 placed cells at 1.0 GHz. These notes give the RC table and the stage margins as
-they stand for the layout of commit daee456, and how the next block derives its own. Each
-figure names the layout and the run that made it.
+they stand for the closing run signoff-4, a whole ``make signoff`` of commit 8a8244a, and
+how the next block derives its own. Each figure names the layout and the run that made it.
 
 RC table
 --------
 
 The stages estimate wires with a per-layer table of unit resistance and capacitance,
 ``flow/layer_rc_fitted.tcl``, fitted by least squares to the extraction of routed layouts
-(``make rc-table``). The platform's own table is far from this kit's extraction. Against
-the layout of commit daee456 its resistance is 55.8% high on M2, 16.1% on M3 and 12.6% on
-M4, its capacitance is 33.1% high on M6 and 21.2% on M4 and 11.3% low on M7, and its clock
-wire resistance is 135% high.
+(``make rc-table``). The platform's own table is far from this kit's extraction. Read by
+the ``make check-rc`` script against the extraction of the signoff-4 layout, its
+resistance is 55.8% high on M2, 16.1% on M3 and 12.6% on M4, its capacitance is 38.1% high
+on M6 and 22.3% on M4 and about 10% low on M3 and M7, and its clock wire resistance is
+129% high.
 
-The table in use is the mean of the separate fits of three layouts made during the
-sign-off closure. Against the extraction of the two latest layouts it reads as follows.
+The table in use is the mean of the separate fits of three layouts routed on the supply
+grid at 3.64 um, L1 to L3 in RC fit over several layouts (section "Refit for the supply
+grid at 3.64 um"). The layout of signoff-4 is the fourth of that grid (L4), the first
+routed with this table. Against its extraction the table reads as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 11 11 9 11 12 12 13 13
+   :widths: 8 12 12 9 12 11 14 14
 
    * - Layer
      - Share of signal wire
      - R (kohm/um)
      - R error
      - C (fF/um)
-     - C error, 92bce5e
-     - C error, daee456
-     - C spread, two layouts
-     - C spread, five fits
+     - C error
+     - C spread, four layouts
+     - Standard error of one fit
    * - M2
-     - 14.6%
+     - 14.9%
      - 0.02967
      - 0.0%
-     - 0.1968
-     - +2.6%
-     - +2.2%
-     - 0.4%
-     - 4.2%
+     - 0.1955
+     - -0.8%
+     - 2.3%
+     - 1.3%
    * - M3
-     - 23.8%
+     - 22.9%
      - 0.03128
      - 0.0%
-     - 0.1661
-     - -2.2%
-     - -2.4%
-     - 0.2%
-     - 3.9%
+     - 0.1696
+     - -0.7%
+     - 1.0%
+     - 1.2%
    * - M4
-     - 24.1%
+     - 25.2%
      - 0.01803
      - 0.0%
-     - 0.1573
-     - -0.4%
-     - +0.6%
-     - 1.0%
-     - 5.5%
+     - 0.1580
+     - +2.0%
+     - 2.6%
+     - 1.1%
    * - M5
-     - 19.9%
+     - 18.7%
      - 0.01899
      - 0.0%
-     - 0.1630
-     - +0.3%
-     - -0.7%
+     - 0.1709
+     - +0.7%
+     - 2.8%
      - 1.1%
-     - 5.6%
    * - M6
-     - 8.9%
+     - 9.0%
      - 0.01188
      - 0.0%
-     - 0.1311
-     - -0.1%
-     - -0.9%
-     - 0.8%
-     - 9.9%
+     - 0.1226
+     - -3.8%
+     - 5.4%
+     - 2.8%
    * - M7
-     - 8.6%
+     - 9.4%
      - 0.01251
      - 0.0%
-     - 0.1699
-     - +1.1%
-     - +2.6%
-     - 1.4%
-     - 3.3%
+     - 0.1685
+     - +3.4%
+     - 5.2%
+     - 2.2%
 
-The layout of commit 92bce5e is the closing layout of the sign-off closure, before the
-clock tree balance, and that of commit daee456 the one after it. An error is the table's
-value over the layout's own fit, less one, as ``make check-rc`` prints it, and the limit
-is 5%. A spread is the largest fit less the smallest over their mean, from
-``make rc-study`` on the two layouts together with the three fits of which the table is
-the mean. The share and the resistance error are those of the layout of commit daee456,
-and for the other layout they differ by 0.1% at most.
+The share and the errors are the ``make check-rc`` lines of signoff-4. An error is the
+table's value over the layout's own fit, less one, and the limit is 5%. The spread is the
+largest fit less the smallest over their mean, and it and the standard error come from
+``make rc-study`` over L1 to L4. The table's wire values are within 0.9% of the fit as
+well, for signal and clock wires alike.
 
-Resistance fits to within 0.05% on every layer in all five fits. Capacitance is where the
-layers trade against each other. The standard error of a single fit is 1.0% to 2.3% by
-layer (M6 and M7 have the least wire), and two fits differ by about 1.4 times that from
-noise alone. The two latest layouts were routed anew (only 11,090 of 66,721 signal nets
-kept their length on every layer), and their fits agree within 1.4%, which is no more
-than that noise. The five fits spread by 3.3% to 9.9%. On M4, M5 and M6 this is about
-twice the range that noise alone gives five fits, so part of the earlier movement came
-with those layouts, and a table fitted on one layout can fail the 5% limit on the next.
-The table is therefore a mean of separate fits.
+Resistance stays within 0.2% over the four layouts on every layer. Capacitance is where
+the layers trade against each other, and a change of the supply grid moves it. On L1, the
+first layout of the grid at 3.64 um, the table fitted for the earlier grid read M6 6.8%
+high and failed the check. Over the four layouts of the new grid, M6 and M7 spread by
+5.4% and 5.2%, about twice the standard error of one fit, which is the range that noise
+alone gives four fits. These two layers hold the least wire, so a table fitted on one
+layout can miss the next by more than 5% on them, while the mean of three fits keeps
+every layer of L4 within 3.8%. The table is therefore a mean of separate fits.
 
-One fit over the nets of both layouts together lands within 0.01% of the mean of their
-separate fits on every layer, because both hold about 19,000 signal nets of like mix. It
-settles the split no better, and unlike the mean it cannot take a fit whose extraction is
-gone, so the mean is kept.
+One fit over the nets of all four layouts together lands within 0.1% of the mean of their
+separate fits on every layer. It settles the split no better, and unlike the mean it
+cannot take a fit whose extraction is gone, so the mean is kept.
 
-The split matters little to the estimate of a net. With any of the five fits, the total
-capacitance of the signal nets of either layout is within 1.2% of extraction, and the
-error of a single net has a median of 10.3% to 10.5%, which no per-layer value removes.
+The split matters little to the estimate of a net. With the table, the total capacitance
+of the signal nets of the signoff-4 layout is 0.7% above extraction and its resistance
+0.4%, and the capacitance error of a single net has a median of 10.1%, as it has with the
+layout's own fit. No per-layer value removes that.
 
-For the layout of commit daee456 the global router reports 465,024 um of wire against
-347,223 um after detailed routing, 34% more, because its figure adds one gcell per wire.
-Its timing estimate follows the routes and is not affected. On the closing layout the
-clock nets were estimated about 14% high in capacitance, since the tree's wires extract
-lower than the signal wires on which the layer table is fitted (Sign-off closure, section
-"RC table and the global-route estimate").
+For the signoff-4 layout the global router reports 474,202 um of wire against 351,996 um
+after detailed routing, 35% more, because its figure adds one gcell per wire. Its timing
+estimate follows the routes and is not affected. On the closing layout of the sign-off
+closure (commit 92bce5e) the clock nets were estimated about 14% high in capacitance,
+since the tree's wires extract lower than the signal wires on which the layer table is
+fitted (Sign-off closure, section "RC table and the global-route estimate"). That figure
+was not measured again.
 
 Stage margins
 -------------
@@ -128,8 +122,8 @@ Each stage repairs setup to a margin above zero slack, 50 ps at placement, 30 ps
 clock tree and 15 ps at global routing, and hold to 10 ps. A margin must cover the
 stage's optimism, the largest amount by which the stage's slack exceeds sign-off's over
 the 500 worst endpoints of sign-off. ``make check-slack`` measures it, and also fails an
-endpoint that meets a margin and fails sign-off. For the layout of commit daee456, against
-its timing-only sign-off run (``signoff run --only slack,electrical,clocks``):
+endpoint that meets a margin and fails sign-off. For signoff-4, against its own sign-off
+timing:
 
 .. list-table::
    :header-rows: 1
@@ -141,27 +135,29 @@ its timing-only sign-off run (``signoff run --only slack,electrical,clocks``):
      - Smallest margin that covers it
    * - placement, setup
      - 50 ps
-     - +29.3 ps
-     - 30 ps
+     - +41.5 ps
+     - 45 ps
    * - clock tree, setup
      - 30 ps
-     - +2.4 ps
+     - +1.9 ps
      - 5 ps
    * - global routing, setup
      - 15 ps
-     - -2.3 ps
+     - -3.8 ps
      - 0 ps
    * - clock tree, hold
      - 10 ps
-     - +9.5 ps
+     - +8.1 ps
      - 10 ps
    * - global routing, hold
      - 10 ps
-     - +8.1 ps
+     - +8.9 ps
      - 10 ps
 
 Every margin covers its stage, and no endpoint that meets a margin fails sign-off. The
-hold margin has the least room, 0.5 ps at the clock tree.
+hold margin has the least room, 1.1 ps at global routing. The placement margin has 8.5 ps
+in hand, against 20.7 ps on the layout of commit daee456 before the new supply grid and
+the refit, where the placement's optimism was 29.3 ps.
 
 The placement margin is covered since the two clock trees are balanced (Clock tree
 balance). Before that, ``cfg_clk`` reached its registers 130 ps ahead of ``clk``, hold
@@ -170,13 +166,14 @@ crossing shares with ``rst_n`` lost 140 ps after placement. Clocks from one sour
 are timed together must reach their registers together, or the placement's optimism
 follows the hold repair rather than the wires.
 
-Global-route slack follows sign-off at the 500 worst endpoints of the same run. No setup
-slack is more than 25 ps away. The largest offset is -21.5 ps, at
-``u_column_engine.out_data[13]$_SDFF_PP0_/D``, and the mean is -11.7 ps. Hold slack is at
-most 8.1 ps away, with a mean of +1.4 ps. The worst setup slack is +25.4 ps at global
-routing, +34.3 ps on the finished layout with the flow's own extraction, and +39.4 ps at
-sign-off at the slow corner. About 5 ps of the pessimism at the worst path therefore lies
-between the two extractions, and the rest in the estimate before routing.
+Global-route slack follows sign-off at the 500 worst endpoints of signoff-4. No setup
+slack is more than 25 ps away. The largest offset is -22.7 ps, at
+``u_row_engine.zero_low[0][23]$_DFF_P_/D``, and the mean is -11.2 ps. Hold slack is at
+most 8.9 ps away, with a mean of +1.2 ps. The worst setup slack of signoff-4 is +32.6 ps
+at global routing, +37.8 ps on the finished layout with the flow's own extraction, and
++44.0 ps at sign-off at the slow corner. Of the 11.4 ps of pessimism at the worst path,
+6.2 ps therefore lies between the two extractions, and 5.2 ps in the estimate before
+routing.
 
 Deriving the next block's own
 -----------------------------
@@ -184,13 +181,19 @@ Deriving the next block's own
 A new block starts from this table and these margins, and replaces them by its own
 measurements as follows.
 
-#. After the first route, run ``make check-rc``. If every layer and both wire kinds are
-   within 5%, the table stays.
-#. Otherwise route two more layouts of the same floorplan, run
-   ``make rc-study RC_LAYOUTS="a.odb b.odb c.odb"``, and take the mean of the separate
-   fits, which it writes to ``build/checks/rc/study/layer_rc_mean.tcl``, as the table. A
-   layer whose spread stays well above the fits' standard error moves with the layouts,
-   and no single value will follow it closer than that.
+#. After the first route, and after any change to the supply grid, run ``make check-rc``.
+   If every layer and both wire kinds are within 5%, the table stays. A new grid alone
+   moved M6 by 6.8% on this block.
+#. Otherwise refit one layout at a time. Route the next layout with the fit of the first,
+   and the one after it with the mean of the fits of the two. Then run
+   ``make rc-study RC_LAYOUTS="a.odb b.odb c.odb"`` and take the mean of the three
+   separate fits, which it writes to ``build/checks/rc/study/layer_rc_mean.tcl``, as the
+   table. Each layout must pass ``make check-rc`` against the table it was routed with. A
+   single fit is not enough even on layouts of one grid, because the layers with the
+   least wire (M6 and M7 here) spread by more than 5% over four such layouts, about twice
+   the standard error of one fit. A layer whose spread stays well above twice the fits'
+   standard error moves with the layouts, and no single value will follow it closer than
+   that.
 #. Run a timing-only sign-off on the routed layout and
    ``make check-slack SIGNOFF_TIMING=<run>/timing/func``. Each line gives the smallest
    margin that covers its stage. Set each margin at or above it, with a few picoseconds in
@@ -200,9 +203,10 @@ measurements as follows.
    (Sign-off closure, section "Slack correlation and stage margins"). The placement
    margin is also bounded by the SLVT limit of 25%, which a margin of 140 ps broke with
    32.8% of the placed cells.
-#. Measure again after any change to the clock tree, the RC table or hold repair, since
-   each moves the optimism. Balancing the trees took the placement's from 139.8 ps to
-   29.3 ps.
+#. Measure again after any change to the clock tree, the supply grid, the RC table or
+   hold repair, since each moves the optimism. Balancing the trees took the placement's
+   from 139.8 ps to 29.3 ps, and on the layout of signoff-4, after the new grid and the
+   refit, it is 41.5 ps.
 
 Other findings
 --------------
@@ -210,7 +214,7 @@ Other findings
 - A via stack's V5 is a single cut in this kit, whatever the grid's via options, so a
   narrow macro (``fakeregfile_64x64``, 8.36 um) fed through one stack a pin drops too
   much. The M9 pitch is set so that each net crosses every such pin at least twice, with
-  the two nets' straps 1 um apart for M9.S.8 (runs/supply_grid.rst).
+  the two nets' straps 1 um apart for M9.S.8 (Supply grid at the register files).
 - Vias and fill left on a strap remnant beside a macro grid break M8.S.5, and the DRC deck
   runs on a sample of windows only, so such remnants are removed by script after the grid
   is built rather than found by the deck.
