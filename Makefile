@@ -181,10 +181,15 @@ final-picture: $(FINAL_DIR)/kernite_rqt.png
 # sign-off of the finished layout, whole or its timing alone; RECORD=1 adds the run to the record
 SIGNOFF_CONFIG := signoff/kernite_rqt.toml
 # the own checks run on the same layout whatever the verdict, and the target fails if either does;
-# RELEASE=1 adds the release bars and faults
+# RELEASE=1 adds the release bars and faults. The sign-off command leaves its own folders out of a
+# fault's copy, so a release first times the layout and keeps the timing where a fault can read it.
+RELEASE_TIMING := build/checks/slack/timing
+RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out $(CHECK_DIR)/slack/signoff \
+	&& rm -rf $(RELEASE_TIMING) && cp -rp $(CHECK_DIR)/slack/signoff/timing/func $(RELEASE_TIMING) || status=1;
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
 signoff: final views
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
+	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff_timing

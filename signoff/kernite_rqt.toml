@@ -104,7 +104,8 @@ needs = ["build/flow/final/kernite_rqt.odb", "build/flow/final/kernite_rqt.def",
     "build/flow/views/kernite_rqt.lef", "build/flow/views/kernite_rqt_slow.lib", "build/flow/views/kernite_rqt_typical.lib",
     "build/flow/views/kernite_rqt_fast.lib", "build/flow/views/kernite_rqt_func.sdc", "build/flow/views/kernite_rqt_shift.sdc"]
 
-# these two need a routed layout, a whole sign-off run and the fitted RC table in use
+# these two need a routed layout and the fitted RC table in use, and the second the timing that
+# make signoff RELEASE=1 keeps in build/checks/slack/timing
 [[fault]]
 name = "rc_table_off"
 build = "python3 tests/faults/rc_table_off.py build/flow/tech/rc.tcl"
@@ -115,10 +116,12 @@ release = true
 
 [[fault]]
 name = "slack_optimistic"
-build = "python3 tests/faults/slack_shift.py build/signoff/kernite_rqt/timing/func"
-command = "make check-slack"
+build = "python3 tests/faults/slack_shift.py build/checks/slack/timing"
+command = "make check-slack SIGNOFF_TIMING=build/checks/slack/timing"
 says = "FAIL grt setup margin"
-needs = ["build/flow/placed.odb", "build/flow/cts.odb", "build/flow/grt.odb", "build/flow/grt.guide", "build/signoff/kernite_rqt/timing/func"]
+needs = ["build/flow/placed.odb", "build/flow/cts.odb", "build/flow/grt.odb", "build/flow/grt.guide",
+    "build/checks/slack/timing/SS/sta.tsv", "build/checks/slack/timing/TT/sta.tsv",
+    "build/checks/slack/timing/FF/sta.tsv"]
 release = true
 
 [[allow]]
