@@ -142,6 +142,17 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,314
      - signoff_4.rst: SIGNOFF PASS, every own check passes
+   * - release-1.0
+     - ed168ac
+     - 2
+     - release sign-off
+     - +44.0
+     - 0
+     - +9.6
+     - 0
+     - 0 / 0
+     - 9,314
+     - release_1.0.rst: SIGNOFF PASS with the release bars, six fault tests, views built
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

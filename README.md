@@ -13,7 +13,10 @@ valid/ready stream on each of its west and east edges and an AXI4-Lite slave at 
 Release 1.0 is signed off: the whole sign-off of commit 8a8244a, run from a clean checkout
 with an empty build folder (`make signoff RECORD=1`, run `signoff-4`), ends in
 SIGNOFF PASS, and every own check passes on the same layout (runs/signoff_4.rst). The
-figures below come from that run unless the source says otherwise.
+release run of commit ed168ac (`make signoff RELEASE=1`, from a clean checkout, with the
+release bars and all six fault tests) rebuilt the same layout and the hand-off views and
+also ends in SIGNOFF PASS (runs/release_1.0.rst). Later commits change only documents and
+records. The figures below come from those runs unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
