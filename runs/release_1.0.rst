@@ -53,7 +53,7 @@ Own checks on the same build:
      - every stage margin covers its optimism, placement 50 ps against 41.5 ps; global-route
        slack within 25 ps of sign-off at all 500 worst endpoints
    * - ``check-views``
-     - 60 of 60 items pass, the largest difference between a timing model and the block
+     - 59 of 59 items pass, the largest difference between a timing model and the block
        0.55 ps
 
 Hand-off views
