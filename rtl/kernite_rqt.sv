@@ -1,7 +1,7 @@
 module kernite_rqt
   import kernite_pkg::*;
 #(
-  parameter int SAMPLES_PER_CYCLE = 2
+  parameter int SAMPLES_PER_CYCLE = `ifdef KERNITE_SAMPLES_PER_CYCLE `KERNITE_SAMPLES_PER_CYCLE `else 2 `endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
