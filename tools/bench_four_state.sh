@@ -3,9 +3,12 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench_poppy
+design=${DESIGN:-design.json}
+out=build/bench_poppy/$(basename "$design" .json)
 mkdir -p "$out"
-mapfile -t runs < <(python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]')
+mapfile -t runs < <(python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+# the design description's defines, NAME=VALUE
+mapfile -t defines < <(python3 -c 'import json, sys; [print(f"+define+{k}={v}") for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
 
 passed=0
 failed=0
@@ -13,7 +16,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     log=$out/$name.log
     # shellcheck disable=SC2086
-    poppy sim -f tb/files.f --top kernite_rqt_tb --seed 1 --threads 2 --build-threads 2 $run +period_ns=1 > "$log" 2>&1
+    poppy sim "${defines[@]}" -f tb/files.f --top kernite_rqt_tb --seed 1 --threads 2 --build-threads 2 $run +period_ns=1 > "$log" 2>&1
     code=$?
     if [[ $code -eq 0 && $(tail -n 1 "$log") == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
         passed=$((passed + 1))

@@ -25,7 +25,8 @@ cp -r "$build/synth/stages" "$work/in/stages"
 sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n' | sed "s@^@$root/@")
 libs=$(python3 -c "import json; t = json.load(open('$build/tech/tech.json')); print(' '.join(t['libs_slow'] + t['macro_libs']))")
 lib_options=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
-gatesyn ref --top kernite_rqt $lib_options --remove-port scan_out \
+define_options=$(for define in ${DEFINES:-}; do printf -- '-D %s ' "$define"; done)
+gatesyn ref --top kernite_rqt $lib_options $define_options --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/reference.v" $sources
 echo "findings: $(wc -l < "$work/findings.txt")"
 cut -d' ' -f1 "$work/findings.txt" | sort | uniq -c

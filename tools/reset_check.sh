@@ -3,8 +3,10 @@ set -u -o pipefail
 
 out=${CHECK_DIR:-build/checks}/reset
 platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
-synth=build/flow/synth/kernite_rqt.v
-final=build/flow/final/kernite_rqt.v
+build=${BUILD_DIR:-build/flow}
+design=${DESIGN:-design.json}
+synth=$build/synth/kernite_rqt.v
+final=$build/final/kernite_rqt.v
 failed=0
 mkdir -p "$out"
 
@@ -24,11 +26,13 @@ simulate() {
 }
 
 # rtl
-if ! rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); then
-    echo "FAIL rtl: no file list in design.json"
+if ! rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+    echo "FAIL rtl: no file list in $design"
     exit 1
 fi
-simulate rtl $rtl tb/models/*.v
+defines=$(python3 -c 'import json, sys; print(" ".join(f"+define+{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' "$design")
+# shellcheck disable=SC2086
+simulate rtl $defines $rtl tb/models/*.v
 
 # netlists with the kit's cell models, timing off
 if ! python3 scripts/cell_models.py --platform "$platform" --out "$out/cells.v" > "$out/cells.log" 2>&1; then

@@ -3,10 +3,11 @@ set -u -o pipefail
 
 out=${CHECK_DIR:-build/checks}/scan
 platform=${PLATFORM:-$FLOW_HOME/platforms/asap7}
-placed_db=build/flow/placed.odb
+build=${BUILD_DIR:-build/flow}
+placed_db=$build/placed.odb
 placed=$out/placed.v
-final=build/flow/final/kernite_rqt.v
-chains=build/flow/scan_chains.txt
+final=$build/final/kernite_rqt.v
+chains=$build/scan_chains.txt
 mkdir -p "$out"
 
 # netlist of the placed database, written again whenever the database is newer

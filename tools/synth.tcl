@@ -1,5 +1,6 @@
-lassign $argv tech_file rc_file file_list sdc_file out_dir threads samples_per_cycle
-if {$samples_per_cycle eq ""} { set samples_per_cycle 2 }
+# the arguments after the thread count are the configuration's defines, NAME=VALUE
+lassign $argv tech_file rc_file file_list sdc_file out_dir threads
+set defines [lrange $argv 6 end]
 source $tech_file
 set_thread_count $threads
 
@@ -27,6 +28,7 @@ foreach line [split [read $list] \n] {
 close $list
 set include_options {}
 foreach dir $includes { lappend include_options -include $dir }
+foreach define $defines { lappend include_options -define $define }
 
 # registers stay as written, for the equivalence check and the scan swap
 set_design_rules -same_polarity
@@ -35,7 +37,7 @@ set_keep_registers
 
 # modules are optimised across their borders but name their cells, which sizes the floorplan's bands
 set_keep_hierarchy -all -across
-read_rtl -top kernite_rqt -parameter SAMPLES_PER_CYCLE=$samples_per_cycle {*}$include_options {*}$sources
+read_rtl -top kernite_rqt {*}$include_options {*}$sources
 link_design
 
 read_sdc -read_dir /opt/signoff $sdc_file
