@@ -4,24 +4,32 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-BUILD_DIR := build/flow
+# the configuration: release 1.0 (kernite_rqt) or the derivative at four samples per cycle (kernite_rqt_8k);
+# each has its build folder, design description, defines, view name and sign-off configuration
+CONFIGS := kernite_rqt kernite_rqt_8k
+CONFIG ?= kernite_rqt
+ifeq ($(filter $(CONFIG),$(CONFIGS)),)
+$(error CONFIG is $(CONFIG); it must be one of $(CONFIGS))
+endif
+include flow/config/$(CONFIG).mk
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+
 TECH_DIR  := $(BUILD_DIR)/tech
 LOG_DIR   := $(BUILD_DIR)/logs
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
-SAMPLES_PER_CYCLE ?= 2
 SDC       := constraints/func.sdc
 
 # the thread count is fixed, so runs compare and stay within their share of the machine
 THREADS := 4
 
-export BUILD_DIR TECH_DIR THREADS SDC
+export CONFIG BUILD_DIR CHECK_DIR TECH_DIR THREADS SDC DESIGN DEFINES VIEW_CELL
 export NETLIST := $(BUILD_DIR)/synth/kernite_rqt.v
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n')
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk
 
-.PHONY: all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
+.PHONY: signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
 	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci clean-flow FORCE
 
 all: report picture check-floorplan
@@ -41,17 +49,17 @@ $(TECH_DIR)/tech.tcl: $(BUILD_DIR)/tech.hash
 tech: $(TECH_DIR)/tech.tcl
 
 # synthesis
-$(BUILD_DIR)/samples_per_cycle.txt: FORCE
+$(BUILD_DIR)/defines.txt: FORCE
 	@mkdir -p $(dir $@)
-	@echo $(SAMPLES_PER_CYCLE) > $@.new
+	@echo $(DEFINES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/samples_per_cycle.txt | $(TECH_DIR)/tech.tcl
+$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt | $(TECH_DIR)/tech.tcl
 	@test -f $(FILE_LIST) || { echo "no $(FILE_LIST)"; exit 1; }
-	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/samples_per_cycle.txt)
+	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt)
 $(NETLIST): $(BUILD_DIR)/synth.hash
 	@mkdir -p $(dir $@) $(LOG_DIR)
-	$(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(SAMPLES_PER_CYCLE) 2>&1 | tee $(LOG_DIR)/synth.log
+	$(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
 synth: $(NETLIST)
 
 # layout stages, each from the database of the one before
@@ -129,26 +137,27 @@ VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS_WORK := $(BUILD_DIR)/views_work
 CORNERS := slow typical fast
 MODES := func shift
-VIEWS = $(addprefix $(VIEWS_DIR)/kernite_rqt,.gds .lef .v) \
-	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/kernite_rqt_$(corner).lib $(VIEWS_DIR)/kernite_rqt_$(corner).spef) \
-	$(foreach mode,$(MODES),$(VIEWS_DIR)/kernite_rqt_$(mode).sdc) \
+# every view names the cell $(VIEW_CELL), so both configurations' views can sit in one library
+VIEWS = $(addprefix $(VIEWS_DIR)/$(VIEW_CELL),.gds .lef .v .def) \
+	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(VIEW_CELL)_$(corner).lib $(VIEWS_DIR)/$(VIEW_CELL)_$(corner).spef) \
+	$(foreach mode,$(MODES),$(VIEWS_DIR)/$(VIEW_CELL)_$(mode).sdc) \
 	$(addprefix $(VIEWS_DIR)/tech/,tech.json tech.tcl rc.tcl)
 export VIEWS_WORK
 
 $(VIEWS_WORK)/undriven.sdc: $(SDC) $(FINAL_DIR)/kernite_rqt.def
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $(SDC) > $@
-$(VIEWS_DIR)/kernite_rqt.lef $(VIEWS_DIR)/kernite_rqt.v &: $(FINAL_DIR)/kernite_rqt.def flow/views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEWS_DIR)/$(VIEW_CELL).v $(VIEWS_DIR)/$(VIEW_CELL).def &: $(FINAL_DIR)/kernite_rqt.def flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOG_DIR)
 	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
-$(VIEWS_DIR)/kernite_rqt_%.lib $(VIEWS_DIR)/kernite_rqt_%.spef: $(VIEWS_WORK)/undriven.sdc $(TECH_DIR)/tech.tcl flow/views_corner.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(VIEW_CELL)_%.lib $(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(VIEWS_WORK)/undriven.sdc $(TECH_DIR)/tech.tcl flow/views_corner.tcl $(FLOW_COMMON)
 	CORNER=$* $(PNR_RUN) flow/views_corner.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
-$(VIEWS_DIR)/kernite_rqt_%.sdc: constraints/%.sdc $(FINAL_DIR)/kernite_rqt.def $(TECH_DIR)/tech.tcl flow/views_mode.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(VIEW_CELL)_%.sdc: constraints/%.sdc $(FINAL_DIR)/kernite_rqt.def $(TECH_DIR)/tech.tcl flow/views_mode.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_WORK)
 	MODE=$* $(PNR_RUN) flow/views_mode.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
-$(VIEWS_DIR)/kernite_rqt.gds: $(FINAL_DIR)/kernite_rqt.gds
+$(VIEWS_DIR)/$(VIEW_CELL).gds: $(FINAL_DIR)/kernite_rqt.gds flow/rename_gds.py
 	@mkdir -p $(dir $@)
-	cp $< $@
+	klayout -zz -r flow/rename_gds.py -rd in_file=$< -rd out_file=$@ -rd top_name=$(VIEW_CELL) 2>&1 | tee $(LOG_DIR)/views_gds.log
 $(VIEWS_DIR)/tech/%: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(dir $@)
 	cp $(TECH_DIR)/$* $@
@@ -170,7 +179,7 @@ check-views:
 	done
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
 		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(MODES),--mode $(mode)) \
-		--tables $(VIEWS_TABLES)
+		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL)
 
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl
@@ -178,21 +187,23 @@ $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl
 	convert $(FINAL_DIR)/kernite_rqt_full.png -colors 16 -strip PNG8:$@
 final-picture: $(FINAL_DIR)/kernite_rqt.png
 
-# sign-off of the finished layout, whole or its timing alone; RECORD=1 adds the run to the record
-SIGNOFF_CONFIG := signoff/kernite_rqt.toml
+# sign-off of the finished layouts, whole or their timing alone; RECORD=1 adds the runs to the record.
+# make signoff signs off every configuration, one after the other; signoff-config the one named by CONFIG.
 # the own checks run on the same layout whatever the verdict, and the target fails if either does;
 # RELEASE=1 adds the release bars and faults. The sign-off command leaves its own folders out of a
 # fault's copy, so a release first times the layout and keeps the timing where a fault can read it.
-RELEASE_TIMING := build/checks/slack/timing
+RELEASE_TIMING := $(CHECK_DIR)/slack/timing
 RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out $(CHECK_DIR)/slack/signoff \
 	&& rm -rf $(RELEASE_TIMING) && cp -rp $(CHECK_DIR)/slack/signoff/timing/func $(RELEASE_TIMING) || status=1;
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
-signoff: final views
+signoff:
+	status=0; for config in $(CONFIGS); do $(MAKE) CONFIG=$$config signoff-config || status=1; done; exit $$status
+signoff-config: final views
 	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; exit $$status
 signoff-timing: final
-	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff_timing
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff_timing/$(CONFIG)
 
 # continuous integration, through placement and its checks
 check-tools:
@@ -252,8 +263,6 @@ clean-flow:
 # own checks of what sign-off does not measure
 .PHONY: check-reset check-scan check-slvt check-rc check-slack rc-extract rc-table rc-study
 
-CHECK_DIR := build/checks
-
 check-reset:
 	tools/reset_check.sh
 
@@ -305,7 +314,7 @@ rc-study:
 		$(foreach table,$(RC_EARLIER),--earlier $(table)) | tee $(RC_STUDY_DIR)/report.txt
 
 # endpoint slack of each stage against sign-off
-SIGNOFF_TIMING ?= build/signoff/kernite_rqt/timing/func
+SIGNOFF_TIMING ?= build/signoff/$(CONFIG)/timing/func
 SLACK_DIR := $(CHECK_DIR)/slack/stages
 SLACK_STAGES := place:placed cts:cts grt:grt
 

@@ -9,15 +9,21 @@ import sys
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "rd_out", "rdata_out"}
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings and then the configuration's, which may replace them."""
     settings = {}
+    for path in paths:
+        read_settings_file(path, settings)
+    return settings
+
+
+def read_settings_file(path, settings):
     text = open(path).read()
     for match in re.finditer(r"^set flow\((\w+)\)\s+(\{.*?\}|\S+)", text, re.M | re.S):
         value = match.group(2)
         if value.startswith("{"):
             value = value[1:-1].split()
         settings[match.group(1)] = value
-    return settings
 
 
 def read_lef_sizes(paths):
@@ -159,18 +165,22 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--floorplan", help="DEF right after the scan swap, for the utilization at floorplan")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "settings.tcl"))
+    parser.add_argument("--config", default=os.environ.get("CONFIG", "kernite_rqt"),
+                        help="the configuration, whose flow/config/NAME.tcl holds its outline")
     parser.add_argument("--tech", help="tech.json of the technology set-up")
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"))
     args = parser.parse_args()
     build = os.path.dirname(os.path.abspath(args.def_file))
     floorplan_def = args.floorplan or os.path.join(build, "scan_swap.def")
     tech_file = args.tech or os.path.join(build, "tech", "tech.json")
-    for path in (args.def_file, floorplan_def, args.settings, tech_file):
+    config_settings = os.path.join(os.path.dirname(os.path.abspath(args.settings)), "config", f"{args.config}.tcl")
+    for path in (args.def_file, floorplan_def, args.settings, config_settings, tech_file):
         if not os.path.isfile(path):
             print(f"FAIL inputs: {path} is missing")
             return 1
 
-    settings = read_settings(args.settings)
+    settings = read_settings([args.settings, config_settings])
+    print(f"configuration {args.config}")
     tech = json.load(open(tech_file))
     sizes, lef_pins = read_lef_sizes(tech["cell_lefs"] + tech["macro_lefs"])
     placed = read_def(args.def_file)

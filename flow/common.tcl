@@ -57,6 +57,18 @@ proc save_stage {name} {
     write_def $::build/$name.def
 }
 
+# replaces the design's name in a written view, line by line; a view without the line fails
+proc rename_design_in {path pattern replacement} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set count [regsub -all -line -- $pattern $text $replacement text]
+    if {$count == 0} { error "rename_design_in: no line of $path matches $pattern" }
+    set out [open $path w]
+    puts -nonewline $out $text
+    close $out
+}
+
 proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }

@@ -35,9 +35,33 @@ foreach band [concat $flow(bands) top] {
     puts [format "floorplan: band %-9s cells %9.1f um2 macros %7.1f um2" $band $cell_area($band) $macro_area($band)]
 }
 
-# fixed outline, core inside a margin
+# the outline by the plan's rule for this netlist: core of the cells and macros at the starting
+# utilization, on whole rows and columns, die twice as wide as tall with the core margin around
 set margin $flow(core_margin)
-lassign $flow(die) die_width die_height
+set core_area [expr {($cells + $macros) / $flow(utilization)}]
+set aspect $flow(aspect)
+set sum [expr {2.0 * $margin * (1.0 + $aspect)}]
+set rule_height [expr {($sum + sqrt($sum * $sum - 4.0 * $aspect * (4.0 * $margin * $margin - $core_area))) / (2.0 * $aspect)}]
+set best 1e9
+set steps [expr {($rule_height - 2.0 * $margin) / $flow(row_step)}]
+foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
+    set rows_height [expr {$flow(row_step) * $count}]
+    set rows_width [expr {$flow(column_step) * round($core_area / $rows_height / $flow(column_step))}]
+    set error [expr {abs(($rows_width + 2.0 * $margin) / ($rows_height + 2.0 * $margin) - $aspect)}]
+    if {$error < $best} {
+        set best $error
+        set rule_die [list [expr {$rows_width + 2.0 * $margin}] [expr {$rows_height + 2.0 * $margin}]]
+    }
+}
+puts [format "floorplan: outline by the rule for this netlist %.3f x %.3f um" {*}$rule_die]
+
+# the configuration's fixed outline, core inside the margin; until it is fixed, the rule's
+if {[info exists flow(die)]} {
+    lassign $flow(die) die_width die_height
+} else {
+    puts "floorplan: no fixed outline in this configuration's settings, so the rule's is used"
+    lassign $rule_die die_width die_height
+}
 set core_width [expr {$die_width - 2.0 * $margin}]
 set core_height [expr {$die_height - 2.0 * $margin}]
 set core_left $margin

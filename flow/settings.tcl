@@ -1,5 +1,4 @@
-# floorplan, outline fixed at the RTL freeze
-set flow(die) {223.344 111.780}
+# floorplan; each configuration fixes its outline in flow/config/NAME.tcl
 set flow(utilization) 0.53
 set flow(aspect) 2.0
 set flow(core_margin) 2.16
@@ -64,3 +63,6 @@ set flow(chains) 16
 set flow(config_chain) 15
 set flow(chain_balance) 0.10
 set flow(scan_en_fanout) 24
+
+# the configuration's own settings, which may replace any of the above
+source [file join [file dirname [info script]] config $::env(CONFIG).tcl]

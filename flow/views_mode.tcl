@@ -19,12 +19,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # the writer names the slow library in each driving cell, which the other corners lack
-set written $::env(VIEWS_WORK)/kernite_rqt_$mode.sdc
+set cell $::env(VIEW_CELL)
+set written $::env(VIEWS_WORK)/${cell}_$mode.sdc
 write_sdc $written
 set in [open $written]
 set text [read $in]
 close $in
 regsub -all -- {-library \S+ } $text {} text
-set out [open $views/kernite_rqt_$mode.sdc w]
+set out [open $views/${cell}_$mode.sdc w]
 puts -nonewline $out $text
 close $out

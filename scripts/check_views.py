@@ -640,14 +640,16 @@ def main():
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--tables", help="folder for the tables that the integration notes include")
+    parser.add_argument("--cell", default="kernite_rqt", help="the cell name that every view carries")
     args = parser.parse_args()
+    cell = args.cell
 
     report = Report()
     rows, insertion = [], []
-    needed = [args.def_path, args.sdc, os.path.join(args.views, "kernite_rqt.lef")]
-    needed += [os.path.join(args.views, f"kernite_rqt_{mode}.sdc") for mode in args.mode]
+    needed = [args.def_path, args.sdc, os.path.join(args.views, f"{cell}.lef")]
+    needed += [os.path.join(args.views, f"{cell}_{mode}.sdc") for mode in args.mode]
     for corner in args.corner:
-        needed.append(os.path.join(args.views, f"kernite_rqt_{corner}.lib"))
+        needed.append(os.path.join(args.views, f"{cell}_{corner}.lib"))
         needed += [os.path.join(args.block, corner, name) for name in
                    ("nominal_ports.json", "derated_ports.json", "nominal_latency.tsv")]
     missing = [path for path in needed if not os.path.isfile(path)]
@@ -659,7 +661,7 @@ def main():
     try:
         load = sdc_load(args.sdc)
         for corner in args.corner:
-            model = model_arcs(os.path.join(args.views, f"kernite_rqt_{corner}.lib"), load)
+            model = model_arcs(os.path.join(args.views, f"{cell}_{corner}.lib"), load)
             folder = os.path.join(args.block, corner)
             ports = port_directions(os.path.join(folder, "nominal_ports.json"))
             # the model's setup and hold carry the block's derates, and its delays are nominal
@@ -669,10 +671,10 @@ def main():
             block.update({key: value for key, value in nominal.items() if key[1] in ("late", "early")})
             latency = block_latency(os.path.join(folder, "nominal_latency.tsv"))
             check_timing(report, corner, model, block, latency, rows, insertion)
-        check_abstract(report, os.path.join(args.views, "kernite_rqt.lef"), args.def_path)
+        check_abstract(report, os.path.join(args.views, f"{cell}.lef"), args.def_path)
         layout_pins = parse_def(args.def_path)[1]
         for mode in args.mode:
-            check_constraints(report, mode, os.path.join(args.views, f"kernite_rqt_{mode}.sdc"), layout_pins)
+            check_constraints(report, mode, os.path.join(args.views, f"{cell}_{mode}.sdc"), layout_pins)
     except Unreadable as error:
         report.line(False, f"unreadable: {error}")
         sys.exit(1)

@@ -5,7 +5,8 @@ import subprocess
 import sys
 
 # two bad copies of the placed DEF, each of which must fail its own check: one west pin moved
-# to the north edge, and a die 10 um wider than the fixed outline
+# to the north edge, and a die 10 um wider than the fixed outline; and the placed DEF itself held
+# to every other configuration's outline, which it must fail too
 placed, bad = sys.argv[1], sys.argv[2]
 build = os.path.dirname(os.path.abspath(placed))
 checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "check_floorplan.py")
@@ -22,14 +23,21 @@ if not pin:
 moved = text[:pin.start()] + f"{pin.group(1)}{(int(die.group(1)) + int(die.group(3))) // 2} {top}{pin.group(4)}" + text[pin.end():]
 wider = text[:die.start(3)] + str(int(die.group(3)) + 10 * units) + text[die.end(3):]
 
-cases = [("moved pin", moved, "FAIL pin sides", "coef_data[0]", True),
-         ("wider die", wider, "FAIL die outline", "against the fixed", False)]
+config = os.environ.get("CONFIG", "kernite_rqt")
+configs = os.path.join(os.path.dirname(checker), "config")
+others = sorted(name[:-4] for name in os.listdir(configs) if name.endswith(".tcl") and name[:-4] != config)
+if not others:
+    sys.exit("floorplan_bad: no other configuration in flow/config")
+cases = [("moved pin", moved, "FAIL pin sides", "coef_data[0]", True, config),
+         ("wider die", wider, "FAIL die outline", "against the fixed", False, config)]
+cases += [(f"outline of {other}", text, "FAIL die outline", "against the fixed", False, other) for other in others]
 missed = 0
-for name, content, line, detail, alone in cases:
+for name, content, line, detail, alone, held_to in cases:
     with open(bad, "w") as handle:
         handle.write(content)
     result = subprocess.run([sys.executable, checker, bad, "--floorplan", os.path.join(build, "scan_swap.def"),
-                             "--tech", os.path.join(build, "tech", "tech.json")], capture_output=True, text=True)
+                             "--tech", os.path.join(build, "tech", "tech.json"), "--config", held_to],
+                            capture_output=True, text=True)
     failed = [row for row in result.stdout.splitlines() if row.startswith("FAIL ")]
     caught = [row for row in failed if row.startswith(line) and detail in row]
     if result.returncode == 1 and caught and (not alone or len(failed) == 1):

@@ -1,0 +1,6 @@
+# release 1.0: two samples per cycle, the RTL's default
+BUILD_DIR := build/flow
+CHECK_DIR := build/checks
+DESIGN := design.json
+DEFINES :=
+VIEW_CELL := kernite_rqt

@@ -1,0 +1,6 @@
+# the derivative: four samples per cycle, set by the define that its design description gives
+BUILD_DIR := build/flow_8k
+CHECK_DIR := build/checks_8k
+DESIGN := designs/kernite_rqt_8k.json
+DEFINES := KERNITE_SAMPLES_PER_CYCLE=4
+VIEW_CELL := kernite_rqt_8k

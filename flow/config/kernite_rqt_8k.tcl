@@ -1,0 +1,1 @@
+# the derivative at four samples per cycle; its outline is fixed here once derived
