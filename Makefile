@@ -43,9 +43,9 @@ endef
 
 # technology set-up
 $(BUILD_DIR)/tech.hash: FORCE
-	$(call hash_inputs,flow/techsetup.py flow/layer_rc_fitted.tcl $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl)
+	$(call hash_inputs,flow/techsetup.py $(RC_TABLE) $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl)
 $(TECH_DIR)/tech.tcl: $(BUILD_DIR)/tech.hash
-	python3 flow/techsetup.py --platform $(PLATFORM) --out $(TECH_DIR)
+	python3 flow/techsetup.py --platform $(PLATFORM) --out $(TECH_DIR) --rc-table $(RC_TABLE)
 tech: $(TECH_DIR)/tech.tcl
 
 # synthesis
@@ -288,7 +288,7 @@ check-rc: rc-extract
 	$(RC_FIT) --write $(RC_DIR)/layer_rc_fitted.tcl
 
 rc-table: rc-extract
-	$(RC_FIT) --write flow/layer_rc_fitted.tcl --fit-only
+	$(RC_FIT) --write $(RC_TABLE) --fit-only
 
 # one fit over the nets of several routed layouts, against their separate fits and the table in use
 RC_LAYOUTS ?=
@@ -309,7 +309,7 @@ rc-study:
 			|| { rm -f $$out/routed.def $$out/routed.spef; echo "FAIL extraction: see $$out/extract.log"; exit 1; }; \
 	done
 	@mkdir -p $(RC_STUDY_DIR)
-	python3 scripts/rc_study.py --committed flow/layer_rc_fitted.tcl --platform-rc $(PLATFORM)/setRC.tcl --write $(RC_STUDY_DIR) \
+	python3 scripts/rc_study.py --committed $(RC_TABLE) --platform-rc $(PLATFORM)/setRC.tcl --write $(RC_STUDY_DIR) \
 		$(foreach name,$(basename $(notdir $(RC_LAYOUTS))),--layout $(name) $(RC_DIR)/$(name)/routed.def $(RC_DIR)/$(name)/routed.spef) \
 		$(foreach table,$(RC_EARLIER),--earlier $(table)) | tee $(RC_STUDY_DIR)/report.txt
 

@@ -87,6 +87,37 @@ foreach remnant $remnants {
 }
 puts "powergrid: [llength $remnants] strap remnants beside macro grids, $removed vias and fills removed"
 
+# M9 straps of each net over every supply pin of each register file, fewest per macro
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+    set transform [$inst getTransform]
+    set counts {}
+    foreach net {VDD VSS} {
+        set straps {}
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} { lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] }
+            }
+        }
+        set fewest ""
+        foreach mpin [[[$inst getMaster] findMTerm $net] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                set rect [odb::Rect]
+                $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+                $transform apply $rect
+                set count 0
+                foreach strap $straps {
+                    lassign $strap left right bottom top
+                    if {$left >= [$rect xMin] && $right <= [$rect xMax] && $bottom <= [$rect yMin] && $top >= [$rect yMax]} { incr count }
+                }
+                if {$fewest eq "" || $count < $fewest} { set fewest $count }
+            }
+        }
+        lappend counts "$net $fewest"
+    }
+    puts "powergrid: [$inst getName] M9 straps over each supply pin, fewest: [join $counts {, }]"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

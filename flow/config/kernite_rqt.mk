@@ -4,3 +4,4 @@ CHECK_DIR := build/checks
 DESIGN := design.json
 DEFINES :=
 VIEW_CELL := kernite_rqt
+RC_TABLE := flow/layer_rc_fitted.tcl

@@ -4,3 +4,4 @@ CHECK_DIR := build/checks_8k
 DESIGN := designs/kernite_rqt_8k.json
 DEFINES := KERNITE_SAMPLES_PER_CYCLE=4
 VIEW_CELL := kernite_rqt_8k
+RC_TABLE := flow/layer_rc_fitted_8k.tcl
