@@ -179,7 +179,7 @@ check-views:
 	done
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
 		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(MODES),--mode $(mode)) \
-		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL)
+		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL) --settings flow/config/$(CONFIG).tcl
 
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl

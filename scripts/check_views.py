@@ -7,6 +7,7 @@ import json
 import os
 import re
 import sys
+from collections import Counter
 
 # model against block, in ps; the model's figure is read off its tables at the undriven pin
 TOLERANCE_PS = 1.0
@@ -186,8 +187,7 @@ def pins_of(group):
             yield from pins_of(child)
 
 
-def model_arcs(path, load):
-    library = parse_liberty(path)
+def model_arcs(library, path, load):
     if library.attributes.get("time_unit") != "1ps" or library.complex.get("capacitive_load_unit") != [["1", "fF"]]:
         raise Unreadable(f"{path}: units other than ps and fF")
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
@@ -373,7 +373,9 @@ def parse_lef(path):
         if head == "UNITS":
             inside.append("UNITS")
         elif head == "MACRO":
-            macro["name"] = words[1]
+            if len(words) != 2:
+                raise Unreadable(f"{where}: unparsed MACRO line")
+            macro.setdefault("names", []).append(words[1])
             inside.append("MACRO")
         elif head == "SIZE":
             macro["size"] = (float(words[1]), float(words[3]))
@@ -412,6 +414,8 @@ def parse_lef(path):
             closed = inside.pop()
             if closed == "PIN":
                 pin = None
+            elif closed == "MACRO":
+                macro.setdefault("ends", []).append(words[1] if len(words) > 1 else "")
         else:
             raise Unreadable(f"{where}: unparsed line {line.strip()[:40]!r}")
     if "size" not in macro:
@@ -438,6 +442,111 @@ def covered_area(boxes, size):
                 reach = high
         area += covered * (right - left)
     return area
+
+
+# names of the cell in the other views
+
+VERILOG_KEYWORDS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1", "assign", "parameter",
+                    "localparam", "defparam", "integer", "genvar"}
+VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|;|[^\s\\A-Za-z_;]+")
+
+
+def verilog_tops(path):
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", " ", open(path).read(), flags=re.S)
+    modules, masters = [], set()
+    module, head = None, True
+    for match in VERILOG_TOKEN.finditer(text):
+        token = match.group(0)
+        if module is None:
+            if token != "module":
+                raise Unreadable(f"{path}:{text.count(chr(10), 0, match.start()) + 1}: {token[:30]!r} outside a module")
+            module, head = "", False
+        elif module == "":
+            module = token.lstrip("\\")
+            modules.append(module)
+        elif token == ";":
+            head = True
+        elif head:
+            if token == "endmodule":
+                module = None
+                continue
+            if not re.match(r"[A-Za-z_\\]", token):
+                raise Unreadable(f"{path}:{text.count(chr(10), 0, match.start()) + 1}: unparsed statement at {token[:30]!r}")
+            if token not in VERILOG_KEYWORDS:
+                masters.add(token.lstrip("\\"))
+            head = False
+    if module is not None:
+        raise Unreadable(f"{path}: module {module} has no endmodule")
+    if not modules:
+        raise Unreadable(f"{path}: no module")
+    return [name for name in modules if name not in masters], len(modules)
+
+
+def def_designs(path):
+    designs = re.findall(r"^DESIGN\s+(.*?)\s*;", open(path).read(), re.M)
+    if not designs:
+        raise Unreadable(f"{path}: no DESIGN line")
+    return designs
+
+
+SPEF_HEADER_END = ("*NAME_MAP", "*POWER_NETS", "*GROUND_NETS", "*PORTS", "*D_NET", "*R_NET")
+
+
+def spef_designs(path):
+    designs = []
+    with open(path) as handle:
+        if not handle.readline().startswith("*SPEF"):
+            raise Unreadable(f"{path}: no *SPEF line")
+        for number, line in enumerate(handle, 2):
+            if line.startswith(SPEF_HEADER_END):
+                return designs
+            if line.split()[:1] == ["*DESIGN"]:
+                match = re.fullmatch(r'\*DESIGN\s+"([^"]*)"\s*', line)
+                if not match:
+                    raise Unreadable(f"{path}:{number}: unparsed *DESIGN line")
+                designs.append(match.group(1))
+    raise Unreadable(f"{path}: the header runs to the end of the file")
+
+
+# stream records: HEADER, ENDLIB, STRNAME and SNAME (the latter in both SREF and AREF)
+GDS_HEADER, GDS_ENDLIB, GDS_STRNAME, GDS_SNAME = 0x00, 0x04, 0x06, 0x12
+GDS_WANTED = {GDS_ENDLIB, GDS_STRNAME, GDS_SNAME}
+
+
+def gds_tops(path):
+    data = open(path, "rb").read()
+    if len(data) < 4 or data[2] != GDS_HEADER:
+        raise Unreadable(f"{path}: no HEADER record")
+    defined, referenced = [], set()
+    size, position = len(data), 0
+    while position + 4 <= size:
+        length, kind = data[position] << 8 | data[position + 1], data[position + 2]
+        if length < 4 or length & 1:
+            raise Unreadable(f"{path}: record of {length} bytes at byte {position}")
+        if kind in GDS_WANTED:
+            if kind == GDS_ENDLIB:
+                break
+            name = data[position + 4:position + length].rstrip(b"\0").decode("latin-1")
+            if kind == GDS_STRNAME:
+                defined.append(name)
+            else:
+                referenced.add(name)
+        position += length
+    else:
+        raise Unreadable(f"{path}: no ENDLIB record")
+    counts = Counter(defined)
+    twice = sorted(name for name, count in counts.items() if count > 1)
+    return [name for name in counts if name not in referenced], len(counts), twice
+
+
+def fixed_outline(path):
+    settings = re.findall(r"^\s*set\s+flow\(die\)\s+(.*?)\s*$", open(path).read(), re.M)
+    if not settings:
+        return None
+    match = re.fullmatch(r"\{\s*(\d+(?:\.\d*)?)\s+(\d+(?:\.\d*)?)\s*\}", settings[-1])
+    if len(settings) > 1 or not match:
+        raise Unreadable(f"{path}: flow(die) is not set once as {{WIDTH HEIGHT}}")
+    return float(match.group(1)), float(match.group(2))
 
 
 # checks
@@ -553,6 +662,83 @@ def check_abstract(report, lef_path, def_path):
         report.line(share > 0.9999, f"obstruction on {layer}: {100 * share:.2f}% of the die")
 
 
+def listed(names):
+    return ", ".join(names) or "none"
+
+
+def name_item(report, item, read):
+    try:
+        passed, found = read()
+    except (Unreadable, OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:
+        report.line(False, f"{item}: unreadable, {error}")
+        return
+    report.line(passed, f"{item}: {found}")
+
+
+def check_names(report, views, cell, corners):
+    base = os.path.join(views, cell)
+
+    def abstract():
+        macro = parse_lef(base + ".lef")[0]
+        names, ends = macro.get("names", []), macro.get("ends", [])
+        return names == [cell] and ends == [cell], f"MACRO {listed(names)}, END {listed(ends)}"
+
+    def netlist():
+        tops, count = verilog_tops(base + ".v")
+        return tops == [cell], f"top module {listed(tops)} of {count} modules"
+
+    def layout():
+        designs = def_designs(base + ".def")
+        return designs == [cell], f"DESIGN {listed(designs)}"
+
+    def stream():
+        tops, count, twice = gds_tops(base + ".gds")
+        found = f"top cell {listed(tops)} of {count} cells"
+        return tops == [cell] and not twice, found + (f", defined twice {listed(twice)}" if twice else "")
+
+    def parasitics(corner):
+        designs = spef_designs(f"{base}_{corner}.spef")
+        return designs == [cell], "*DESIGN " + listed(f'"{name}"' for name in designs)
+
+    name_item(report, f"LEF cell name {cell}", abstract)
+    name_item(report, f"netlist cell name {cell}", netlist)
+    name_item(report, f"DEF cell name {cell}", layout)
+    for corner in corners:
+        name_item(report, f"{corner} SPEF cell name {cell}", lambda: parasitics(corner))
+    name_item(report, f"GDS cell name {cell}", stream)
+
+
+def check_liberty_name(report, corner, library, cell):
+    name = library.args[0] if library.args else ""
+    cells = [group.args[0] if group.args else "" for group in library.find("cell")]
+    report.line(name == f"{cell}_{corner}" and cells == [cell],
+                f"{corner} Liberty cell name {cell}: library {name or 'unnamed'}, cell {listed(cells)}")
+
+
+def check_outline(report, lef_path, die, settings_path):
+    size = parse_lef(lef_path)[0]["size"]
+    fixed = fixed_outline(settings_path)
+    found = f"abstract {size[0]:g} x {size[1]:g} um, die {die[0]:g} x {die[1]:g} um"
+    if fixed is None:
+        report.line(False, f"outline: {found}, and {settings_path} fixes no outline (flow(die))")
+        return
+    same = all(abs(a - b) < 1e-3 and abs(a - c) < 1e-3 for a, b, c in zip(size, die, fixed))
+    report.line(same, f"outline: {found}, fixed {fixed[0]:g} x {fixed[1]:g} um in {settings_path}")
+
+
+def check_def_view(report, view_path, die, layout_pins):
+    size, pins = parse_def(view_path)
+    differ = sorted(name for name in set(pins) | set(layout_pins)
+                    if name not in pins or name not in layout_pins
+                    or any(pins[name][key] != layout_pins[name][key] for key in ("direction", "use", "net"))
+                    or not same_shapes(pins[name]["shapes"], layout_pins[name]["shapes"]))
+    same_die = all(abs(a - b) < 1e-3 for a, b in zip(size, die))
+    report.line(same_die and not differ,
+                f"DEF view against the layout: die {size[0]:g} x {size[1]:g} um against {die[0]:g} x {die[1]:g} um, "
+                f"{len(pins)} pins against {len(layout_pins)}, {len(differ)} differ"
+                + (f" ({listed(differ[:5])})" if differ else ""))
+
+
 SDC_COMMANDS = {"current_design", "create_clock", "set_propagated_clock", "set_clock_uncertainty", "set_input_delay",
                 "set_output_delay", "set_case_analysis", "set_timing_derate", "set_driving_cell", "set_load"}
 PORT_DELAY = re.compile(r"(set_input_delay|set_output_delay) -?[\d.]+ -clock \[get_clocks \{\w+\}\] -(min|max) "
@@ -641,27 +827,33 @@ def main():
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--tables", help="folder for the tables that the integration notes include")
     parser.add_argument("--cell", default="kernite_rqt", help="the cell name that every view carries")
+    parser.add_argument("--settings", required=True, help="the configuration's settings, whose flow(die) fixes the outline")
     args = parser.parse_args()
     cell = args.cell
 
     report = Report()
     rows, insertion = [], []
-    needed = [args.def_path, args.sdc, os.path.join(args.views, f"{cell}.lef")]
+    needed = [args.def_path, args.sdc, args.settings]
+    needed += [os.path.join(args.views, cell + suffix) for suffix in (".lef", ".v", ".def", ".gds")]
     needed += [os.path.join(args.views, f"{cell}_{mode}.sdc") for mode in args.mode]
     for corner in args.corner:
-        needed.append(os.path.join(args.views, f"{cell}_{corner}.lib"))
+        needed += [os.path.join(args.views, f"{cell}_{corner}{suffix}") for suffix in (".lib", ".spef")]
         needed += [os.path.join(args.block, corner, name) for name in
                    ("nominal_ports.json", "derated_ports.json", "nominal_latency.tsv")]
     missing = [path for path in needed if not os.path.isfile(path)]
     for path in missing:
         report.line(False, f"inputs: {path} is missing")
     if missing:
-        sys.exit(1)
+        fail(report)
 
+    check_names(report, args.views, cell, args.corner)
     try:
         load = sdc_load(args.sdc)
         for corner in args.corner:
-            model = model_arcs(os.path.join(args.views, f"{cell}_{corner}.lib"), load)
+            liberty = os.path.join(args.views, f"{cell}_{corner}.lib")
+            library = parse_liberty(liberty)
+            check_liberty_name(report, corner, library, cell)
+            model = model_arcs(library, liberty, load)
             folder = os.path.join(args.block, corner)
             ports = port_directions(os.path.join(folder, "nominal_ports.json"))
             # the model's setup and hold carry the block's derates, and its delays are nominal
@@ -672,15 +864,17 @@ def main():
             latency = block_latency(os.path.join(folder, "nominal_latency.tsv"))
             check_timing(report, corner, model, block, latency, rows, insertion)
         check_abstract(report, os.path.join(args.views, f"{cell}.lef"), args.def_path)
-        layout_pins = parse_def(args.def_path)[1]
+        die, layout_pins = parse_def(args.def_path)
+        check_outline(report, os.path.join(args.views, f"{cell}.lef"), die, args.settings)
+        check_def_view(report, os.path.join(args.views, f"{cell}.def"), die, layout_pins)
         for mode in args.mode:
             check_constraints(report, mode, os.path.join(args.views, f"{cell}_{mode}.sdc"), layout_pins)
     except Unreadable as error:
         report.line(False, f"unreadable: {error}")
-        sys.exit(1)
+        fail(report)
     except (ValueError, IndexError, KeyError) as error:
         report.line(False, f"unreadable: a view or report has an unexpected line ({type(error).__name__}: {error})")
-        sys.exit(1)
+        fail(report)
 
     if args.tables:
         with open(args.def_path, "rb") as handle:
@@ -688,9 +882,13 @@ def main():
         write_tables(args.tables, rows, insertion, layout)
         report.info(f"tables written to {args.tables}")
     if report.failures:
-        print(f"FAIL views: {report.failures} items")
-        sys.exit(1)
+        fail(report)
     print("PASS views")
+
+
+def fail(report):
+    print(f"FAIL views: {report.failures} items")
+    sys.exit(1)
 
 
 def port_directions(path):
