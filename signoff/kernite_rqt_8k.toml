@@ -109,6 +109,17 @@ needs = ["build/flow_8k/final/kernite_rqt.odb", "build/flow_8k/final/kernite_rqt
     "build/flow_8k/views/kernite_rqt_8k.lef", "build/flow_8k/views/kernite_rqt_8k_slow.lib", "build/flow_8k/views/kernite_rqt_8k_typical.lib",
     "build/flow_8k/views/kernite_rqt_8k_fast.lib", "build/flow_8k/views/kernite_rqt_8k_func.sdc", "build/flow_8k/views/kernite_rqt_8k_shift.sdc"]
 
+[[fault]]
+name = "views_old_name"
+build = "python3 tests/faults/views_old_name.py build/flow_8k/views/kernite_rqt_8k.lef"
+command = "make CONFIG=kernite_rqt_8k check-views"
+says = "FAIL LEF cell name kernite_rqt_8k: MACRO kernite_rqt, END kernite_rqt"
+needs = ["build/flow_8k/final/kernite_rqt.odb", "build/flow_8k/final/kernite_rqt.def", "build/flow_8k/tech/tech.tcl",
+    "build/flow_8k/views/kernite_rqt_8k.lef", "build/flow_8k/views/kernite_rqt_8k.v", "build/flow_8k/views/kernite_rqt_8k.def",
+    "build/flow_8k/views/kernite_rqt_8k.gds", "build/flow_8k/views/kernite_rqt_8k_slow.lib", "build/flow_8k/views/kernite_rqt_8k_typical.lib",
+    "build/flow_8k/views/kernite_rqt_8k_fast.lib", "build/flow_8k/views/kernite_rqt_8k_slow.spef", "build/flow_8k/views/kernite_rqt_8k_typical.spef",
+    "build/flow_8k/views/kernite_rqt_8k_fast.spef", "build/flow_8k/views/kernite_rqt_8k_func.sdc", "build/flow_8k/views/kernite_rqt_8k_shift.sdc"]
+
 # these two need a routed layout and the fitted RC table in use, and the second the timing that
 # make signoff RELEASE=1 keeps in build/checks_8k/slack/timing
 [[fault]]
