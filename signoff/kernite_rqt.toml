@@ -101,8 +101,10 @@ build = "python3 tests/faults/views_late_model.py build/flow/views/kernite_rqt_f
 command = "make check-views"
 says = "FAIL fast late coef_ready"
 needs = ["build/flow/final/kernite_rqt.odb", "build/flow/final/kernite_rqt.def", "build/flow/tech/tech.tcl",
-    "build/flow/views/kernite_rqt.lef", "build/flow/views/kernite_rqt_slow.lib", "build/flow/views/kernite_rqt_typical.lib",
-    "build/flow/views/kernite_rqt_fast.lib", "build/flow/views/kernite_rqt_func.sdc", "build/flow/views/kernite_rqt_shift.sdc"]
+    "build/flow/views/kernite_rqt.lef", "build/flow/views/kernite_rqt.v", "build/flow/views/kernite_rqt.def",
+    "build/flow/views/kernite_rqt.gds", "build/flow/views/kernite_rqt_slow.lib", "build/flow/views/kernite_rqt_typical.lib",
+    "build/flow/views/kernite_rqt_fast.lib", "build/flow/views/kernite_rqt_slow.spef", "build/flow/views/kernite_rqt_typical.spef",
+    "build/flow/views/kernite_rqt_fast.spef", "build/flow/views/kernite_rqt_func.sdc", "build/flow/views/kernite_rqt_shift.sdc"]
 
 # these two need a routed layout and the fitted RC table in use, and the second the timing that
 # make signoff RELEASE=1 keeps in build/checks/slack/timing

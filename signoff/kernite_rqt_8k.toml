@@ -106,8 +106,10 @@ build = "python3 tests/faults/views_late_model.py build/flow_8k/views/kernite_rq
 command = "make CONFIG=kernite_rqt_8k check-views"
 says = "FAIL fast late coef_ready"
 needs = ["build/flow_8k/final/kernite_rqt.odb", "build/flow_8k/final/kernite_rqt.def", "build/flow_8k/tech/tech.tcl",
-    "build/flow_8k/views/kernite_rqt_8k.lef", "build/flow_8k/views/kernite_rqt_8k_slow.lib", "build/flow_8k/views/kernite_rqt_8k_typical.lib",
-    "build/flow_8k/views/kernite_rqt_8k_fast.lib", "build/flow_8k/views/kernite_rqt_8k_func.sdc", "build/flow_8k/views/kernite_rqt_8k_shift.sdc"]
+    "build/flow_8k/views/kernite_rqt_8k.lef", "build/flow_8k/views/kernite_rqt_8k.v", "build/flow_8k/views/kernite_rqt_8k.def",
+    "build/flow_8k/views/kernite_rqt_8k.gds", "build/flow_8k/views/kernite_rqt_8k_slow.lib", "build/flow_8k/views/kernite_rqt_8k_typical.lib",
+    "build/flow_8k/views/kernite_rqt_8k_fast.lib", "build/flow_8k/views/kernite_rqt_8k_slow.spef", "build/flow_8k/views/kernite_rqt_8k_typical.spef",
+    "build/flow_8k/views/kernite_rqt_8k_fast.spef", "build/flow_8k/views/kernite_rqt_8k_func.sdc", "build/flow_8k/views/kernite_rqt_8k_shift.sdc"]
 
 [[fault]]
 name = "views_old_name"
