@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by read
 and working concrete cases through it. Each finding below was shown with a failing case,
 and the plan was changed as stated. The last column names the bench run (``+test=NAME``
 of tb/kernite_rqt_tb.sv, vectors in tests/cases/) or flow run that covers it. A second
-reading of the plan gave findings S1 to S4, and a reading of the first full layout pass
-gave findings C1 to C5.
+reading of the plan gave findings S1 to S4, a reading of the first full layout pass gave
+findings C1 to C5, and a reading of the plan's derivative at four samples per cycle gave
+findings D1 and D2.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +163,25 @@ gave findings C1 to C5.
      - .ci/run installs the Debian packages and Python packages that it uses where they
        are absent, and names the tools that no registry carries.
      - .ci/run with an empty HOME
+   * - D1
+     - The derivative's views would define a second cell named ``kernite_rqt``, of another
+       size (232.416 x 116.370 um against 223.344 x 111.780 um) and timing. A library
+       holding both blocks, or a chip moving from release 1.0 with the old views on its
+       path, would keep one of them without a message.
+     - medium
+     - Every hand-off view of the derivative names its cell ``kernite_rqt_8k`` (LEF macro,
+       Liberty library and cell, netlist module, GDS top cell, DEF and SPEF design). The
+       RTL top, which the testbench instantiates, stays ``kernite_rqt``.
+     - ``make CONFIG=kernite_rqt_8k check-views`` (cell name in each view, outline against
+       the fixed one), which fails on a derivative abstract named ``kernite_rqt``
+       (fault ``views_old_name``)
+   * - D2
+     - The plan's figures at four samples per cycle came from commit 002519e, before the
+       RTL freeze, and the frozen RTL had never been run at four.
+     - low
+     - The derivative synthesizes the released RTL at four, runs the bench there and takes
+       its size, outline and bench figures from that run. The only RTL change is the line
+       that lets a define set the parameter's default, and release 1.0 is signed off again
+       on it with its record unchanged.
+     - runs/first_synthesis_8k.rst, the bench at four samples per cycle in CI, sign-off
+       ``record`` of release 1.0
