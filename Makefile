@@ -30,7 +30,7 @@ RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) 2>/dev/null | gr
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk
 
 .PHONY: signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
-	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config check-tools bench-four-state clean-flow FORCE
+	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config ci-bench ci-flow check-tools bench-four-state clean-flow FORCE
 
 all: report picture check-floorplan
 
@@ -205,39 +205,47 @@ signoff-config: final views
 signoff-timing: final
 	signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out build/signoff_timing/$(CONFIG)
 
-# continuous integration: both configurations side by side, each through placement and its checks
+# continuous integration: each configuration in two parts, the bench's and the layout's, and all four side by side
 check-tools:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool >/dev/null || { echo "FAIL tools: $$tool is not installed"; exit 1; }; done
 
 bench-four-state:
 	tools/bench_four_state.sh
 
-# each configuration writes its own log, printed whole once it ends, so the two never interleave
+# every part writes its own log, printed whole once the part ends, so no two parts interleave
 CI_LOG_DIR := build/ci
+CI_PARTS := bench flow
 
 ci: check-tools
 	python3 model/test_model.py
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
-	for config in $(CONFIGS); do \
-		$(MAKE) --no-print-directory CONFIG=$$config ci-config > $(CI_LOG_DIR)/$$config.log 2>&1 & runs[$$config]=$$!; \
-		echo "started $$config, log in $(CI_LOG_DIR)/$$config.log"; \
-	done; \
-	failed=""; \
-	for config in $(CONFIGS); do \
-		wait $${runs[$$config]} && verdict=PASS || { verdict=FAIL; failed="$$failed $$config"; }; \
-		echo; echo "==== $$config: $(CI_LOG_DIR)/$$config.log"; \
-		cat $(CI_LOG_DIR)/$$config.log; \
-		echo "==== $$config: $$verdict"; \
-	done; \
+	for config in $(CONFIGS); do for part in $(CI_PARTS); do \
+		log=$(CI_LOG_DIR)/$$config.$$part.log; \
+		$(MAKE) --no-print-directory CONFIG=$$config ci-$$part > $$log 2>&1 & runs[$$config.$$part]=$$!; \
+		echo "started $$config $$part, log in $$log"; \
+	done; done; \
+	declare -A failed; \
+	for config in $(CONFIGS); do for part in $(CI_PARTS); do \
+		log=$(CI_LOG_DIR)/$$config.$$part.log; \
+		wait $${runs[$$config.$$part]} && verdict=PASS || { verdict=FAIL; failed[$$config]+=" $$part"; }; \
+		echo; echo "==== $$config $$part: $$log"; \
+		cat $$log; \
+		echo "==== $$config $$part: $$verdict"; \
+	done; done; \
 	echo; for config in $(CONFIGS); do \
-		case " $$failed " in *" $$config "*) echo "FAIL ci $$config: see $(CI_LOG_DIR)/$$config.log";; *) echo "PASS ci $$config";; esac; \
+		if [ -n "$${failed[$$config]}" ]; then echo "FAIL ci $$config:$${failed[$$config]}"; else echo "PASS ci $$config"; fi; \
 	done; \
-	test -z "$$failed"
+	test $${#failed[@]} -eq 0
 
-ci-config:
+# one configuration alone, its parts one after the other
+ci-config: ci-bench ci-flow
+
+ci-bench:
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
+
+ci-flow:
 	$(MAKE) scan_stitch
 	$(MAKE) check-reset
 	$(MAKE) check-place
