@@ -43,9 +43,9 @@ endef
 
 # technology set-up
 $(BUILD_DIR)/tech.hash: FORCE
-	$(call hash_inputs,flow/techsetup.py $(RC_TABLE) $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl)
+	$(call hash_inputs,flow/techsetup.py $(RC_TABLE) flow/config/$(CONFIG).mk $(PLATFORM)/config.mk $(PLATFORM)/setRC.tcl)
 $(TECH_DIR)/tech.tcl: $(BUILD_DIR)/tech.hash
-	python3 flow/techsetup.py --platform $(PLATFORM) --out $(TECH_DIR) --rc-table $(RC_TABLE)
+	python3 flow/techsetup.py --platform $(PLATFORM) --out $(TECH_DIR) --rc-table $(RC_TABLE) $(addprefix --margin ,$(MARGINS))
 tech: $(TECH_DIR)/tech.tcl
 
 # synthesis

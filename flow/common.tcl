@@ -12,6 +12,19 @@ proc set_layers {} {
     set_routing_layers -signal M2-$top -clock M4-$top
 }
 
+# the layer table scaled for the estimate from global routes, both R and C as the wire length
+proc scale_layer_rc {scale} {
+    if {$scale == 1.0} return
+    set in [open $::env(TECH_DIR)/rc.tcl]
+    set lines [split [read $in] \n]
+    close $in
+    foreach line $lines {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance [expr {$resistance * $scale}] -capacitance [expr {$capacitance * $scale}]
+        }
+    }
+}
+
 proc read_physical {} {
     global tech
     read_lef -tech $tech(tech_lef)

@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 open_stage cts $::env(SDC)
 set_propagated_clock [all_clocks]
 set_layers
+scale_layer_rc $flow(grt_wire_scale)
 
 # first route, judged before any repair
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose

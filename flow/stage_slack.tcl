@@ -9,6 +9,7 @@ if {$stage ne "place"} { set_propagated_clock [all_clocks] }
 # parasitics as the stage itself estimated them
 if {$stage eq "grt"} {
     set_layers
+    scale_layer_rc $flow(grt_wire_scale)
     read_guides $::env(SLACK_GUIDES)
     estimate_parasitics -global_routing
 } else {

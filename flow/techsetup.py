@@ -96,7 +96,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--rc-table", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "layer_rc_fitted.tcl"),
                         help="unit R and C of the layers, fitted to extraction")
+    parser.add_argument("--margin", action="append", default=[], metavar="STAGE=PS",
+                        help="a configuration's own setup margin of a stage, in place of the default")
     args = parser.parse_args()
+    margins = dict(MARGINS)
+    for item in args.margin:
+        stage, _, value = item.partition("=")
+        if stage not in MARGINS or not value.replace(".", "", 1).isdigit():
+            fail(f"margin {item} is not STAGE=PS with a stage of {' '.join(MARGINS)}")
+        margins[stage] = float(value) if "." in value else int(value)
     platform = args.platform
     config = os.path.join(platform, "config.mk")
     if not os.path.isfile(config):
@@ -171,7 +179,7 @@ def main():
         "hold_buffers": hold_buffers,
         "fillers": FILLERS,
         "scan_twins": twins,
-        "margins_ps": MARGINS,
+        "margins_ps": margins,
         "hold_margin_ps": HOLD_MARGIN,
         "layer_rc": {layer: layers[layer] for layer in SIGNAL_LAYERS},
         "via_rc": vias,
@@ -190,7 +198,7 @@ def main():
         lines.append(f"set tech({key}) {tcl_list(setup[key])}")
     lines.append("set tech(scan_twins) " + tcl_list(f"{a} {b}" for a, b in twins.items()))
     lines.append("set tech(macro_sizes) " + tcl_list(f"{m} {{{w} {h}}}" for m, (w, h) in macro_sizes.items()))
-    for stage, value in MARGINS.items():
+    for stage, value in margins.items():
         lines.append(f"set tech(margin_{stage}) {value}")
     with open(os.path.join(args.out, "tech.tcl"), "w") as handle:
         handle.write("\n".join(lines) + "\n")

@@ -5,3 +5,4 @@ DESIGN := design.json
 DEFINES :=
 VIEW_CELL := kernite_rqt
 RC_TABLE := flow/layer_rc_fitted.tcl
+MARGINS :=

@@ -5,3 +5,5 @@ DESIGN := designs/kernite_rqt_8k.json
 DEFINES := KERNITE_SAMPLES_PER_CYCLE=4
 VIEW_CELL := kernite_rqt_8k
 RC_TABLE := flow/layer_rc_fitted_8k.tcl
+# placement's optimism over sign-off was 71.9 ps on layout L5 (make check-slack), beyond the default 50 ps
+MARGINS := place=80
