@@ -188,7 +188,7 @@ $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl
 final-picture: $(FINAL_DIR)/kernite_rqt.png
 
 # sign-off of the finished layouts, whole or their timing alone; RECORD=1 adds the runs to the record.
-# make signoff signs off every configuration, one after the other; signoff-config the one named by CONFIG.
+# make signoff signs off every configuration; signoff-config the one named by CONFIG.
 # the own checks run on the same layout whatever the verdict, and the target fails if either does;
 # RELEASE=1 adds the release bars and faults. The sign-off command leaves its own folders out of a
 # fault's copy, so a release first times the layout and keeps the timing where a fault can read it.
@@ -196,8 +196,23 @@ RELEASE_TIMING := $(CHECK_DIR)/slack/timing
 RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out $(CHECK_DIR)/slack/signoff \
 	&& rm -rf $(RELEASE_TIMING) && cp -rp $(CHECK_DIR)/slack/signoff/timing/func $(RELEASE_TIMING) || status=1;
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
+# the configurations run side by side, each into its own log, printed whole once it ends
+SIGNOFF_LOG_DIR := build/signoff_logs
 signoff:
-	status=0; for config in $(CONFIGS); do $(MAKE) CONFIG=$$config signoff-config || status=1; done; exit $$status
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@declare -A runs; for config in $(CONFIGS); do \
+		log=$(SIGNOFF_LOG_DIR)/$$config.log; \
+		$(MAKE) --no-print-directory CONFIG=$$config signoff-config > $$log 2>&1 & runs[$$config]=$$!; \
+		echo "started $$config, log in $$log"; \
+	done; \
+	failed=""; for config in $(CONFIGS); do \
+		wait $${runs[$$config]} || failed="$$failed $$config"; \
+		echo; echo "==== $$config: $(SIGNOFF_LOG_DIR)/$$config.log"; cat $(SIGNOFF_LOG_DIR)/$$config.log; \
+	done; \
+	echo; for config in $(CONFIGS); do \
+		case " $$failed " in *" $$config "*) echo "FAIL signoff $$config";; *) echo "PASS signoff $$config";; esac; \
+	done; \
+	test -z "$$failed"
 signoff-config: final views
 	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
