@@ -33,15 +33,15 @@ pins.
    * - east
      - M4
      - ``res_*`` (114 outputs) and ``res_ready``
-     - y = 46.38 to 65.39
+     - y = 46.38 to 63.37
    * - south
      - M5
      - ``s_axil_*`` (57 inputs, 41 outputs)
-     - x = 21.13 to 46.28
+     - x = 21.13 to 46.48
    * - south
      - M5
      - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
-     - x = 111.66, 103.69, 107.05, 103.79
+     - x = 111.66, 103.69, 119.63, 103.79
    * - south
      - M5
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
