@@ -48,14 +48,18 @@ proc read_timing {sdc} {
     set_dont_use [get_lib_cells $tech(slvt)]
 }
 
-# LVT and RVT first, SLVT only where the setup margin is still missed
-proc repair_setup {margin} {
-    global tech
+# LVT and RVT first, SLVT only where the setup margin is still missed. In the stages listed in
+# flow(repair_few_cells) the repair changes a few cells at a time on the paths under the margin, and
+# does not size the whole netlist again for area, which would take back slack that an earlier stage
+# bought and that its margin counts on.
+proc repair_setup {margin stage} {
+    global tech flow
+    set options [expr {$stage in $flow(repair_few_cells) ? {-few_cells} : {}}]
     set_dont_use [get_lib_cells $tech(slvt)]
-    repair_timing -setup -setup_margin $margin
+    repair_timing -setup -setup_margin $margin {*}$options
     if {[worst_slack -max] < $margin} {
         unset_dont_use [get_lib_cells $tech(slvt)]
-        repair_timing -setup -setup_margin $margin
+        repair_timing -setup -setup_margin $margin {*}$options
         set_dont_use [get_lib_cells $tech(slvt)]
     }
 }

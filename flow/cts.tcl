@@ -171,7 +171,7 @@ report_cts -out_file $build/reports/cts_tree.txt
 
 # repair at both corners
 repair_design
-repair_setup $tech(margin_cts)
+repair_setup $tech(margin_cts) cts
 repair_timing -hold -hold_margin $tech(hold_margin_ps)
 detailed_placement
 check_placement

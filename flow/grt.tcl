@@ -14,7 +14,7 @@ report_stage grt_unrepaired
 # repair on the global routes
 global_route -start_incremental
 repair_design
-repair_setup $tech(margin_grt)
+repair_setup $tech(margin_grt) grt
 repair_timing -hold -hold_margin $tech(hold_margin_ps)
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repaired.rpt

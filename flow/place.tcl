@@ -16,7 +16,7 @@ buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_setup $tech(margin_place)
+repair_setup $tech(margin_place) place
 detailed_placement
 check_placement
 

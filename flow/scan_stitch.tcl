@@ -159,7 +159,7 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design
-repair_setup $tech(margin_place)
+repair_setup $tech(margin_place) place
 detailed_placement
 check_placement
 

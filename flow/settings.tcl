@@ -48,6 +48,9 @@ set flow(clock_delay_buffer) BUFx4_ASAP7_75t_L
 set flow(clock_delay_step) 27.0
 set flow(clock_delay_limit) 20
 
+# setup repair
+set flow(repair_few_cells) {}
+
 # routing; the global routes' estimate of the wires can be scaled where it reads them longer than
 # the detailed routes turn out
 set flow(grt_wire_scale) 1.0

@@ -102,9 +102,10 @@ def main():
     margins = dict(MARGINS)
     for item in args.margin:
         stage, _, value = item.partition("=")
-        if stage not in MARGINS or not value.replace(".", "", 1).isdigit():
-            fail(f"margin {item} is not STAGE=PS with a stage of {' '.join(MARGINS)}")
+        if stage not in list(MARGINS) + ["hold"] or not value.replace(".", "", 1).isdigit():
+            fail(f"margin {item} is not STAGE=PS with a stage of {' '.join(MARGINS)} hold")
         margins[stage] = float(value) if "." in value else int(value)
+    hold_margin = margins.pop("hold", HOLD_MARGIN)
     platform = args.platform
     config = os.path.join(platform, "config.mk")
     if not os.path.isfile(config):
@@ -180,7 +181,7 @@ def main():
         "fillers": FILLERS,
         "scan_twins": twins,
         "margins_ps": margins,
-        "hold_margin_ps": HOLD_MARGIN,
+        "hold_margin_ps": hold_margin,
         "layer_rc": {layer: layers[layer] for layer in SIGNAL_LAYERS},
         "via_rc": vias,
         "wire_rc": wires,
