@@ -153,6 +153,127 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,314
      - release_1.0.rst: SIGNOFF PASS with the release bars, six fault tests, views built
+   * - 8k-size
+     - 950b44f
+     - 4
+     - scan stitched
+     - +80.5
+     - 0
+     - +1.3
+     - -
+     - -
+     - 10,246
+     - first_synthesis_8k.rst: derivative kernite_rqt_8k, 66,941 placed cells, outline fixed from it
+   * - 8k-L1
+     - 2f8bd28
+     - 4
+     - sign-off
+     - +52.1
+     - 0
+     - +9.9
+     - 1
+     - 0 / 0
+     - 10,544
+     - release 1.0's RC table; every sign-off check passes but record (no row yet) and one fault whose copy lacked views; IR 1.40% / 1.35%; check-rc fails M6 -12.8%, M7 -7.7%; check-slack fails placement (61.4 ps) and clock tree (33.0 ps)
+   * - 8k-L2
+     - 1c58346
+     - 4
+     - route
+     - +49.3
+     - 0
+     - +8.5
+     - 17
+     - 0
+     - 10,524
+     - rc_fit_8k.rst: routed with L1's fit, check-rc fails M7 +5.7%
+   * - 8k-L3
+     - 1c58346, changed
+     - 4
+     - route
+     - +32.8
+     - 0
+     - +7.8
+     - -
+     - 0
+     - -
+     - rc_fit_8k.rst: mean of L1 and L2, check-rc passes
+   * - 8k-L4
+     - 1f4415c
+     - 4
+     - final
+     - +44.2
+     - 0
+     - +9.1
+     - -
+     - 0
+     - 10,491
+     - rc_fit_8k.rst: mean of L1 to L3, check-rc fails M6 +5.4%
+   * - 8k-L5
+     - 6795230
+     - 4
+     - final, sign-off timing
+     - +53.0
+     - 0
+     - +8.6
+     - 9
+     - 0
+     - 10,492
+     - mean of L1 to L4 (kept); check-rc passes; margins_8k.rst: global-route slack 27.8 ps off, placement optimism 71.9 ps
+   * - 8k-L6
+     - 8231a5f
+     - 4
+     - final, sign-off timing
+     - +33.8
+     - 0
+     - +7.1
+     - -
+     - 0
+     - -
+     - margins_8k.rst: estimate scaled, placement 80 ps; optimism 149 ps, hold margins missed
+   * - 8k-L7
+     - 5b8b44c
+     - 4
+     - final, sign-off timing
+     - +45.7
+     - 0
+     - +6.0
+     - -
+     - 0
+     - -
+     - margins_8k.rst: global routing 30 ps; placement 84.6 ps, clock tree 56.2 ps
+   * - 8k-L7b
+     - 5b8b44c, changed
+     - 4
+     - final, sign-off timing
+     - +50.8
+     - 0
+     - +6.7
+     - -
+     - 0
+     - -
+     - margins_8k.rst: placement 80 ps alone; optimism 160 ps, correlation 29.5 ps
+   * - 8k-L8
+     - d22fa7f
+     - 4
+     - final, sign-off timing
+     - +67.0
+     - 0
+     - +10.1
+     - 3
+     - 0
+     - 10,652
+     - margins_8k.rst: repair after placement on failing paths alone, hold 15 ps; check-rc and check-slack pass; closing layout
+   * - 8k-L8b
+     - d22fa7f, changed
+     - 4
+     - final, sign-off timing
+     - +62.1
+     - 0
+     - +13.4
+     - -
+     - 0
+     - 10,686
+     - margins_8k.rst: placement 90 ps; clock tree margin missed, check-rc fails M6 -5.3%
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
@@ -185,6 +306,10 @@ Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree bui
      - +10.6
      - 64,029
      - 9,431
+
+WNS and hold of the derivative's layouts L2 to L4 come from the flow's own extraction at the
+final stage. Those marked "sign-off timing" are from a timing-only sign-off
+(``--only slack``, functional mode).
 
 Not every layout appears here: the flow reaches GDS in about 2.5 minutes, and the layouts
 of the grid and RC experiments in closure.rst are summarized there.

@@ -64,6 +64,22 @@ Layouts
      - -5.5
      - +10.1 / +10.3
      - -29.5 (10 beyond)
+   * - L8
+     - d22fa7f
+     - as L7, repair after placement on the paths under the margin alone, hold 15 ps
+     - +59.4
+     - +23.4
+     - -0.4
+     - +10.7 / +9.7
+     - -20.3
+   * - L8b
+     - d22fa7f, changed
+     - as L8, placement 90 ps
+     - +87.1
+     - +33.3
+     - +4.5
+     - +4.8 / +5.1
+     - -19.9
 
 Causes
 ------
@@ -88,3 +104,46 @@ After placement the derivative's repair therefore mends only the paths under its
 few cells at a time, and global routing keeps 30 ps, the slack that the estimate's
 pessimism had held before it was scaled. Hold optimism reached 12.1 ps, so the derivative's
 hold margin is 15 ps.
+
+Result
+------
+
+On L8 every margin covers its stage and the correlation holds, with the derivative's margins
+of 80 ps at placement, 30 ps at the clock tree, 30 ps at global routing and 15 ps of hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Stage and side
+     - Margin
+     - Optimism on L8
+     - Smallest margin that covers it
+   * - placement, setup
+     - 80 ps
+     - +59.4 ps
+     - 60 ps
+   * - clock tree, setup
+     - 30 ps
+     - +23.4 ps
+     - 25 ps
+   * - global routing, setup
+     - 30 ps
+     - -0.4 ps
+     - 0 ps
+   * - clock tree, hold
+     - 15 ps
+     - +10.7 ps
+     - 15 ps
+   * - global routing, hold
+     - 15 ps
+     - +9.7 ps
+     - 10 ps
+
+Global-route slack lies within 20.3 ps of sign-off at the 500 worst endpoints (mean
+-9.3 ps), and hold within 9.7 ps. The sign-off timing of L8 gives +67.0 ps of setup at SS
+and +10.1 ps of hold at FF in the functional mode. L8b, the same with a placement margin of
+90 ps, shows again that the optimism follows the margin (+87.1 ps) and missed the clock
+tree's margin, so the placement margin stays at 80 ps. L8 also passed ``make check-rc``
+(within 4.4%, on M6), while L8b missed it (M6 -5.3%, clock wire R +5.1%), which is the
+spread that runs/rc_fit_8k.rst describes. L8 is the derivative's closing layout.

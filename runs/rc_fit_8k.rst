@@ -4,7 +4,7 @@ RC table of the derivative
 The derivative ``kernite_rqt_8k`` is the second block through the flow. It started from
 release 1.0's RC table and followed the flow notes (Notes for the next block through the
 flow, section "Deriving the next block's own"). Its first routed layout failed the check
-on M6 and M7, so it has its own table, the mean of the fits of three of its own layouts,
+on M6 and M7, so it has its own table, the mean of the fits of four of its own layouts,
 in ``flow/layer_rc_fitted_8k.tcl``. Release 1.0 keeps its table unchanged.
 
 Layouts
@@ -36,8 +36,24 @@ mean come from ``make CONFIG=kernite_rqt_8k rc-study`` over L1 to L3.
      - PASS: within 4.0% (M6)
    * - L4
      - 1f4415c
-     - the mean of the fits of L1 to L3, the committed table
-     - see runs/README.rst, row of the layout
+     - the mean of the fits of L1 to L3
+     - FAIL: M6 +5.4%
+   * - L5
+     - 6795230
+     - the mean of the fits of L1 to L4, the committed table
+     - PASS: within 2.4% (M2)
+   * - L6, L7, L7b
+     - 8231a5f, 5b8b44c
+     - the same table, with the stage margins changed (runs/margins_8k.rst)
+     - PASS: within 1.1%, 2.1% and 2.1%
+   * - L8
+     - d22fa7f
+     - the same table; the closing layout
+     - PASS: within 4.4% (M6 -4.4%), clock wire R +3.5%
+   * - L8b
+     - d22fa7f, changed
+     - the same table, placement margin 90 ps
+     - FAIL: M6 -5.3%, clock wire R +5.1%
 
 Resistance fits within 0.1% on every layer and every layout. Capacitance, in fF/um:
 
@@ -112,4 +128,13 @@ three layouts together lands within 0.1% of the mean of their separate fits on e
 
 Each layout against the mean of the other two reads worst 4.4%, 5.9% and 4.0%, so a
 layout can still miss a table of its own configuration by a little over 5% on M6 or M7.
-The check on the closing layout decides, and it is recorded with that layout.
+That happened on L4, routed with the mean of three: M6 read 5.4% high. The fourth fit went
+into the mean, whose M6 value of 0.1348 fF/um lies within the four fits' spread of 8.2%
+(0.1295 to 0.1406), and every later layout was routed with it. Of the six layouts routed
+with that table, five passed, and L8b missed by 0.3% on M6 and 0.1% on the clock wires'
+resistance. The clock wires' resistance fits 0.0212 to 0.0215 kohm/um on L5 to L8b, below
+the table's 0.0222, and stays within 5% on the closing layout L8 (+3.5%).
+
+The M6 fits of L1 to L4 fell with each table (0.1406, 0.1360, 0.1329, 0.1295 fF/um), but
+the later layouts fitted 0.1335 to 0.1422 with one table, so the fall was the layouts'
+spread rather than a trend that a fixed table would chase.
