@@ -171,7 +171,7 @@ VIEWS_TABLES ?= $(VIEWS_CHECK_DIR)
 
 check-views:
 	@test -f $(FINAL_DIR)/kernite_rqt.odb || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.odb is missing"; exit 1; }
-	@mkdir -p $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR) $(VIEWS_TABLES)
 	@grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay\|^source\|at_mean_arrival' $(SDC) > $(VIEWS_CHECK_DIR)/unbudgeted.sdc
 	@for corner in $(CORNERS); do \
 		CORNER=$$corner VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR_RUN) flow/views_block.tcl > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 \

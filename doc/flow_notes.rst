@@ -4,7 +4,10 @@ Notes for the next block through the flow
 Kernite-RQT was the first block through this flow on ASAP7, one flat block of about
 63,000 placed cells at 1.0 GHz. These notes give the RC table and the stage margins as
 they stand for the closing run signoff-4, a whole ``make signoff`` of commit 8a8244a, and
-how the next block derives its own. Each figure names the layout and the run that made it.
+how the next block derives its own. The derivative ``kernite_rqt_8k``, the same RTL at four
+samples per cycle with about 71,000 placed cells, was the second block through the flow,
+and section "The derivative" gives what carried over to it and what did not. Each figure
+names the layout and the run that made it.
 
 RC table
 --------
@@ -183,7 +186,10 @@ measurements as follows.
 
 #. After the first route, and after any change to the supply grid, run ``make check-rc``.
    If every layer and both wire kinds are within 5%, the table stays. A new grid alone
-   moved M6 by 6.8% on this block.
+   moved M6 by 6.8% on this block, and another netlist on the same floorplan and grid
+   moved it by 12.8% (the derivative), so a table does not carry from one block to
+   another without this check. Each configuration names its table in its settings
+   (``RC_TABLE`` in flow/config/NAME.mk).
 #. Otherwise refit one layout at a time. Route the next layout with the fit of the first,
    and the one after it with the mean of the fits of the two. Then run
    ``make rc-study RC_LAYOUTS="a.odb b.odb c.odb"`` and take the mean of the three
@@ -193,20 +199,90 @@ measurements as follows.
    least wire (M6 and M7 here) spread by more than 5% over four such layouts, about twice
    the standard error of one fit. A layer whose spread stays well above twice the fits'
    standard error moves with the layouts, and no single value will follow it closer than
-   that.
+   that. Three fits were not always enough: the derivative's fourth layout, routed with
+   the mean of three, read M6 5.4% high. Where the layout routed with the mean fails, add
+   its fit to the mean and route again, and count the layouts that pass with one table;
+   the derivative's mean of four passed five of the six layouts routed with it.
 #. Run a timing-only sign-off on the routed layout and
    ``make check-slack SIGNOFF_TIMING=<run>/timing/func``. Each line gives the smallest
    margin that covers its stage. Set each margin at or above it, with a few picoseconds in
-   hand for hold.
+   hand for hold (``MARGINS`` in flow/config/NAME.mk, such as ``place=80 grt=30 hold=15``).
+#. If global-route slack lies more than 25 ps from sign-off, compare the estimate's
+   capacitance with the extraction net by net (``estimate_parasitics -global_routing
+   -spef_file``). Where it is high by a steady share, scale the estimate by its inverse
+   (``flow(grt_wire_scale)``), and keep as global routing's margin the slack that the
+   pessimism held before, or its repair spends that slack.
 #. Raise a margin rather than lower one. Lower margins were tried on this block, and hold
    repair then padded other endpoints, which raised the placement's optimism to 197 ps
    (Sign-off closure, section "Slack correlation and stage margins"). The placement
    margin is also bounded by the SLVT limit of 25%, which a margin of 140 ps broke with
-   32.8% of the placed cells.
+   32.8% of the placed cells. A raised margin helps only while the later stages keep
+   what it bought. Their setup repair sizes the whole netlist again for area by default,
+   and on the derivative a placement margin raised from 50 to 80 ps raised the
+   placement's optimism from 71.9 to 160.3 ps. Where the placement's optimism exceeds its
+   margin, first list the later stages in ``flow(repair_few_cells)``, so that their repair
+   mends only the paths under their margin, and then measure again.
 #. Measure again after any change to the clock tree, the supply grid, the RC table or
    hold repair, since each moves the optimism. Balancing the trees took the placement's
    from 139.8 ps to 29.3 ps, and on the layout of signoff-4, after the new grid and the
    refit, it is 41.5 ps.
+
+The derivative
+--------------
+
+The derivative ``kernite_rqt_8k`` started from release 1.0's table and margins and followed
+the steps above (runs/rc_fit_8k.rst and runs/margins_8k.rst). Release 1.0's own table,
+margins and flow settings are unchanged, and its layout rebuilds to the same DEF.
+
+The table did not carry over. On the derivative's first routed layout it read M6 12.8%
+and M7 7.7% low, against 1.0's own layouts' spread of 5.4% and 5.2%, because the wider
+engines put more and denser buses on the upper layers. The derivative therefore has its
+own table, the mean of the fits of its layouts L1 to L4, and its closing layout L8 is
+within 4.4% of it on every layer (M6). The clock wires' resistance was 3.5% high there.
+
+The margins did not carry over either. The placement's optimism was 61.4 ps on L1 and
+71.9 ps on L5 against 50 ps, because the engines' worst paths cross between clock-gated
+branches that arrive about 44 ps apart after the tree, and because the later stages sized
+the netlist again for area. The global routes' estimate held 8.9% more capacitance than
+the sign-off extraction, and four endpoints of L5 lay 25 to 27.8 ps below sign-off. On the
+closing layout L8, with the estimate scaled by 0.918, repair after placement on failing
+paths alone and margins of 80, 30 and 30 ps and 15 ps of hold, every margin covers its
+stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - Stage and side
+     - Margin
+     - Optimism on L8
+     - Release 1.0, signoff-4
+   * - placement, setup
+     - 80 ps
+     - +59.4 ps
+     - 50 ps against +41.5 ps
+   * - clock tree, setup
+     - 30 ps
+     - +23.4 ps
+     - 30 ps against +1.9 ps
+   * - global routing, setup
+     - 30 ps
+     - -0.4 ps
+     - 15 ps against -3.8 ps
+   * - clock tree, hold
+     - 15 ps
+     - +10.7 ps
+     - 10 ps against +8.1 ps
+   * - global routing, hold
+     - 15 ps
+     - +9.7 ps
+     - 10 ps against +8.9 ps
+
+Global-route slack lies within 20.3 ps of sign-off at the derivative's 500 worst
+endpoints, against 22.7 ps on release 1.0. The three figures that release 1.0 left thin
+are therefore measured again and covered on the derivative: its hold margin is 15 ps
+against an optimism of 10.7 ps, its worst RC layer is 4.4% off, and its global-route
+correlation 20.3 ps.
 
 Other findings
 --------------

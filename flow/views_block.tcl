@@ -28,17 +28,19 @@ foreach clock {clk cfg_clk} {
     set_output_delay 0 -clock $clock -add_delay $outputs
 }
 
+# every input is launched from both clocks, so each endpoint gets room for the paths of both
+# clocks and both edges; with four, one clock's paths could crowd out the other's arc
 proc write_ports {file} {
     global inputs outputs
     file delete $file
     foreach port $inputs {
         foreach side {max min} {
-            report_checks -from $port -path_delay $side -group_path_count 20 -endpoint_path_count 4 -format json >> $file
+            report_checks -from $port -path_delay $side -group_path_count 20 -endpoint_path_count 16 -format json >> $file
         }
     }
     foreach port $outputs {
         foreach side {max min} {
-            report_checks -to $port -path_delay $side -group_path_count 20 -endpoint_path_count 4 -format json >> $file
+            report_checks -to $port -path_delay $side -group_path_count 20 -endpoint_path_count 16 -format json >> $file
         }
     }
 }
