@@ -289,7 +289,10 @@ Views
 -----
 
 ``make views`` builds the views from the finished layout into ``build/flow/views/``.
-Nothing there is committed.
+Nothing there is committed. Every view names the cell ``kernite_rqt``, and the
+derivative's views, built by ``make CONFIG=kernite_rqt_8k views`` into
+``build/flow_8k/views/``, name it ``kernite_rqt_8k`` (section Derivative), so the two
+blocks can sit in one library.
 
 .. list-table::
    :header-rows: 1
@@ -308,6 +311,9 @@ Nothing there is committed.
    * - ``kernite_rqt.v``
      - all
      - the routed netlist with the scan chains stitched, without taps and fillers
+   * - ``kernite_rqt.def``
+     - all
+     - the placed and routed design, with its pins and supply straps
    * - ``kernite_rqt_slow.lib``
      - SS, 0.63 V, 100 C
      - timing model, functional mode
@@ -359,10 +365,74 @@ abstract with the DEF: size, each signal pin's name, direction, edge, layer and 
 supply straps on M9, and obstructions over the whole die on M1 to M8. Last, it reads the
 constraints of each mode and requires that every port other than the clocks and
 ``scan_en`` has a max and a min budget given as a number, and that nothing is sourced and
-no library is named. On the layout of signoff-4 all items pass, and the largest difference
+no library is named, and that every view names the configuration's cell (the LEF macro, the
+Liberty library and cell, the netlist's top module, the DEF and SPEF design and the GDS top
+cell) and that the abstract has the configuration's fixed outline. On the layout of
+signoff-4 all items pass, and the largest difference
 of an arc is 0.55 ps (the late arc of ``coef_ready`` at the typical corner). The table
 gives, for each group of ports, the port with the largest requirement or delay, or the
 smallest early delay. ``make check-views VIEWS_TABLES=doc`` rewrites it and the table of
 insertion delays.
 
 .. include:: model_against_block.inc
+
+Derivative
+----------
+
+``kernite_rqt_8k`` is the same block at four samples per cycle, delivered as a hard block
+of 232.416 x 116.370 um. Its ports, beat formats, registers, clocks, resets, modes, port
+budgets and scan chains are those of ``kernite_rqt``, and everything above holds for it
+except the figures in this section. Its figures come from its closing layout L8 (commit
+d22fa7f, runs/margins_8k.rst), whose DEF has a SHA-256 beginning 019b02468efe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 44 38
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - M4
+     - ``coef_*`` (77 inputs) and ``coef_ready``
+     - y = 46.38 to 53.77
+   * - east
+     - M4
+     - ``res_*`` (114 outputs) and ``res_ready``
+     - y = 46.38 to 68.27
+   * - south
+     - M5
+     - ``s_axil_*`` (57 inputs, 41 outputs)
+     - x = 21.13 to 44.46
+   * - south
+     - M5
+     - ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+     - x = 116.22, 108.30, 124.14, 108.40
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - x = 8.08 to 223.84
+   * - top
+     - M9
+     - ``VDD`` and ``VSS`` (63 straps each), 0.8 um wide, each net at a pitch of 3.64 um,
+       from y = 2.151 to 114.219
+     - ``VSS`` from x = 2.27 and ``VDD`` from x = 4.09 (left edges), alternating every
+       1.82 um
+
+The views are those of the Views section with ``kernite_rqt_8k`` in place of
+``kernite_rqt`` in every file name and cell name. The clock insertion delays after routing,
+from the timer on the final layout as above:
+
+.. include:: kernite_rqt_8k/clock_insertion.inc
+
+The ``cfg_clk`` delay chain again has five BUFx4 cells. The clock tree stage put the mean
+latencies at 230.6 ps for ``clk`` and 220.1 ps for ``cfg_clk`` at SS by its estimate, and
+after routing ``cfg_clk`` reaches its registers 9.6 ps after ``clk`` at SS and 0.4 ps after
+it at FF (table above). The crossings are signed off with both trees propagated, so the
+chip's task is again only the 20 ps of skew at the pins.
+
+The derivative's timing models against its own timing, as ``make CONFIG=kernite_rqt_8k
+check-views VIEWS_TABLES=doc/kernite_rqt_8k`` writes them:
+
+.. include:: kernite_rqt_8k/model_against_block.inc

@@ -279,6 +279,92 @@ smallest at which the two nets' straps stay 1 um apart (M9.S.8). The mesh is siz
 static drop: with 4 mW for each 256x64 RAM and 3 mW for each register file on top of the
 cells' power, the drop is held under the limit of 2% per rail (runs/supply_grid.rst).
 
+Derivative at four samples per cycle
+------------------------------------
+
+The derivative ``kernite_rqt_8k`` is the same RTL with ``SAMPLES_PER_CYCLE`` at 4, for 8K
+at 30 frames/s. Its design description (designs/kernite_rqt_8k.json) sets the define
+``KERNITE_SAMPLES_PER_CYCLE``, which gives the parameter's default, since the testbench
+instantiates ``kernite_rqt`` and overrides no parameter. Ports, clocks, modes, resets,
+memories, budgets and pin sides are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - ``kernite_rqt`` (release 1.0)
+     - ``kernite_rqt_8k``
+   * - Samples per cycle
+     - 2
+     - 4
+   * - Throughput bound, 64x64 4:4:4 CTU
+     - 6,400 cycles (6,144 measured)
+     - 3,200 cycles (3,100 measured)
+   * - 4x4 TU latency
+     - 25 cycles (23 measured)
+     - 25 cycles (23 measured)
+   * - Planned size
+     - 61,105 placed cells
+     - 67,000 placed cells
+   * - Outline
+     - 223.344 x 111.780 um
+     - 232.416 x 116.370 um
+   * - Cell name in the hand-off views
+     - ``kernite_rqt``
+     - ``kernite_rqt_8k``
+   * - Flow settings
+     - flow/config/kernite_rqt.mk and .tcl
+     - flow/config/kernite_rqt_8k.mk and .tcl
+   * - RC table
+     - flow/layer_rc_fitted.tcl
+     - flow/layer_rc_fitted_8k.tcl
+   * - Sign-off configuration
+     - signoff/kernite_rqt.toml
+     - signoff/kernite_rqt_8k.toml
+
+The first synthesis of the released RTL at 4 gave 63,070 cells with 10,001 registers and
+placed 66,941 cells (runs/first_synthesis_8k.rst), which sets the planned size of 67,000
+placed cells, 34% above the requirements' 50,000. The outline follows the rule of the
+Floorplan section from that synthesis and is fixed in the derivative's settings.
+
+The floorplan keeps the five bands, the macro edges and facings and the pin sides. The
+floorplan step sizes the bands from the modules' synthesized areas, so the column and row
+bands widen with the engines and the transpose band moves east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Band
+     - x in release 1.0 (um)
+     - x in the derivative (um)
+   * - West
+     - 2.2 to 48.4
+     - 2.2 to 46.5
+   * - Column
+     - 48.4 to 93.5
+     - 46.5 to 98.4
+   * - Transpose
+     - 93.5 to 126.9
+     - 98.4 to 131.3
+   * - Row
+     - 126.9 to 184.4
+     - 131.3 to 195.1
+   * - East
+     - 184.4 to 221.2
+     - 195.1 to 230.3
+
+The supply grid is the same, so the pitch rule holds at the register files' new places:
+each net's M9 straps cross every register file pin at least twice, which the supply grid
+step prints for each macro. The ``cfg_clk`` delay chain is sized by the same rule from
+the ``clk`` tree's latency and again takes five buffers. The derivative's wires need
+their own RC table, because release 1.0's reads its M6 capacitance 12.8% low
+(runs/rc_fit_8k.rst), and stage margins of their own: 80 ps of setup at placement, 30 ps
+at the clock tree and at global routing, and 15 ps of hold. After placement its setup
+repair mends only the paths under the margin, and the estimate of the global routes is
+scaled to the extraction (runs/margins_8k.rst).
+
 Flow
 ----
 
@@ -295,7 +381,8 @@ scan twin such as DFFHQx4), the clock-tree buffers (BUFx4 to BUFx16f, LVT), the 
 buffers (BUFx2 to BUFx4, RVT), the per-layer RC table and the setup margins of the stages
 (placement 50 ps, clock tree 30 ps, global routing 15 ps, and 10 ps of hold). The RC table
 is fitted to the extraction of this block (flow/layer_rc_fitted.tcl, the mean of the fits
-of three layouts), because the platform's is up to 55.8% off on M2. The correlation of the
+of three layouts), because the platform's is up to 55.8% off on M2. The derivative has a
+table and margins of its own (section Derivative at four samples per cycle). The correlation of the
 table and of the margins with sign-off is recorded in runs/closure.rst and summarized for
 the next block in doc/flow_notes.rst.
 

@@ -3,14 +3,20 @@
 set -u
 cd "$(dirname "$0")/.."
 
-folder=build/bench
+# the design description: design.json, or another configuration's (DESIGN=designs/kernite_rqt_8k.json)
+description=${DESIGN:-design.json}
+folder=build/bench/$(basename "$description" .json)
 mkdir -p "$folder"
+defines=()
+if [ -f "$description" ]; then
+  mapfile -t defines < <(python3 -c 'import json, sys; [print(f"+define+{k}={v}") for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$description")
+fi
 
-# design sources as design.json or rtl/files.f list them, else the package ahead of the other RTL
+# design sources as the description or rtl/files.f list them, else the package ahead of the other RTL
 if [ -n "${DESIGN_FILES:-}" ]; then
   read -r -a design <<< "$DESIGN_FILES"
-elif [ -f design.json ]; then
-  mapfile -t design < <(python3 -c 'import json; [print(f) for f in json.load(open("design.json"))["files"]]')
+elif [ -f "$description" ]; then
+  mapfile -t design < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["files"]]' "$description")
 elif [ -f rtl/files.f ]; then
   mapfile -t design < <(grep -v -e '^[[:space:]]*$' -e '^#' -e '^//' rtl/files.f)
 else
@@ -39,7 +45,7 @@ echo "building the bench in $folder"
 if ! verilator --binary --timing --timescale 1ns/1ps -j 2 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --x-initial unique --x-assign unique \
-    --top-module kernite_rqt_tb --Mdir "$folder/obj" -o kernite_rqt_tb \
+    --top-module kernite_rqt_tb --Mdir "$folder/obj" -o kernite_rqt_tb "${defines[@]}" \
     "${design[@]}" tb/models/*.v tb/kernite_rqt_tb.sv > "$folder/build.log" 2>&1; then
   grep -m 5 '%Error' "$folder/build.log"
   echo "the bench did not build, see $folder/build.log"
