@@ -55,6 +55,42 @@ mean come from ``make CONFIG=kernite_rqt_8k rc-study`` over L1 to L3.
      - the same table, placement margin 90 ps
      - FAIL: M6 -5.3%, clock wire R +5.1%
 
+``make check-rc`` on the first routed layout, with release 1.0's table, and on the closing
+layout L8, with the derivative's own (the table's value over the layout's fit, less one;
+limit 5%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer or wire
+     - L1, release 1.0's table
+     - L8, the derivative's table
+   * - M2 C
+     - -1.3%
+     - +0.2%
+   * - M3 C
+     - -1.4%
+     - -0.3%
+   * - M4 C
+     - +0.4%
+     - +0.0%
+   * - M5 C
+     - -1.8%
+     - +1.0%
+   * - M6 C
+     - -12.8%, FAIL
+     - -4.4%
+   * - M7 C
+     - -7.7%, FAIL
+     - -0.8%
+   * - signal wire R / C
+     - +1.8% / -2.1%
+     - -0.1% / -0.3%
+   * - clock wire R / C
+     - +3.8% / +0.7%
+     - +3.5% / +1.3%
+
 Resistance fits within 0.1% on every layer and every layout. Capacitance, in fF/um:
 
 .. list-table::

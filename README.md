@@ -3,25 +3,29 @@
 Kernite-RQT is the residual decoder of an HEVC range-extensions video decoder: it takes
 the transform-tree syntax and scaled coefficients of Main 4:4:4 12 and narrower profiles
 from the entropy decoder and returns residual samples to reconstruction. It is one flat
-block, `kernite_rqt`, on ASAP7 at a 1.0 GHz core clock, with eight SRAMs, a
-valid/ready stream on each of its west and east edges and an AXI4-Lite slave at 500 MHz.
+block on ASAP7 at a 1.0 GHz core clock, with eight SRAMs, a valid/ready stream on each of
+its west and east edges and an AXI4-Lite slave at 500 MHz. It comes in two configurations
+of one RTL: `kernite_rqt`, release 1.0, at two samples per cycle, and `kernite_rqt_8k`, the
+derivative at four samples per cycle for 8K at 30 frames/s.
 
 ![Final layout of kernite_rqt](runs/kernite_rqt.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off: the whole sign-off of commit 8a8244a, run from a clean checkout
-with an empty build folder (`make signoff RECORD=1`, run `signoff-4`), ends in
-SIGNOFF PASS, and every own check passes on the same layout (runs/signoff_4.rst). The
-release run of commit ed168ac (`make signoff RELEASE=1`, from a clean checkout, with the
-release bars and all six fault tests) rebuilt the same layout and the hand-off views and
-also ends in SIGNOFF PASS (runs/release_1.0.rst). Later commits change only documents and
-records. The figures below come from those runs unless the source says otherwise.
+Release 1.1 is the pair: `kernite_rqt` as release 1.0 released it, and `kernite_rqt_8k`.
+RECORD_SENTENCE
+
+### kernite_rqt
+
+Release 1.0's block is unchanged: its layout rebuilds to the same DEF as at release 1.0,
+and its figures below are those of release 1.0's closing run signoff-4 (commit 8a8244a,
+runs/signoff_4.rst), which release 1.1's sign-off of the same layout matched within its
+record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock | 1.0 GHz | setup slack +44.0 ps at SS, hold slack +9.6 ps at FF, both modes | sign-off `slack` |
-| 64x64 4:4:4 CTU of 32x32 TUs | 6,400 cycles at two samples per cycle (3,200 at four) | 6,144 cycles | bench `workload` |
+| 64x64 4:4:4 CTU of 32x32 TUs | 6,400 cycles at two samples per cycle | 6,144 cycles | bench `workload` |
 | 4x4 TU latency | 25 cycles | 23 cycles | bench `latency` |
 | Die area | at most 24,966 um2 (223.344 x 111.780 um, fixed at RTL freeze) | 24,965 um2 | sign-off `goals`, `make check-floorplan` |
 | Starting utilization | 53% | 52.9% at the floorplan, 55.8% after routing | `make check-floorplan`, sign-off `placement` |
@@ -34,42 +38,60 @@ records. The figures below come from those runs unless the source says otherwise
 | Placed cells | about 50,000 | 62,785 (56,849 synthesized) | sign-off `placement`, `size` |
 | Power on the workload | | 92.5 mW at TT (estimate) | sign-off `power` |
 
-The throughput limit follows the number of samples per cycle. The requirements accept two
-to four after trial synthesis, and the plan's sizing rule chose two (61,105 placed cells
-against 67,498 at four, runs/first_synthesis.rst), so the bound is 6,400 cycles per CTU.
+### kernite_rqt_8k
+
+![Final layout of kernite_rqt_8k](runs/kernite_rqt_8k.png)
+
+The derivative's figures come from its closing layout in the sign-off run of commit
+COMMIT8K (runs/signoff_5.rst), with the own checks of the same run.
+
+TABLE8K
+
+The plan's sizing rule had chosen two samples per cycle for release 1.0, because four
+place more cells (runs/first_synthesis.rst). The derivative takes four for the
+throughput: its first synthesis of the released RTL placed 66,941 cells, which set its
+planned size of 67,000 (runs/first_synthesis_8k.rst), and its outline follows from it by
+the plan's rule.
 
 ## Status
 
-Closed: the RTL is frozen (runs/rtl_freeze.rst), and the bench passes its twelve runs in
-both simulators, with 100% line and 99.6% branch coverage. The mutation check catches 30
-of 30 and 18 of 20 mutants, and the two survivors change no port in any cycle. The layout
+Closed for both configurations: the RTL is frozen (runs/rtl_freeze.rst; the only change
+since is the line that lets a define set the number of samples per cycle), and the bench
+passes its twelve runs in both simulators at two and at four samples per cycle, with 100%
+line and 99.6% branch coverage. The mutation check catches 30 of 30 and 18 of 20 mutants
+in each, and the same two survivors are left in both (MUTANTS_SENTENCE). Each layout
 meets setup and hold in both modes at every corner, with no routing, LVS or judged DRC
-fault, and the stitched netlist is proved equal to the RTL. The two clock trees are
-balanced (runs/clock_balance.rst), power runs on M8 and M9 alone (runs/supply_grid.rst),
-and the outline is fixed. signoff/pending is empty. The hand-off views and their check are
-described in doc/integration.rst.
+fault, and its stitched netlist is proved equal to the RTL of its configuration. The two
+clock trees are balanced (runs/clock_balance.rst), power runs on M8 and M9 alone
+(runs/supply_grid.rst), and each outline is fixed. The derivative has its own RC table
+and stage margins (runs/rc_fit_8k.rst, runs/margins_8k.rst). signoff/pending is empty.
+The hand-off views of both, each with its own cell name, and their check are described in
+doc/integration.rst.
 
 Limits of what was checked:
 
-- DRC runs on 56 of the die's 276 windows, as the sign-off command samples them.
+- DRC runs on a sample of the die's windows, as the sign-off command draws them (56 of
+  276 for `kernite_rqt`, DRC8K for `kernite_rqt_8k`).
 - The kit has no LVS deck and no antenna rules; the sign-off command traces the GDS's
   metal to the cells' pins.
-- The RTL comparison of the final netlist rests on random cycles for 2,646 of 29,467
-  compare points.
+- The RTL comparison of each final netlist rests partly on random cycles (2,646 of 29,467
+  compare points for `kernite_rqt`, RTL8K for `kernite_rqt_8k`).
 - Timing, power and drop that involve the SRAMs rest on their typical-only views.
-- The port-register arrival window is judged by the sign-off command's clocks check
-  (port skew 7.2 ps at FF), so the project has no script of its own for it.
+- The port-register arrival window is judged by the sign-off command's clocks check, so
+  the project has no script of its own for it.
+- The derivative's die-area bound of 27,047 um2 stands in its own sign-off configuration,
+  not in its locked limits.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-test, sign-off of the bench, coverage and mutants, reset check, flow through placement with its checks, equivalence, early sign-off, floorplan and SLVT checks |
-| `make final` | synthesis to GDS in build/flow/final/ |
-| `make views` | hand-off views in build/flow/views/: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
-| `make signoff` | rebuilds to GDS and the views, runs the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars) |
-| `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators |
-| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks |
+| `make ci` (or `bash .ci/run`) | the test command, for both configurations side by side: model self-test, the bench in the four-state simulator, sign-off of the bench, coverage and mutants, flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks |
+| `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/) |
+| `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
+| `make signoff` | for both configurations side by side: rebuilds to GDS and the views, runs the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
+| `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative) |
+| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default) |
 | `make rc-study RC_LAYOUTS="a.odb b.odb"` | RC fits of several routed layouts, apart and together |
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is the only
@@ -84,5 +106,6 @@ folder with room for the layouts; every result is rebuilt from the committed fil
 - doc/interface.rst: ports, beat formats, registers and behaviour at the ports
 - doc/integration.rst: what the chip must provide
 - doc/design_review.rst: the design review findings and the runs that cover them
-- doc/flow_notes.rst: RC table and stage margins, for the next block through the flow
+- doc/flow_notes.rst: RC table and stage margins, for the next block through the flow, and
+  what carried over to the derivative
 - runs/: the table of runs and a record of each run that decided something
