@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+CONFIGURATIONS = ["design.json", "designs/kernite_rqt_8k.json"]
+
+# the mutation check's two survivors, as its report names them
+SURVIVORS = [
+    ("92", "rtl/input_stage.sv", 129, "tu4_ok | tu4_cover", "tu4_ok | 1'b0"),
+    ("101", "rtl/coef_buffer.sv", 112, "bank_write[0] | bank_read[0]", "bank_write[0] | 1'b1"),
+]
+
+MODELS = [
+    "tb/models/ICGx1_ASAP7_75t_R.v",
+    "tb/models/fakeram_256x64.v",
+    "tb/models/fakeregfile_64x64.v",
+]
+
+
+def output_ports(top_file):
+    ports = []
+    with open(top_file) as handle:
+        for line in handle:
+            found = re.match(r"\s*output\s+logic\s*(?:\[(\d+):0\])?\s*(\w+)", line)
+            if found:
+                ports.append((found.group(2), int(found.group(1) or 0) + 1))
+    if not ports:
+        sys.exit(f"no output ports found in {top_file}")
+    return ports
+
+
+def monitor_source(ports):
+    lines = ["module port_trace (", "  input logic clk,"]
+    lines += [f"  input logic [{width - 1}:0] {name}," for name, width in ports]
+    lines[-1] = lines[-1].rstrip(",")
+    lines += [");", ""]
+    total = sum(width for _, width in ports)
+    joined = ", ".join(name for name, _ in ports)
+    formats = " ".join("%h" for _ in ports)
+    lines += [
+        f"  logic [{total - 1}:0] now;",
+        f"  logic [{total - 1}:0] last;",
+        "  int file = 0;",
+        "  int edges = 0;",
+        "",
+        f"  assign now = {{{joined}}};",
+        "",
+        "  initial begin",
+        "    string name;",
+        "    if ($value$plusargs(\"port_trace=%s\", name))",
+        "      file = $fopen(name, \"w\");",
+        "  end",
+        "",
+        "  // values ahead of both clk edges, since the testbench drives and reads the ports on the falling one",
+        "  always @(posedge clk or negedge clk) begin",
+        "    if (file != 0 && (edges == 0 || now != last))",
+        f"      $fwrite(file, \"%0d {formats}\\n\", edges, {joined});",
+        "    last = now;",
+        "    edges = edges + 1;",
+        "  end",
+        "",
+        "  final begin",
+        "    if (file != 0) begin",
+        "      $fwrite(file, \"end %0d\\n\", edges);",
+        "      $fclose(file);",
+        "    end",
+        "  end",
+        "",
+        "endmodule",
+        "",
+        "bind kernite_rqt port_trace u_port_trace (.clk(clk), "
+        + ", ".join(f".{name}({name})" for name, _ in ports) + ");",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def mutate(folder, files, mutant):
+    name, path, line_number, old, new = mutant
+    if path not in files:
+        sys.exit(f"mutant {name}: {path} is not a design file")
+    target = os.path.join(folder, path)
+    with open(target) as handle:
+        lines = handle.readlines()
+    line = lines[line_number - 1]
+    if line.count(old) != 1:
+        sys.exit(f"mutant {name}: '{old}' is not found once on {path}:{line_number}")
+    lines[line_number - 1] = line.replace(old, new)
+    with open(target, "w") as handle:
+        handle.writelines(lines)
+
+
+def build(root, description, folder, mutant, monitor, jobs):
+    files = description["files"]
+    shutil.rmtree(folder, ignore_errors=True)
+    for path in files:
+        os.makedirs(os.path.dirname(os.path.join(folder, path)), exist_ok=True)
+        shutil.copy(os.path.join(root, path), os.path.join(folder, path))
+    if mutant:
+        mutate(folder, files, mutant)
+    with open(os.path.join(folder, "port_trace.sv"), "w") as handle:
+        handle.write(monitor)
+
+    defines = [f"+define+{key}={value}" for key, value in (description.get("defines") or {}).items()]
+    command = [
+        "verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(jobs),
+        "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+        "--x-initial", "unique", "--x-assign", "unique",
+        "--top-module", "kernite_rqt_tb", "--Mdir", os.path.join(folder, "obj"), "-o", "kernite_rqt_tb",
+        *defines,
+        *[os.path.join(folder, path) for path in files],
+        *[os.path.join(root, path) for path in MODELS],
+        os.path.join(root, "tb/kernite_rqt_tb.sv"),
+        os.path.join(folder, "port_trace.sv"),
+    ]
+    with open(os.path.join(folder, "build.log"), "w") as log:
+        code = subprocess.call(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
+    if code != 0:
+        sys.exit(f"the bench did not build in {folder}, see build.log there")
+    return os.path.join(folder, "obj", "kernite_rqt_tb")
+
+
+def run(root, binary, plusargs, trace):
+    log = trace.replace(".trace", ".log")
+    command = [binary, "+verilator+seed+1", *plusargs.split(), "+period_ns=1", f"+port_trace={trace}"]
+    with open(log, "w") as handle:
+        subprocess.call(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT)
+    with open(log) as handle:
+        text = handle.read()
+    passed = "BENCH PASS" in text and "BENCH FAIL" not in text and "%Error" not in text
+    if not os.path.exists(trace):
+        sys.exit(f"{binary} {plusargs} wrote no trace")
+    with open(trace) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[-1].startswith("end "):
+        sys.exit(f"the trace {trace} is not closed")
+    return passed, lines
+
+
+def first_difference(reference, mutated, ports):
+    for expected, seen in zip(reference, mutated):
+        if expected == seen:
+            continue
+        if expected.startswith("end ") or seen.startswith("end "):
+            return f"the runs end after {expected.split()[-1]} and {seen.split()[-1]} clk edges"
+        edge_expected, *values_expected = expected.split()
+        edge_seen, *values_seen = seen.split()
+        edges = min(int(edge_expected), int(edge_seen))
+        where = f"cycle {(edges + 1) // 2}, {'first' if edges % 2 else 'second'} half"
+        if edge_expected != edge_seen:
+            return f"{where}, a port moves in one trace only"
+        moved = [name for (name, _), a, b in zip(ports, values_expected, values_seen) if a != b]
+        return f"{where}, " + ", ".join(moved)
+    if len(reference) != len(mutated):
+        return "one trace ends early"
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", action="append", help="design description, both configurations unless given")
+    parser.add_argument("--mutant", nargs=5, action="append", metavar=("NAME", "FILE", "LINE", "OLD", "NEW"),
+                        help="another mutant in place of the survivors")
+    parser.add_argument("--out", default="build/mutant_trace")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+    mutants = [(m[0], m[1], int(m[2]), m[3], m[4]) for m in arguments.mutant] if arguments.mutant else SURVIVORS
+    out = os.path.abspath(os.path.join(root, arguments.out))
+    ports = output_ports(os.path.join(root, "rtl/kernite_rqt.sv"))
+    monitor = monitor_source(ports)
+    failed = False
+    rows = []
+
+    for configuration in arguments.design or CONFIGURATIONS:
+        with open(os.path.join(root, configuration)) as handle:
+            description = json.load(handle)
+        samples = (description.get("defines") or {}).get("KERNITE_SAMPLES_PER_CYCLE", "2")
+        plusargs = description["bench"]["plusargs"]
+        stem = os.path.basename(configuration).removesuffix(".json")
+        variants = [("original", None)] + [(m[0], m) for m in mutants]
+
+        # builds two at a time, runs one a thread
+        pairs = max(1, arguments.threads // 2)
+        with concurrent.futures.ThreadPoolExecutor(pairs) as pool:
+            binaries = dict(zip(
+                [name for name, _ in variants],
+                pool.map(lambda v: build(root, description, os.path.join(out, stem, v[0]), v[1], monitor,
+                                         max(1, arguments.threads // pairs)), variants)))
+
+        jobs = {}
+        with concurrent.futures.ThreadPoolExecutor(arguments.threads) as pool:
+            for name, _ in variants:
+                for plusarg in plusargs:
+                    label = plusarg.replace("+", "").replace(" ", ",")
+                    trace = os.path.join(out, stem, name, f"{label}.trace")
+                    jobs[(name, plusarg)] = pool.submit(run, root, binaries[name], plusarg, trace)
+            results = {key: job.result() for key, job in jobs.items()}
+
+        for plusarg in plusargs:
+            passed, _ = results[("original", plusarg)]
+            if not passed:
+                print(f"{stem} original {plusarg}: the bench fails without a mutant")
+                failed = True
+
+        for name, _ in variants[1:]:
+            differences = []
+            for plusarg in plusargs:
+                _, reference = results[("original", plusarg)]
+                passed, mutated = results[(name, plusarg)]
+                found = first_difference(reference, mutated, ports)
+                cycles = str(int(reference[-1].split()[1]) // 2)
+                verdict = found or "identical"
+                print(f"{stem:16} {samples}  mutant {name:4} {plusarg:22} {cycles:>8} cycles  "
+                      f"{'pass' if passed else 'FAIL'}  {verdict}")
+                if found:
+                    differences.append(f"{plusarg}: {found}")
+            rows.append((name, samples, len(plusargs), differences))
+            failed |= bool(differences)
+
+    print()
+    print(f"{'mutant':8} {'samples':8} result")
+    for name, samples, count, differences in rows:
+        if differences:
+            print(f"{name:8} {samples:8} {len(differences)} of {count} runs differ, first {differences[0]}")
+        else:
+            print(f"{name:8} {samples:8} identical in all {count} runs")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
