@@ -59,7 +59,7 @@ Closed for both configurations: the RTL is frozen (runs/rtl_freeze.rst; the only
 since is the line that lets a define set the number of samples per cycle), and the bench
 passes its twelve runs in both simulators at two and at four samples per cycle, with 100%
 line and 99.6% branch coverage. The mutation check catches 30 of 30 and 18 of 20 mutants
-in each, and the same two survivors are left in both (MUTANTS_SENTENCE). Each layout
+in each, and the same two survivors are left in both (neither changes any port in any cycle of the twelve runs at either count, runs/mutants_8k.rst). Each layout
 meets setup and hold in both modes at every corner, with no routing, LVS or judged DRC
 fault, and its stitched netlist is proved equal to the RTL of its configuration. The two
 clock trees are balanced (runs/clock_balance.rst), power runs on M8 and M9 alone
