@@ -13,3 +13,17 @@ kernite_rqt,setup_slack_ns,0.043953
 kernite_rqt,synth_cells,56849
 kernite_rqt,timed_endpoints,40020
 kernite_rqt,wire_length_um,351996
+kernite_rqt_8k,bench_ctu_cycles,3100
+kernite_rqt_8k,bench_tu4_latency_cycles,23
+kernite_rqt_8k,cell_area_um2,10651.7
+kernite_rqt_8k,core_area_um2,25558.2
+kernite_rqt_8k,die_area_um2,27046.2
+kernite_rqt_8k,excepted_endpoints,0
+kernite_rqt_8k,exceptions,2
+kernite_rqt_8k,hold_slack_ns,0.010117
+kernite_rqt_8k,period_ns,1
+kernite_rqt_8k,power_mw,103.891
+kernite_rqt_8k,setup_slack_ns,0.066988
+kernite_rqt_8k,synth_cells,62916
+kernite_rqt_8k,timed_endpoints,42088
+kernite_rqt_8k,wire_length_um,410733
