@@ -382,8 +382,9 @@ Derivative
 ``kernite_rqt_8k`` is the same block at four samples per cycle, delivered as a hard block
 of 232.416 x 116.370 um. Its ports, beat formats, registers, clocks, resets, modes, port
 budgets and scan chains are those of ``kernite_rqt``, and everything above holds for it
-except the figures in this section. Its figures come from its closing layout L8 (commit
-d22fa7f, runs/margins_8k.rst), whose DEF has a SHA-256 beginning 019b02468efe.
+except the figures in this section. Its figures come from the sign-off run signoff-5, a
+whole ``make signoff`` of commit 1399694 (runs/signoff_5.rst), and from the ``make views``
+and ``make check-views`` of its layout, whose DEF has a SHA-256 beginning 019b02468efe.
 
 .. list-table::
    :header-rows: 1
@@ -436,3 +437,24 @@ The derivative's timing models against its own timing, as ``make CONFIG=kernite_
 check-views VIEWS_TABLES=doc/kernite_rqt_8k`` writes them:
 
 .. include:: kernite_rqt_8k/model_against_block.inc
+
+On the bench's workload run the derivative draws 103.9 mW at TT (signoff-5, power check):
+61.4 mW in the SRAMs, 24.4 mW in combinational cells, 13.4 mW in flip-flops and 4.7 mW in
+the clock tree, of which 1.1 mW is leakage. Its static drop, measured as for
+``kernite_rqt``, leaves the chip this share of the 2%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rail
+     - Drop inside the block
+     - Left for the chip, up to the M9 straps
+   * - VDD
+     - 1.40% (9.79 mV), at ``u_transpose_buffer.u_bank2``
+     - 0.60% (4.2 mV)
+   * - VSS
+     - 1.35% (9.46 mV), at ``u_transpose_buffer.u_bank0``
+     - 0.65% (4.5 mV)
+
+The power and the drop rest on the same estimate of the SRAMs' power as above.

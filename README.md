@@ -13,7 +13,12 @@ derivative at four samples per cycle for 8K at 30 frames/s.
 ## Release 1.1
 
 Release 1.1 is the pair: `kernite_rqt` as release 1.0 released it, and `kernite_rqt_8k`.
-RECORD_SENTENCE
+Both are signed off by one `make signoff RECORD=1` of commit 1399694 from a clean
+checkout with an empty build folder (run signoff-5, runs/signoff_5.rst): the sign-off
+command ends in SIGNOFF PASS for each configuration, and every own check passes on both
+layouts. The release run of commit 683b250 (`make signoff RELEASE=1`, from a clean
+checkout, with the release bars and the fault tests of both configurations) is recorded in
+runs/release_1.1.rst. Later commits change only documents and records.
 
 ### kernite_rqt
 
@@ -43,9 +48,25 @@ record.
 ![Final layout of kernite_rqt_8k](runs/kernite_rqt_8k.png)
 
 The derivative's figures come from its closing layout in the sign-off run of commit
-COMMIT8K (runs/signoff_5.rst), with the own checks of the same run.
+1399694 (run signoff-5, runs/signoff_5.rst), with the own checks of the same run.
 
-TABLE8K
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.0 GHz | setup slack +67.0 ps at SS, hold slack +10.1 ps at FF, both modes | sign-off `slack` |
+| 64x64 4:4:4 CTU of 32x32 TUs | 3,200 cycles | 3,100 cycles | bench `workload` |
+| 4x4 TU latency | 25 cycles | 23 cycles | bench `latency` |
+| Die area | at most 27,047 um2 (232.416 x 116.370 um, fixed at its first synthesis) | 27,046 um2 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 53% | 52.9% at the floorplan, 56.7% after routing | `make check-floorplan`, sign-off `placement` |
+| SLVT share | at most 25% | 0% | `make check-slvt` |
+| Static IR drop | at most 2% per rail | VDD 1.40%, VSS 1.35% (estimates: typical-only SRAM views) | sign-off `ir` |
+| Supply layers | M8 and M9 | M8 and M9, with via stacks to the macros | `make check-floorplan` |
+| Signal layers | M1 to M7 | M1 to M7 | `make check-floorplan`, sign-off `routing` |
+| Layer R and C before routing, M2 to M7 | within 5% of extraction | within 4.4% (M6), with its own table | `make check-rc` |
+| Global-route slack, 500 worst endpoints | within 25 ps of sign-off | largest -20.3 ps, mean -9.3 ps | `make check-slack` |
+| Stage margins | cover each stage's optimism | placement 80 ps against 59.4, clock tree 30 against 23.4, global route 30 against -0.4; hold 15 against 10.7 | `make check-slack` |
+| Placed cells | about 50,000 (67,000 planned for the derivative) | 70,975 (62,916 synthesized) | sign-off `placement`, `size` |
+| Power on the workload | | 103.9 mW at TT (estimate) | sign-off `power` |
+| Cell name in every hand-off view | `kernite_rqt_8k` | `kernite_rqt_8k` in the LEF, Liberty, netlist, GDS, DEF and SPEF | `make CONFIG=kernite_rqt_8k check-views` |
 
 The plan's sizing rule had chosen two samples per cycle for release 1.0, because four
 place more cells (runs/first_synthesis.rst). The derivative takes four for the
@@ -59,7 +80,8 @@ Closed for both configurations: the RTL is frozen (runs/rtl_freeze.rst; the only
 since is the line that lets a define set the number of samples per cycle), and the bench
 passes its twelve runs in both simulators at two and at four samples per cycle, with 100%
 line and 99.6% branch coverage. The mutation check catches 30 of 30 and 18 of 20 mutants
-in each, and the same two survivors are left in both (neither changes any port in any cycle of the twelve runs at either count, runs/mutants_8k.rst). Each layout
+in each, and the same two survivors are left in both. Neither changes any port in any
+cycle of the twelve runs at either count (runs/mutants_8k.rst). Each layout
 meets setup and hold in both modes at every corner, with no routing, LVS or judged DRC
 fault, and its stitched netlist is proved equal to the RTL of its configuration. The two
 clock trees are balanced (runs/clock_balance.rst), power runs on M8 and M9 alone
@@ -71,11 +93,15 @@ doc/integration.rst.
 Limits of what was checked:
 
 - DRC runs on a sample of the die's windows, as the sign-off command draws them (56 of
-  276 for `kernite_rqt`, DRC8K for `kernite_rqt_8k`).
+  276 for `kernite_rqt`, 58 of 288 for `kernite_rqt_8k`). Markers in the rules that stock
+  blocks break too (50,468 and 54,065) are not judged.
 - The kit has no LVS deck and no antenna rules; the sign-off command traces the GDS's
   metal to the cells' pins.
 - The RTL comparison of each final netlist rests partly on random cycles (2,646 of 29,467
-  compare points for `kernite_rqt`, RTL8K for `kernite_rqt_8k`).
+  compare points for `kernite_rqt`, 3,053 of 31,031 for `kernite_rqt_8k`).
+- The two uncovered branches are the clamps of `right_amount` in the cross-component
+  unit, at either count. They need a chroma bit depth more than four above or below the
+  luma's, which the profiles do not allow.
 - Timing, power and drop that involve the SRAMs rest on their typical-only views.
 - The port-register arrival window is judged by the sign-off command's clocks check, so
   the project has no script of its own for it.
