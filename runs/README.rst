@@ -274,6 +274,17 @@ standard-cell area without taps or macros.
      - 0
      - 10,686
      - margins_8k.rst: placement 90 ps; clock tree margin missed, check-rc fails M6 -5.3%
+   * - signoff-5
+     - 1399694
+     - 2 and 4
+     - sign-off, both configurations
+     - +44.0 / +67.0
+     - 0
+     - +9.6 / +10.1
+     - 6 / 3
+     - 0 / 0
+     - 9,314 / 10,652
+     - signoff_5.rst: SIGNOFF PASS for kernite_rqt and kernite_rqt_8k, every own check passes on both; the derivative's rows added to signoff.csv
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
