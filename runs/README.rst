@@ -318,8 +318,10 @@ Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree bui
      - 64,029
      - 9,431
 
-WNS and hold of the derivative's layouts L2 to L4 come from the flow's own extraction at the
-final stage. Those marked "sign-off timing" are from a timing-only sign-off
+Overflow in the derivative's rows and in signoff-5 is the global router's final count in
+the stage's log, which detailed routing then clears (for release 1.0's layout this count is
+6, where the earlier rows give 0). WNS and hold of the derivative's layouts L2 to L4 come
+from the flow's own extraction at the final stage. Those marked "sign-off timing" are from a timing-only sign-off
 (``--only slack``, functional mode).
 
 Not every layout appears here: the flow reaches GDS in about 2.5 minutes, and the layouts
