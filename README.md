@@ -81,8 +81,8 @@ since is the line that lets a define set the number of samples per cycle), and t
 passes its twelve runs in both simulators at two and at four samples per cycle, with 100%
 line and 99.6% branch coverage. The mutation check catches 30 of 30 and 18 of 20 mutants
 in each, and the same two survivors are left in both. Neither changes any port in any
-cycle of the twelve runs at either count (runs/mutants_8k.rst). Each layout
-meets setup and hold in both modes at every corner, with no routing, LVS or judged DRC
+cycle of the twelve runs at either count (runs/mutants_8k.rst). Each layout meets setup
+and hold in both modes at every corner, with no routing, LVS or judged DRC
 fault, and its stitched netlist is proved equal to the RTL of its configuration. The two
 clock trees are balanced (runs/clock_balance.rst), power runs on M8 and M9 alone
 (runs/supply_grid.rst), and each outline is fixed. The derivative has its own RC table
@@ -107,6 +107,11 @@ Limits of what was checked:
   the project has no script of its own for it.
 - The derivative's die-area bound of 27,047 um2 stands in its own sign-off configuration,
   not in its locked limits.
+- The derivative's RC table is within 4.4% on its closing layout's M6, near the 5% limit,
+  and one of the six layouts routed with it missed by 0.3% (runs/rc_fit_8k.rst). Its
+  global-route estimate is scaled by a factor measured on one layout (0.918), and its
+  placement margin covers an optimism that comes mostly from skew between clock-gated
+  branches (runs/margins_8k.rst).
 
 ## Using it
 
