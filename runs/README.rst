@@ -285,6 +285,17 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,314 / 10,652
      - signoff_5.rst: SIGNOFF PASS for kernite_rqt and kernite_rqt_8k, every own check passes on both; the derivative's rows added to signoff.csv
+   * - release-1.1
+     - 683b250
+     - 2 and 4
+     - release sign-off, both configurations
+     - +44.0 / +67.0
+     - 0
+     - +9.6 / +10.1
+     - 6 / 3
+     - 0 / 0
+     - 9,314 / 10,652
+     - release_1.1.rst: SIGNOFF PASS for both with the release bars, 6 and 7 fault tests, record 16 of 16 each, views built
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
