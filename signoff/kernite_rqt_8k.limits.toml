@@ -60,3 +60,8 @@ max = 3200
 [[goal]]
 figure = "bench_tu4_latency_cycles"
 max = 25
+
+# outline at 53% starting utilization, fixed at the first synthesis at four samples per cycle: 232.416 x 116.370 um
+[[goal]]
+figure = "die_area_um2"
+max = 27047

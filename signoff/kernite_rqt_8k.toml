@@ -3,11 +3,6 @@ design = "designs/kernite_rqt_8k.json"
 patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
-# outline at 53% starting utilization, fixed at the first synthesis at four samples per cycle: 232.416 x 116.370 um
-[[goal]]
-figure = "die_area_um2"
-max = 27047
-
 [files]
 synth = "build/flow_8k/synth/kernite_rqt.v"
 def = "build/flow_8k/final/kernite_rqt.def"
