@@ -4,15 +4,27 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-# the configuration: release 1.0 (kernite_rqt) or the derivative at four samples per cycle (kernite_rqt_8k);
-# each has its build folder, design description, defines, view name and sign-off configuration
-CONFIGS := kernite_rqt kernite_rqt_8k
+# the configuration: release 1.0 (kernite_rqt), the derivative at four samples per cycle (kernite_rqt_8k),
+# or ECO 1 on either (kernite_rqt_eco1, kernite_rqt_8k_eco1); each has its build folder, design
+# description, defines, view name and sign-off configuration
+BASE_CONFIGS := kernite_rqt kernite_rqt_8k
+ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1
+CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS)
 CONFIG ?= kernite_rqt
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is $(CONFIG); it must be one of $(CONFIGS))
 endif
+ECO_BASE :=
 include flow/config/$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+
+# ECO 1 changes copies of the frozen RTL, bench and model, patched in build/eco1/src, and its
+# configurations synthesize from there
+ECO_SRC := build/eco1/src
+ECO_PATCH := eco/error_ctu.patch
+ifneq ($(ECO_BASE),)
+FILE_LIST := $(ECO_SRC)/rtl/files.f
+endif
 
 TECH_DIR  := $(BUILD_DIR)/tech
 LOG_DIR   := $(BUILD_DIR)/logs
@@ -29,16 +41,16 @@ export NETLIST := $(BUILD_DIR)/synth/kernite_rqt.v
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n')
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk
 
-.PHONY: signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
+.PHONY: eco-source eco_edit signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
 	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config ci-bench ci-flow check-tools bench-four-state clean-flow FORCE
 
 all: report picture check-floorplan
 
 # a stage reruns only when the hash of its inputs changes, and its hash file is rewritten only then
+# (the temporary file is the shell's own, since two configurations can share an input's hash)
 define hash_inputs
 	@mkdir -p $(dir $@)
-	@cat $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@cat $(1) | sha256sum > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # technology set-up
@@ -54,7 +66,7 @@ $(BUILD_DIR)/defines.txt: FORCE
 	@echo $(DEFINES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt | $(TECH_DIR)/tech.tcl
+$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt $(if $(ECO_BASE),$(FILE_LIST)) | $(TECH_DIR)/tech.tcl
 	@test -f $(FILE_LIST) || { echo "no $(FILE_LIST)"; exit 1; }
 	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt)
 $(NETLIST): $(BUILD_DIR)/synth.hash
@@ -62,6 +74,19 @@ $(NETLIST): $(BUILD_DIR)/synth.hash
 	$(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
 synth: $(NETLIST)
 
+# the frozen sources, copied and patched; make eco-source runs ahead of any two ECO configurations side by side
+ECO_FROZEN = rtl/files.f $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py)
+build/eco1/src.hash: FORCE
+	$(call hash_inputs,$(ECO_PATCH) $(ECO_FROZEN))
+$(ECO_SRC)/rtl/files.f: build/eco1/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -rp rtl tb model $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' rtl/files.f > $@
+eco-source: $(ECO_SRC)/rtl/files.f
+
+ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)
 	$(call hash_inputs,flow/floorplan.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash)
@@ -129,6 +154,31 @@ cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
 eco: $(BUILD_DIR)/eco.odb
+
+else
+# ECO 1: a script on the base's signed-off database, which it reads and never writes. The edit
+# stage takes the changed registers' cones from the patched netlist and places them; the route
+# stage routes the touched nets and saves eco.odb, which the final stage fills as in the flow.
+BASE_FINAL := $(BASE_BUILD_DIR)/final/kernite_rqt
+ECO_SETTINGS := flow/eco1/settings.tcl
+
+$(BASE_FINAL).odb: FORCE
+	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) final
+
+$(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
+	$(call hash_inputs,flow/eco1/edit.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
+$(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
+	$(call hash_inputs,flow/eco1/route.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_edit.hash)
+
+$(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/eco_edit.hash
+	@mkdir -p $(LOG_DIR)
+	BASE_DB=$(BASE_FINAL).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
+
+eco_edit: $(BUILD_DIR)/eco_edit.odb
+eco: $(BUILD_DIR)/eco.odb
+endif
 gds: $(FINAL_DIR)/kernite_rqt.gds
 final: $(FINAL_DIR)/kernite_rqt.gds
 

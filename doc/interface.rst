@@ -340,10 +340,12 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses below 0x20, little-endian, and sit in the
-``cfg_clk`` domain except the status counters and error flags, which count in the core
-domain and are read across. ``s_axil_wstrb`` selects the bytes written. A read of an
+``cfg_clk`` domain except the status counters, the error flags and ERROR_CTU, which are held in the
+core domain and read across. ``s_axil_wstrb`` selects the bytes written. A read of an
 unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR.
-Writes to read-only registers are dropped with OKAY.
+Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from release
+1.2 on (ECO 1). In releases 1.0 and 1.1 offset 0x1C is unmapped, so a read there returns
+0 with SLVERR and a write there is dropped with SLVERR.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +396,32 @@ Writes to read-only registers are dropped with OKAY.
      - RO
      - 0
      - CTU records taken, modulo 2^32
+   * - 0x1C
+     - ERROR_CTU
+     - RO
+     - 0
+     - from release 1.2: CTU_COUNT, modulo 2^32, of the CTU in whose walk the first
+       error since ERROR was last clear was seen
 
 The reset value of SEQUENCE is 4:2:0, 8-bit luma and chroma, 64x64 CTBs, transform sizes
 4 to 32 and hierarchy depths of 1. Bit depths are 8 to 12. Values outside the standard's
 ranges give undefined residuals, but the block keeps running.
+
+A write of 1 to an ERROR bit clears it at the ``clk`` edge that coincides with the
+``cfg_clk`` edge at which the write takes effect, the edge that raises ``s_axil_bvalid``.
+Call the bits that such a write clears at a ``clk`` edge ``clear`` (0 at every other
+edge). At each ``clk`` edge ERROR becomes ``(ERROR & ~clear) | set``, where ``set`` holds
+the bits that the core sets at that edge, so a set wins over a clear of the same bit.
+
+ERROR_CTU takes the value of CTU_COUNT at a ``clk`` edge at which ``set`` is not 0 and
+``(ERROR & ~clear) == 0``, that is, when the edge sets a bit and no bit is left set by
+the edge's clear. It takes CTU_COUNT as it stands before the edge, and holds at every
+other edge. An error in the walk of the CTU of the n-th CTU record taken since ``rst_n``
+was released therefore gives n, and an error before the first CTU record gives 0. Bit 1
+set by a CTU record that closes an open block gives the number of the CTU that the block
+belongs to, the one before that record, because CTU_COUNT counts the record only after
+that edge. Errors that follow while any ERROR bit is still set leave ERROR_CTU as it is.
+As CTU_COUNT wraps, 0 also stands for the CTU at which the count passes 2^32 - 1.
 
 Malformed input
 ---------------
@@ -437,17 +461,28 @@ Requests that meet
      - the read returns the value before the write
    * - AXI4-Lite write address and data in different cycles
      - both are held until the other arrives; the write takes effect when both are held
-   * - STATUS, TU_COUNT or CTU_COUNT read while the counter changes
+   * - STATUS, TU_COUNT, CTU_COUNT or ERROR_CTU read while the value changes
      - the value at the ``cfg_clk`` edge that takes the read address; all 32 bits come
        from one edge
+   * - ERROR_CTU read whose address is taken at the ``clk`` edge at which ERROR_CTU
+       captures
+     - the value before the capture; a read whose address is taken at a later edge
+       returns the new value
    * - ERROR write of 1 at the edge at which the core sets the same bit
      - the bit stays set
+   * - ERROR write of 1 that clears every set bit, at an edge at which the core sets
+       a bit (the same one or another)
+     - ERROR_CTU captures: it takes the CTU of the new error
+   * - new error while an ERROR bit is set that the same edge does not clear
+     - ERROR_CTU holds
+   * - a CTU record that closes an open block (ERROR bit 1) with ERROR clear
+     - ERROR_CTU takes the number of the CTU before the record
    * - SEQUENCE or TOOLS write during a CTU
      - takes effect at the next CTU record; TUs already issued and the rest of the
        current CTU keep the values sampled at its CTU record
    * - access while ``rst_n`` is asserted
-     - served normally; STATUS, TU_COUNT, CTU_COUNT and ERROR read 0, and writes to ERROR
-       are dropped
+     - served normally; STATUS, TU_COUNT, CTU_COUNT, ERROR and ERROR_CTU read 0, and
+       writes to ERROR are dropped
    * - west or east beat while ``cfg_rst_n`` is asserted
      - served normally; a CTU record taken then samples the reset values of the registers
    * - first cycle after ``rst_n`` is released
@@ -461,8 +496,10 @@ Resets
 
 Each reset acts on its own domain alone. While ``rst_n`` is low, ``coef_ready`` and
 ``res_valid`` are low, every TU in flight and every held beat is dropped, and the error
-flags and counters clear; the configuration registers keep their values. While
+flags, the counters and ERROR_CTU clear; the configuration registers keep their values. While
 ``cfg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low and the registers return to their reset
 values; TUs already issued keep the configuration in their descriptors, and the core goes
-on. No port takes a transfer while the logic behind it is in reset.
+on, so the error flags, the counters and ERROR_CTU keep counting and capturing and read
+as they stand once ``cfg_rst_n`` is released. No port takes a transfer while the logic
+behind it is in reset.
