@@ -7,6 +7,15 @@ design=${DESIGN:-design.json}
 out=build/bench_poppy/$(basename "$design" .json)
 mkdir -p "$out"
 mapfile -t runs < <(python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
+# sources as the design description names them, so an ECO configuration runs its patched copy
+python3 - "$design" > "$out/files.f" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+print(f"-timescale {bench.get('timescale') or '1ns/1ps'}")
+for path in design["files"] + ["tb/models/ICGx1_ASAP7_75t_R.v"] + bench["files"]:
+    print(path)
+PY
 # the design description's defines, NAME=VALUE
 mapfile -t defines < <(python3 -c 'import json, sys; [print(f"+define+{k}={v}") for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
 
@@ -16,7 +25,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' ' ',')
     log=$out/$name.log
     # shellcheck disable=SC2086
-    poppy sim "${defines[@]}" -f tb/files.f --top kernite_rqt_tb --seed 1 --threads 2 --build-threads 2 $run +period_ns=1 > "$log" 2>&1
+    poppy sim "${defines[@]}" -f "$out/files.f" --top kernite_rqt_tb --seed 1 --threads 2 --build-threads 2 $run +period_ns=1 > "$log" 2>&1
     code=$?
     if [[ $code -eq 0 && $(tail -n 1 "$log") == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
         passed=$((passed + 1))

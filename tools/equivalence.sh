@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tools/equivalence.sh BUILD_DIR FILE_LIST
+# usage: tools/equivalence.sh BUILD_DIR FILE_LIST, with EQUIVALENCE_NETLIST naming another netlist than the placed one
 set -euo pipefail
 root=$(pwd)
 build=$(realpath "$1")
@@ -9,7 +9,9 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # the scan ports were tied off in the RTL and are stitched in the netlist, so the outputs leave both sides
-python3 - "$build/placed.v" "$work/in/netlist.v" <<'PY'
+netlist=$(realpath "${EQUIVALENCE_NETLIST:-$build/placed.v}")
+echo "netlist: $netlist"
+python3 - "$netlist" "$work/in/netlist.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, rest = text.split(";", 1)

@@ -72,15 +72,26 @@ shift_netlist() {
     done
 }
 
-if write_placed; then
-    shift_netlist placed "$placed"
+# an ECO layout is changed after routing and has only its final netlist
+if [[ ${SCAN_PLACED:-yes} == no ]]; then
+    echo "NOT RUN placed: the layout has no placed stage of its own"
+    if [[ -f $final ]]; then
+        shift_netlist final "$final"
+    else
+        failed=1
+        echo "FAIL final: $final is missing"
+    fi
 else
-    failed=1
-fi
-if [[ -f $final ]]; then
-    shift_netlist final "$final"
-else
-    echo "NOT RUN final: $final is not built yet"
+    if write_placed; then
+        shift_netlist placed "$placed"
+    else
+        failed=1
+    fi
+    if [[ -f $final ]]; then
+        shift_netlist final "$final"
+    else
+        echo "NOT RUN final: $final is not built yet"
+    fi
 fi
 
 exit $failed

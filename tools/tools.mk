@@ -7,5 +7,8 @@ PNR_RUN = laypnr -exit
 # picture from the open GUI build
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
+# the layout tool's own commands, as procs that the layout stages source
+FLOW_HOOKS = tools/hooks.tcl
+
 # commands that the flow and its checks call
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad
