@@ -35,11 +35,11 @@ SDC       := constraints/func.sdc
 # the thread count is fixed, so runs compare and stay within their share of the machine
 THREADS := 4
 
-export CONFIG BUILD_DIR CHECK_DIR TECH_DIR THREADS SDC DESIGN DEFINES VIEW_CELL
+export CONFIG BUILD_DIR CHECK_DIR TECH_DIR THREADS SDC DESIGN DEFINES VIEW_CELL FLOW_HOOKS
 export NETLIST := $(BUILD_DIR)/synth/kernite_rqt.v
 
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n')
-FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk $(FLOW_HOOKS)
 
 .PHONY: eco-source eco_edit signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
 	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config ci-bench ci-flow check-tools bench-four-state clean-flow FORCE
@@ -245,24 +245,16 @@ final-picture: $(FINAL_DIR)/kernite_rqt.png
 RELEASE_TIMING := $(CHECK_DIR)/slack/timing
 RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clocks --out $(CHECK_DIR)/slack/signoff \
 	&& rm -rf $(RELEASE_TIMING) && cp -rp $(CHECK_DIR)/slack/signoff/timing/func $(RELEASE_TIMING) || status=1;
+# An ECO layout has no stage databases of its own before routing, so the stage-slack comparison
+# does not apply to it; its netlist is proved against the patched RTL instead.
+ifeq ($(ECO_BASE),)
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
-# the configurations run side by side, each into its own log, printed whole once it ends
-SIGNOFF_LOG_DIR := build/signoff_logs
+else
+OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-equivalence check-views
+endif
+# make signoff runs every configuration, bases first (scripts/signoff_all.sh)
 signoff:
-	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@declare -A runs; for config in $(CONFIGS); do \
-		log=$(SIGNOFF_LOG_DIR)/$$config.log; \
-		$(MAKE) --no-print-directory CONFIG=$$config signoff-config > $$log 2>&1 & runs[$$config]=$$!; \
-		echo "started $$config, log in $$log"; \
-	done; \
-	failed=""; for config in $(CONFIGS); do \
-		wait $${runs[$$config]} || failed="$$failed $$config"; \
-		echo; echo "==== $$config: $(SIGNOFF_LOG_DIR)/$$config.log"; cat $(SIGNOFF_LOG_DIR)/$$config.log; \
-	done; \
-	echo; for config in $(CONFIGS); do \
-		case " $$failed " in *" $$config "*) echo "FAIL signoff $$config";; *) echo "PASS signoff $$config";; esac; \
-	done; \
-	test -z "$$failed"
+	BASE_CONFIGS="$(BASE_CONFIGS)" ECO_CONFIGS="$(ECO_CONFIGS)" scripts/signoff_all.sh
 signoff-config: final views
 	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
@@ -277,34 +269,36 @@ check-tools:
 bench-four-state:
 	tools/bench_four_state.sh
 
-# every part writes its own log, printed whole once the part ends, so no two parts interleave
+# every part writes its own log, printed whole once the part ends, so no two parts interleave; an ECO
+# configuration has a bench part only, since its layout starts from a base's finished one
 CI_LOG_DIR := build/ci
-CI_PARTS := bench flow
+CI_JOBS := $(foreach config,$(BASE_CONFIGS),$(config):bench $(config):flow) $(foreach config,$(ECO_CONFIGS),$(config):bench)
 
 ci: check-tools
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory eco-source
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
-	for config in $(CONFIGS); do for part in $(CI_PARTS); do \
-		log=$(CI_LOG_DIR)/$$config.$$part.log; \
-		$(MAKE) --no-print-directory CONFIG=$$config ci-$$part > $$log 2>&1 & runs[$$config.$$part]=$$!; \
+	for job in $(CI_JOBS); do \
+		config=$${job%%:*}; part=$${job#*:}; log=$(CI_LOG_DIR)/$$config.$$part.log; \
+		$(MAKE) --no-print-directory CONFIG=$$config ci-$$part > $$log 2>&1 & runs[$$job]=$$!; \
 		echo "started $$config $$part, log in $$log"; \
-	done; done; \
+	done; \
 	declare -A failed; \
-	for config in $(CONFIGS); do for part in $(CI_PARTS); do \
-		log=$(CI_LOG_DIR)/$$config.$$part.log; \
-		wait $${runs[$$config.$$part]} && verdict=PASS || { verdict=FAIL; failed[$$config]+=" $$part"; }; \
+	for job in $(CI_JOBS); do \
+		config=$${job%%:*}; part=$${job#*:}; log=$(CI_LOG_DIR)/$$config.$$part.log; \
+		wait $${runs[$$job]} && verdict=PASS || { verdict=FAIL; failed[$$config]+=" $$part"; }; \
 		echo; echo "==== $$config $$part: $$log"; \
 		cat $$log; \
 		echo "==== $$config $$part: $$verdict"; \
-	done; done; \
+	done; \
 	echo; for config in $(CONFIGS); do \
 		if [ -n "$${failed[$$config]}" ]; then echo "FAIL ci $$config:$${failed[$$config]}"; else echo "PASS ci $$config"; fi; \
 	done; \
 	test $${#failed[@]} -eq 0
 
 # one configuration alone, its parts one after the other
-ci-config: ci-bench ci-flow
+ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
 ci-bench:
 	$(MAKE) bench-four-state
@@ -347,28 +341,43 @@ $(BUILD_DIR)/equivalence/passed: $(BUILD_DIR)/equivalence.hash
 	tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/equivalence.log
 equivalence: $(BUILD_DIR)/equivalence/passed
 
+ifeq ($(ECO_BASE),)
 check-floorplan: $(BUILD_DIR)/placed.odb
 	python3 flow/check_floorplan.py $(BUILD_DIR)/placed.def
 	python3 tests/cases/floorplan_bad.py $(BUILD_DIR)/placed.def $(BUILD_DIR)/floorplan_bad.def
+else
+# an ECO layout is judged finished, against its base's floorplan
+check-floorplan:
+	@test -f $(FINAL_DIR)/kernite_rqt.def || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.def is missing"; exit 1; }
+	python3 flow/check_floorplan.py $(FINAL_DIR)/kernite_rqt.def --floorplan $(BASE_BUILD_DIR)/scan_swap.def --tech $(TECH_DIR)/tech.json
+	python3 tests/cases/floorplan_bad.py $(FINAL_DIR)/kernite_rqt.def $(BUILD_DIR)/floorplan_bad.def \
+		$(BASE_BUILD_DIR)/scan_swap.def $(TECH_DIR)/tech.json
+endif
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.guide \
 		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 # own checks of what sign-off does not measure
-.PHONY: check-reset check-scan check-slvt check-rc check-slack rc-extract rc-table rc-study
+.PHONY: check-reset check-scan check-equivalence check-slvt check-rc check-slack rc-extract rc-table rc-study
 
 check-reset:
 	tools/reset_check.sh
 
+# an ECO layout has no placed stage, so its chains are shifted through its final netlist alone
 check-scan:
-	tools/scan_check.sh
+	$(if $(ECO_BASE),SCAN_PLACED=no) tools/scan_check.sh
+
+# the finished netlist of an ECO layout against the patched RTL
+check-equivalence:
+	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
+	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
 
 check-slvt:
-	python3 scripts/check_slvt.py $(BUILD_DIR)/placed.def --later $(FINAL_DIR)/kernite_rqt.def
+	python3 scripts/check_slvt.py $(if $(ECO_BASE),$(FINAL_DIR)/kernite_rqt.def,$(BUILD_DIR)/placed.def --later $(FINAL_DIR)/kernite_rqt.def)
 
 # unit R and C of the layers, fitted to the extraction of the routed design
-RC_DESIGN ?= $(BUILD_DIR)/route.odb
+RC_DESIGN ?= $(BUILD_DIR)/$(if $(ECO_BASE),eco,route).odb
 RC_DIR := $(CHECK_DIR)/rc
 RC_FIT = python3 scripts/check_rc.py --def $(RC_DIR)/routed.def --spef $(RC_DIR)/routed.spef --table $(TECH_DIR)/rc.tcl \
 	--platform-rc $(PLATFORM)/setRC.tcl --source $(RC_DESIGN)

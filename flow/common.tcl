@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $::env(TECH_DIR)/tech.tcl
+source $::env(FLOW_HOOKS)
 set build $::env(BUILD_DIR)
 file mkdir $build/reports
 set_thread_count $::env(THREADS)
@@ -52,14 +53,22 @@ proc read_timing {sdc} {
 # flow(repair_few_cells) the repair changes a few cells at a time on the paths under the margin, and
 # does not size the whole netlist again for area, which would take back slack that an earlier stage
 # bought and that its margin counts on.
+proc repair_setup_once {margin stage} {
+    global flow
+    if {$stage in $flow(repair_few_cells)} {
+        repair_setup_few_cells $margin
+    } else {
+        repair_timing -setup -setup_margin $margin
+    }
+}
+
 proc repair_setup {margin stage} {
     global tech flow
-    set options [expr {$stage in $flow(repair_few_cells) ? {-few_cells} : {}}]
     set_dont_use [get_lib_cells $tech(slvt)]
-    repair_timing -setup -setup_margin $margin {*}$options
+    repair_setup_once $margin $stage
     if {[worst_slack -max] < $margin} {
         unset_dont_use [get_lib_cells $tech(slvt)]
-        repair_timing -setup -setup_margin $margin {*}$options
+        repair_setup_once $margin $stage
         set_dont_use [get_lib_cells $tech(slvt)]
     }
 }
@@ -123,9 +132,9 @@ proc report_stage {name} {
     file mkdir $build/reports
     set out [open $build/reports/$name.txt w]
     puts $out [format "stage         %s" $name]
-    puts $out [format "setup         WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-    puts $out [format "hold          WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
-    puts $out [format "hold slow     WNS %.1f ps" [worst_slack -min -corner slow]]
+    puts $out [format "setup         WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+    puts $out [format "hold          WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]]
+    puts $out [format "hold slow     WNS %.1f ps" [worst_slack -min -scene slow]]
     puts $out [format "cells         %d, %.1f um2 without taps and macros" $cells $cell_area]
     puts $out [format "utilization   %.1f%%" [expr {100.0 * ($cell_area + $fixed_area) / $core_area}]]
     puts $out [format "runtime       %d s" [expr {[clock seconds] - $stage_start}]]

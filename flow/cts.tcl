@@ -32,8 +32,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $held] macro clock pins held back"
 
 # register trees
-clock_tree_synthesis -root_buf $tech(cts_root_buffer) -buf_list $flow(cts_buffer) \
-    -max_skew $flow(cts_max_skew)
+build_clock_trees $tech(cts_root_buffer) $flow(cts_buffer) $flow(cts_max_skew)
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the input of the nearest
 # leaf buffer among its registers' leaves, so it sees their latency without loading their net.

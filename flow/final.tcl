@@ -16,10 +16,10 @@ write_def $final/kernite_rqt.def
 write_verilog -remove_cells [list $tech(tap_cell) {*}$tech(fillers)] $final/kernite_rqt.v
 
 # router check of the finished wiring
-detailed_route -check_only -output_drc $build/reports/final_drc.rpt
+check_routed_wiring $build/reports/final_drc.rpt
 
-extract_parasitics -for_timing -ext_model_file $tech(rc_rules)
+extract_routed_parasitics
 report_stage final
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/final_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/final_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/final_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/final_hold_paths.txt
 report_clock_skew

@@ -28,7 +28,7 @@ if {[check_antennas -report_file $build/reports/grt_antennas.rpt] > 0} {
 check_placement
 estimate_parasitics -global_routing
 report_stage grt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/grt_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/grt_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/grt_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/grt_hold_paths.txt
 write_guides $build/grt.guide
 save_stage grt

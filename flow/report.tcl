@@ -43,12 +43,12 @@ puts $out [format "utilization   %.1f%% (cells, taps and macros over the core)" 
 puts $out [format "cells         %d standard cells, %d scan flops, %d SLVT (%.1f%%)" $cells $flops $slvt [expr {100.0 * $slvt / $cells}]]
 
 # timing at the slow corner, hold at the fast one, both with ideal clocks
-puts $out [format "setup         WNS %.1f ps, TNS %.1f ps (slow corner)" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
-puts $out [format "hold          WNS %.1f ps (fast corner, before the clock tree)" [worst_slack -min -corner fast]]
+puts $out [format "setup         WNS %.1f ps, TNS %.1f ps (slow corner)" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+puts $out [format "hold          WNS %.1f ps (fast corner, before the clock tree)" [worst_slack -min -scene fast]]
 
 # worst setup path ending in each unit
 set worst [dict create]
-foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -corner slow] {
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes slow] {
     set pin [get_full_name [$path pin]]
     set unit [expr {[string first / $pin] < 0 ? "output ports" : [lindex [split $pin ./] 0]}]
     if {[dict exists $worst $unit]} continue
@@ -64,4 +64,4 @@ close $out
 set report [open $build/placed_report.txt]
 puts [read $report]
 close $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/placed_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/placed_paths.txt

@@ -62,7 +62,7 @@ check_antennas -report_file $build/reports/route_antennas.rpt
 # the extraction below drops the router's patches, so the database is written first
 save_stage route
 
-extract_parasitics -for_timing -ext_model_file $tech(rc_rules)
+extract_routed_parasitics
 report_stage route
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/route_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/route_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/route_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/route_hold_paths.txt

@@ -19,7 +19,7 @@ if {$stage eq "grt"} {
 # worst slack of every endpoint, setup at the slow corner and hold at the fast one
 set out [open $::env(SLACK_OUT) w]
 foreach {side corner} {max slow min fast} {
-    foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 10000000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 10000000 -endpoint_path_count 1] {
         puts $out [join [list $side [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]] \t]
     }
 }

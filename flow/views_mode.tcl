@@ -10,7 +10,7 @@ define_corners slow typical fast
 foreach corner {slow typical fast} {
     foreach lib [concat $tech(libs_$corner) $tech(macro_libs)] { read_liberty -corner $corner $lib }
 }
-extract_parasitics -for_timing -ext_model_file $tech(rc_rules)
+extract_routed_parasitics
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc

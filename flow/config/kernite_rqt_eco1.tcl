@@ -1,2 +1,3 @@
-# the base's settings, so the ECO sees the outline and bands of the layout that it changes
+# the base's outline, which the ECO keeps, and then the rest of the base's settings
+set flow(die) {223.344 111.780}
 source [file join [file dirname [info script]] kernite_rqt.tcl]

@@ -6,9 +6,12 @@ import sys
 
 # two bad copies of the placed DEF, each of which must fail its own check: one west pin moved
 # to the north edge, and a die 10 um wider than the fixed outline; and the placed DEF itself held
-# to every other configuration's outline, which it must fail too
+# to every other configuration's outline, which it must fail too. An ECO layout's floorplan DEF and
+# technology set-up lie elsewhere, so they can be given after the two DEFs.
 placed, bad = sys.argv[1], sys.argv[2]
 build = os.path.dirname(os.path.abspath(placed))
+floorplan = sys.argv[3] if len(sys.argv) > 3 else os.path.join(build, "scan_swap.def")
+tech = sys.argv[4] if len(sys.argv) > 4 else os.path.join(build, "tech", "tech.json")
 checker = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "check_floorplan.py")
 
 text = open(placed).read()
@@ -25,7 +28,15 @@ wider = text[:die.start(3)] + str(int(die.group(3)) + 10 * units) + text[die.end
 
 config = os.environ.get("CONFIG", "kernite_rqt")
 configs = os.path.join(os.path.dirname(checker), "config")
-others = sorted(name[:-4] for name in os.listdir(configs) if name.endswith(".tcl") and name[:-4] != config)
+
+def outline(name):
+    found = re.findall(r"^\s*set\s+flow\(die\)\s+(.*?)\s*$", open(os.path.join(configs, name + ".tcl")).read(), re.M)
+    return found[-1].split() if found else None
+
+
+# an ECO keeps its base's outline, so only configurations with another outline can catch it
+names = sorted(name[:-4] for name in os.listdir(configs) if name.endswith(".tcl"))
+others = [name for name in names if name != config and outline(name) != outline(config)]
 if not others:
     sys.exit("floorplan_bad: no other configuration in flow/config")
 cases = [("moved pin", moved, "FAIL pin sides", "coef_data[0]", True, config),
@@ -35,8 +46,7 @@ missed = 0
 for name, content, line, detail, alone, held_to in cases:
     with open(bad, "w") as handle:
         handle.write(content)
-    result = subprocess.run([sys.executable, checker, bad, "--floorplan", os.path.join(build, "scan_swap.def"),
-                             "--tech", os.path.join(build, "tech", "tech.json"), "--config", held_to],
+    result = subprocess.run([sys.executable, checker, bad, "--floorplan", floorplan, "--tech", tech, "--config", held_to],
                             capture_output=True, text=True)
     failed = [row for row in result.stdout.splitlines() if row.startswith("FAIL ")]
     caught = [row for row in failed if row.startswith(line) and detail in row]
