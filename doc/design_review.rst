@@ -7,7 +7,8 @@ and the plan was changed as stated. The last column names the bench run (``+test
 of tb/kernite_rqt_tb.sv, vectors in tests/cases/) or flow run that covers it. A second
 reading of the plan gave findings S1 to S4, a reading of the first full layout pass gave
 findings C1 to C5, and a reading of the plan's derivative at four samples per cycle gave
-findings D1 and D2.
+findings D1 and D2. A reading of the plan's ECO 1 (the first-error CTU register of release 1.2)
+gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F2.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,69 @@ findings D1 and D2.
        on it with its record unchanged.
      - runs/first_synthesis_8k.rst, the bench at four samples per cycle in CI, sign-off
        ``record`` of release 1.0
+   * - E1
+     - The 64 new flops of ECO 1, 32 on ``clk`` and 32 on ``cfg_clk``, all joined one chain,
+       so that chain would cross between the clocks in shift, which the scan plan rules out.
+     - high
+     - The ``cfg_clk`` flops join chain 15 and the ``clk`` flops the shortest of chains 0 to
+       14, which stay within 10% of one another.
+     - ``make check-scan`` and ``make check-floorplan`` (chain clocks and balance) on each ECO
+       layout; chain lengths in runs/eco1_layout.rst
+   * - E2
+     - A new flop on a leaf below a clock gate would clock only when that gate opens, so the
+       read register would return 0 until its group is written, and the capture register
+       could miss the first error.
+     - high
+     - The new flops take their clocks from the ungated leaves that clock
+       ``read_ctu_count`` and the core-domain ``error`` flops, found by query and spread over
+       them. No clock buffer is added or moved.
+     - the patched bench on each ECO netlist at gate level (sign-off ``gatesim``),
+       equivalence of each ECO netlist with the patched RTL (sign-off ``equiv``, ``make
+       check-equivalence``), sign-off ``clocks`` and ``slack``
+   * - E3
+     - New cells placed 70 um from their clock leaves would give the read register a long
+       clock, and the coincident-edge hold path from the capture register on ``clk`` could
+       not cover the skew.
+     - high
+     - The configuration registers lie in the west band against the south edge. The ECO
+       places its cells next to the existing ``config_regs`` cells, found by query, and times
+       hold at FF on its database before routing.
+     - hold at FF in the ECO's edit report (runs/eco1_layout.rst), sign-off ``slack`` in
+       both modes on each ECO layout
+   * - E4
+     - The capture rule gave two outcomes where a W1C clear of ERROR meets a new error at
+       one edge, and a clear of bit 0 with a new bit 0 error kept the CTU of the old one.
+     - high
+     - One rule: capture at a ``clk`` edge that sets any bit while ``(ERROR & ~clear) == 0``,
+       with a set winning over a clear of the same bit, stated once in the interface.
+     - the patched bench's cases of both meetings at one edge (runs/eco1_bench.rst)
+   * - E5
+     - An ECO that edited the released databases and views in place would sign off
+       ``kernite_rqt`` on the ECO netlist, compare the ECO database with itself in the frozen
+       check, and apply itself twice on a second make.
+     - high
+     - The ECO reads its base's saved database and never writes it. Each ECO configuration
+       has its own build folder, views and record rows, and its frozen start is its base's
+       signed-off DEF.
+     - sign-off of both bases with their record rows unchanged and their DEFs equal to those
+       of signoff-5; the frozen check of each ECO configuration
+   * - E6
+     - ERROR_CTU = 0 was defined as an error before the first CTU record, but CTU_COUNT wraps,
+       and an error in the CTU at the wrap also reads 0.
+     - low
+     - ERROR_CTU holds CTU_COUNT modulo 2^32, as CTU_COUNT does.
+     - the register table of doc/interface.rst
+   * - F1
+     - The layout scripts called five of the layout tool's own commands and options, which
+       OpenROAD lacks, so the flow could not move to another tool that takes OpenROAD's Tcl.
+     - medium
+     - Each call goes through a hook in tools/, named for what it does, and the scripts use
+       OpenROAD's commands and option names only.
+     - runs/flow_hooks.rst: both released layouts rebuilt to the DEFs of signoff-5
+   * - F2
+     - The derivative's VSS drop rose from 0.96% to 1.35% at ``u_transpose_buffer.u_bank0``
+       while VDD stayed at 1.40%, and the cause was not traced.
+     - low
+     - Traced to the macro's place on the M9 strap pitch, where two VSS stacks serve its pins
+       in place of three. The grid meets its rule and is not changed.
+     - runs/supply_drop_8k.rst, sign-off ``ir`` of the derivative
