@@ -365,6 +365,53 @@ at the clock tree and at global routing, and 15 ps of hold. After placement its 
 repair mends only the paths under the margin, and the estimate of the global routes is
 scaled to the extraction (runs/margins_8k.rst).
 
+ECO 1: first-error CTU register
+-------------------------------
+
+Release 1.2 adds ERROR_CTU at 0x1C (doc/interface.rst, Registers), which holds the CTU in
+whose walk the first error since ERROR was last clear was seen, so a driver that has to
+resynchronize can start from that CTU. It is made as a functional ECO on both released
+layouts. The frozen RTL, bench, model, cases and flow scripts stay as they are and still
+rebuild the released databases to the same DEF. The change is one patch, eco/error_ctu.patch,
+which make applies to a copy of the RTL, bench and model in build/eco1/src, and a script in
+flow/eco1/ that reads each released routed database and writes an ECO database of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - ECO 1
+   * - Logic
+     - ``config_regs`` only: the capture register (32 flops on ``clk``), its read register (32
+       flops on ``cfg_clk``), the read decode and the read mux; 0x1C is mapped, so the read
+       and write responses change with it
+   * - Configurations
+     - ``kernite_rqt_eco1`` on the signed-off database of ``kernite_rqt``, and
+       ``kernite_rqt_8k_eco1`` on that of ``kernite_rqt_8k``, each with its own build folder,
+       views, record rows and sign-off configuration, on its base's locked limits
+   * - Cell name in the views
+     - unchanged (``kernite_rqt``, ``kernite_rqt_8k``), since the ECO's views replace the
+       released ones in the chip
+   * - What stays
+     - pins, pin order, outline, supply grid, macros, every clock-tree cell, and every placed
+       cell of the base except those that the changed logic replaces, each listed in the
+       frozen table of the ECO's sign-off configuration with its reason
+   * - New cases
+     - tests/cases/eco1_* from their own generator; the locked cases are unchanged
+
+The ECO script never writes its base's database. It reads the patched netlist, copies the
+fan-in cones of the changed and new registers into a copy of the database (registers keep
+their names, gates and nets get new ones), removes the cells that fed only the replaced
+logic, and places the new cells in free sites next to the existing ``config_regs`` cells,
+with every unchanged cell locked. The 32 ``cfg_clk`` flops join chain 15 and the 32 ``clk``
+flops the shortest of chains 0 to 14. The new flops take their clocks from the ungated
+leaves that already clock ``read_ctu_count`` and the core-domain ``error`` flops, and no
+clock buffer is added or moved. Hold between the capture register and its read register is
+a path between coincident edges of the two trees, so it is timed at FF before routing. The
+touched nets are then routed incrementally, fill is put back, and the views are written
+into the ECO's folder.
+
 Flow
 ----
 
