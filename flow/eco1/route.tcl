@@ -1,0 +1,78 @@
+source [file join [file dirname [file normalize [info script]]] .. common.tcl]
+source $flow_dir/eco1/settings.tcl
+
+set ::clock_tree_built 1
+open_stage eco_edit $::env(SDC)
+set_propagated_clock [all_clocks]
+set_layers
+set block [ord::get_db_block]
+
+proc wire_length {} {
+    set total 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { incr total [$wire getLength] }
+    }
+    ord::dbu_to_microns $total
+}
+proc markers {report} {
+    if {![file exists $report]} { return 0 }
+    set in [open $report]
+    set count [regexp -all {bbox = } [read $in]]
+    close $in
+    return $count
+}
+set length_before [wire_length]
+
+# the nets that the edit changed lose their wires and are routed again
+set in [open $build/eco_nets.txt]
+set rerouted [split [string trim [read $in]] \n]
+close $in
+proc unroute {names} {
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} { error "route: net $name is not in the database" }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+}
+global_route -start_incremental
+unroute $rerouted
+global_route -end_incremental
+
+# the router leaves nets under dont_touch as they are, the scan enable tree among them
+set held [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
+foreach net $held { $net setDoNotTouch 0 }
+set report $build/reports/eco_route_drc.rpt
+detailed_route -output_drc $report -verbose 1
+
+# antennas of the rerouted nets
+if {[check_antennas -report_file $build/reports/eco_antennas.rpt] > 0} {
+    global_route -start_incremental
+    repair_antennas -jumper_only
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+    check_antennas -report_file $build/reports/eco_antennas_repaired.rpt
+}
+foreach net $held { $net setDoNotTouch 1 }
+
+# every rerouted net with two pins or more has its wire
+set open {}
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} { lappend open $name }
+}
+if {[llength $open]} { error "route: [llength $open] nets have no wire, such as [lrange $open 0 9]" }
+
+save_stage eco
+
+extract_routed_parasitics
+report_stage eco
+set out [open $build/reports/eco.txt a]
+puts $out [format "wire          %.1f um before, %.1f um after" $length_before [wire_length]]
+puts $out "rerouted      [llength $rerouted] nets"
+puts $out "drc           [markers $report] markers"
+close $out
+puts [exec tail -3 $build/reports/eco.txt]
+report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/eco_setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/eco_hold_paths.txt
