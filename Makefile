@@ -31,6 +31,7 @@ LOG_DIR   := $(BUILD_DIR)/logs
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
 SDC       := constraints/func.sdc
+FINAL_DIR := $(BUILD_DIR)/final
 
 # the thread count is fixed, so runs compare and stay within their share of the machine
 THREADS := 4
@@ -118,7 +119,6 @@ place: $(BUILD_DIR)/place.odb
 scan_stitch: $(BUILD_DIR)/placed.odb
 
 # clock tree, routing and the finished layout, each from the database of the stage before
-FINAL_DIR := $(BUILD_DIR)/final
 ECO_FIXES = $(sort $(wildcard flow/eco/*.tcl))
 
 $(BUILD_DIR)/cts.hash: FORCE | $(BUILD_DIR)/placed.odb
@@ -129,10 +129,6 @@ $(BUILD_DIR)/route.hash: FORCE | $(BUILD_DIR)/grt.odb
 	$(call hash_inputs,flow/route.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/grt.hash)
 $(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/route.odb
 	$(call hash_inputs,flow/eco.tcl $(ECO_FIXES) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/route.hash)
-$(BUILD_DIR)/final.hash: FORCE | $(BUILD_DIR)/eco.odb
-	$(call hash_inputs,flow/final.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco.hash)
-$(BUILD_DIR)/gds.hash: FORCE | $(FINAL_DIR)/kernite_rqt.def
-	$(call hash_inputs,flow/gds.py $(BUILD_DIR)/tech.hash $(BUILD_DIR)/final.hash)
 
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.hash
 	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/cts.log
@@ -142,14 +138,6 @@ $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.hash
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(LOG_DIR)/route.log
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/eco.log
-$(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
-	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
-
-# the macros have no layout of their own, so their cells stay empty
-$(FINAL_DIR)/kernite_rqt.gds: $(BUILD_DIR)/gds.hash
-	klayout -zz -r flow/gds.py -rd tech_json=$(TECH_DIR)/tech.json -rd def_file=$(FINAL_DIR)/kernite_rqt.def \
-		-rd out_file=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOG_DIR)/gds.log
-
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
@@ -166,7 +154,7 @@ $(BASE_FINAL).odb: FORCE
 	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) final
 
 $(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
-	$(call hash_inputs,flow/eco1/edit.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
+	$(call hash_inputs,flow/eco1/edit.tcl flow/eco1/cones.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
 $(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
 	$(call hash_inputs,flow/eco1/route.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_edit.hash)
 
@@ -179,6 +167,20 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 eco_edit: $(BUILD_DIR)/eco_edit.odb
 eco: $(BUILD_DIR)/eco.odb
 endif
+
+# the finished layout, filled, of a base or of an ECO
+$(BUILD_DIR)/final.hash: FORCE | $(BUILD_DIR)/eco.odb
+	$(call hash_inputs,flow/final.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco.hash)
+$(BUILD_DIR)/gds.hash: FORCE | $(FINAL_DIR)/kernite_rqt.def
+	$(call hash_inputs,flow/gds.py $(BUILD_DIR)/tech.hash $(BUILD_DIR)/final.hash)
+$(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
+
+# the macros have no layout of their own, so their cells stay empty
+$(FINAL_DIR)/kernite_rqt.gds: $(BUILD_DIR)/gds.hash
+	klayout -zz -r flow/gds.py -rd tech_json=$(TECH_DIR)/tech.json -rd def_file=$(FINAL_DIR)/kernite_rqt.def \
+		-rd out_file=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOG_DIR)/gds.log
+
 gds: $(FINAL_DIR)/kernite_rqt.gds
 final: $(FINAL_DIR)/kernite_rqt.gds
 

@@ -14,11 +14,11 @@ remove_fillers
 
 # base timing, on its routed wires and on the placement's estimate
 extract_routed_parasitics
-set before(setup_routed) [worst_slack -max -corner slow]
-set before(hold_routed) [worst_slack -min -corner fast]
+set before(setup_routed) [worst_slack -max -scene slow]
+set before(hold_routed) [worst_slack -min -scene fast]
 estimate_parasitics -placement
-set before(setup) [worst_slack -max -corner slow]
-set before(hold) [worst_slack -min -corner fast]
+set before(setup) [worst_slack -max -scene slow]
+set before(hold) [worst_slack -min -scene fast]
 
 set base_cells [dict create]
 foreach inst [$block getInsts] {
@@ -451,12 +451,12 @@ foreach inst [concat $config_flops $core_flops] {
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set edited(setup) [worst_slack -max -corner slow]
-set edited(hold) [worst_slack -min -corner fast]
+set edited(setup) [worst_slack -max -scene slow]
+set edited(hold) [worst_slack -min -scene fast]
 puts [format "edit: setup %.1f ps, hold %.1f ps before repair (base %.1f ps, %.1f ps)" $edited(setup) $edited(hold) $before(setup) $before(hold)]
 set crossing [list -from [get_cells $eco(new_core)*] -to [get_cells $eco(new_config)*] -format full]
-report_checks -path_delay max -corner slow {*}$crossing > $build/reports/eco_edit_crossing.txt
-report_checks -path_delay min -corner fast {*}$crossing >> $build/reports/eco_edit_crossing.txt
+report_checks -path_delay max -scenes slow {*}$crossing > $build/reports/eco_edit_crossing.txt
+report_checks -path_delay min -scenes fast {*}$crossing >> $build/reports/eco_edit_crossing.txt
 
 # repair on the new nets and cells alone, with the base held as it is
 set base_names [dict create]
@@ -480,7 +480,7 @@ set index 0
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set pins {}
-    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco(hold_margin) -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco(hold_margin) -group_path_count 1000 -endpoint_path_count 1] {
         set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
         if {[dict exists $base_cells [[$iterm getInst] getName]]} continue
         if {[dict exists $base_nets [[$iterm getNet] getName]]} { lappend pins $iterm }
@@ -521,12 +521,12 @@ unlock_base
 check_placement
 
 estimate_parasitics -placement
-set after(setup) [worst_slack -max -corner slow]
-set after(hold) [worst_slack -min -corner fast]
-report_checks -path_delay max -corner slow {*}$crossing >> $build/reports/eco_edit_crossing.txt
-report_checks -path_delay min -corner fast {*}$crossing >> $build/reports/eco_edit_crossing.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/eco_edit_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/eco_edit_hold_paths.txt
+set after(setup) [worst_slack -max -scene slow]
+set after(hold) [worst_slack -min -scene fast]
+report_checks -path_delay max -scenes slow {*}$crossing >> $build/reports/eco_edit_crossing.txt
+report_checks -path_delay min -scenes fast {*}$crossing >> $build/reports/eco_edit_crossing.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/eco_edit_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/eco_edit_hold_paths.txt
 
 # nets to route again
 set rerouted [lsort [lmap name [dict keys $touched] { if {[$block findNet $name] eq "NULL"} continue; set name }]]

@@ -74,5 +74,5 @@ puts $out "rerouted      [llength $rerouted] nets"
 puts $out "drc           [markers $report] markers"
 close $out
 puts [exec tail -3 $build/reports/eco.txt]
-report_checks -path_delay max -corner slow -group_path_count 5 -format full > $build/reports/eco_setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full > $build/reports/eco_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/eco_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/eco_hold_paths.txt
