@@ -87,6 +87,8 @@ $(ECO_SRC)/rtl/files.f: build/eco1/src.hash
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' rtl/files.f > $@
 eco-source: $(ECO_SRC)/rtl/files.f
 
+FINAL_DIR := $(BUILD_DIR)/final
+
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)

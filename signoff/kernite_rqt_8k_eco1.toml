@@ -80,6 +80,74 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # own checks, each seen to fail on a bad input
+# own checks on the ECO layout, each seen to fail on a bad input
+[[fault]]
+name = "reset_bvalid"
+build = "patch -s -d build/eco1/src -p1 < tests/faults/reset_bvalid.patch"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-reset"
+says = "FAIL rtl"
+needs = ["build/eco1/src/rtl/kernite_pkg.sv", "build/eco1/src/rtl/clock_gate.sv",
+    "build/eco1/src/rtl/sram_single_port_256x64.sv", "build/eco1/src/rtl/sram_two_port_64x64.sv",
+    "build/eco1/src/rtl/config_regs.sv", "build/eco1/src/rtl/input_stage.sv",
+    "build/eco1/src/rtl/tree_walker.sv", "build/eco1/src/rtl/coef_buffer.sv",
+    "build/eco1/src/rtl/transform_engine.sv", "build/eco1/src/rtl/transpose_buffer.sv",
+    "build/eco1/src/rtl/post_process.sv", "build/eco1/src/rtl/cross_component.sv",
+    "build/eco1/src/rtl/output_stage.sv", "build/eco1/src/rtl/kernite_rqt.sv",
+    "build/flow_8k_eco1/synth/kernite_rqt.v"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/scan_swap_inputs.py build/flow_8k_eco1/final/kernite_rqt.v"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-scan"
+says = "FAIL final chain 3"
+needs = ["build/flow_8k_eco1/final/kernite_rqt.v", "build/flow_8k_eco1/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_def.py build/flow_8k_eco1/final/kernite_rqt.def"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-slvt"
+says = "30.00% against 25%"
+needs = ["build/flow_8k_eco1/final/kernite_rqt.def"]
+
+[[fault]]
+name = "views_late_model"
+build = "python3 tests/faults/views_late_model.py build/flow_8k_eco1/views/kernite_rqt_8k_fast.lib"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-views"
+says = "FAIL fast late coef_ready"
+needs = ["build/flow_8k_eco1/final/kernite_rqt.odb", "build/flow_8k_eco1/final/kernite_rqt.def",
+    "build/flow_8k_eco1/tech/tech.tcl", "build/flow_8k_eco1/views/kernite_rqt_8k.lef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k.v", "build/flow_8k_eco1/views/kernite_rqt_8k.def",
+    "build/flow_8k_eco1/views/kernite_rqt_8k.gds", "build/flow_8k_eco1/views/kernite_rqt_8k_slow.lib",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_typical.lib",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_fast.lib", "build/flow_8k_eco1/views/kernite_rqt_8k_slow.spef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_typical.spef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_fast.spef", "build/flow_8k_eco1/views/kernite_rqt_8k_func.sdc",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_shift.sdc"]
+
+[[fault]]
+name = "views_old_name"
+build = "python3 tests/faults/views_old_name.py build/flow_8k_eco1/views/kernite_rqt_8k.lef"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-views"
+says = "FAIL LEF cell name kernite_rqt_8k: MACRO kernite_rqt, END kernite_rqt"
+needs = ["build/flow_8k_eco1/final/kernite_rqt.odb", "build/flow_8k_eco1/final/kernite_rqt.def",
+    "build/flow_8k_eco1/tech/tech.tcl", "build/flow_8k_eco1/views/kernite_rqt_8k.lef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k.v", "build/flow_8k_eco1/views/kernite_rqt_8k.def",
+    "build/flow_8k_eco1/views/kernite_rqt_8k.gds", "build/flow_8k_eco1/views/kernite_rqt_8k_slow.lib",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_typical.lib",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_fast.lib", "build/flow_8k_eco1/views/kernite_rqt_8k_slow.spef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_typical.spef",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_fast.spef", "build/flow_8k_eco1/views/kernite_rqt_8k_func.sdc",
+    "build/flow_8k_eco1/views/kernite_rqt_8k_shift.sdc"]
+
+# this one needs the routed ECO layout and the fitted RC table in use
+[[fault]]
+name = "rc_table_off"
+build = "python3 tests/faults/rc_table_off.py build/flow_8k_eco1/tech/rc.tcl"
+command = "make CONFIG=kernite_rqt_8k_eco1 check-rc"
+says = "FAIL M4"
+needs = ["build/flow_8k_eco1/eco.odb", "build/flow_8k_eco1/tech/rc.tcl"]
+release = true
+
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
