@@ -87,8 +87,6 @@ $(ECO_SRC)/rtl/files.f: build/eco1/src.hash
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' rtl/files.f > $@
 eco-source: $(ECO_SRC)/rtl/files.f
 
-FINAL_DIR := $(BUILD_DIR)/final
-
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)
@@ -375,7 +373,8 @@ check-scan:
 # the finished netlist of an ECO layout against the patched RTL
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
-	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
+	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v EQUIVALENCE_HINTS=$(BASE_BUILD_DIR)/synth/stages \
+		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
 
 check-slvt:
 	python3 scripts/check_slvt.py $(if $(ECO_BASE),$(FINAL_DIR)/kernite_rqt.def,$(BUILD_DIR)/placed.def --later $(FINAL_DIR)/kernite_rqt.def)
