@@ -533,6 +533,9 @@ set rerouted [lsort [lmap name [dict keys $touched] { if {[$block findNet $name]
 set out [open $build/eco_nets.txt w]
 puts $out [join $rerouted \n]
 close $out
+set out [open $build/eco_cells.txt w]
+puts $out [join [lmap inst $added { $inst getName }] \n]
+close $out
 
 # report
 set resized {}

@@ -40,11 +40,51 @@ global_route -start_incremental
 unroute $rerouted
 global_route -end_incremental
 
-# the router leaves nets under dont_touch as they are, the scan enable tree among them
+# nets of the base cells that abut a new cell, a row above and below included
+proc neighbour_nets {cells} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set nets [dict create]
+    foreach name $cells {
+        set box [[$block findInst $name] getBBox]
+        set height [$box dy]
+        foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+            if {![dict exists $rows $y]} continue
+            foreach entry [dict get $rows $y] {
+                lassign $entry x1 x2 inst
+                if {$x2 < [$box xMin] || $x1 > [$box xMax]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] 1 }
+                }
+            }
+        }
+    }
+    dict keys $nets
+}
+
+# The router leaves nets under dont_touch as they are, the scan enable tree among them. It can stop
+# on a pin beside a new cell that has lost its access (DRT-1231), on a net that the edit left alone,
+# so the nets around the new cells then lose their wires too and the route runs once more.
 set held [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
 foreach net $held { $net setDoNotTouch 0 }
 set report $build/reports/eco_route_drc.rpt
-detailed_route -output_drc $report -verbose 1
+if {[catch {detailed_route -output_drc $report -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} { error $message }
+    set in [open $build/eco_cells.txt]
+    set around [neighbour_nets [split [string trim [read $in]] \n]]
+    close $in
+    puts "route: $message, [llength $around] nets around the new cells routed again"
+    lappend rerouted {*}$around
+    global_route -start_incremental
+    unroute $around
+    global_route -end_incremental
+    detailed_route -output_drc $report -verbose 1
+}
 
 # antennas of the rerouted nets
 if {[check_antennas -report_file $build/reports/eco_antennas.rpt] > 0} {
