@@ -44,8 +44,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # synthesis aims 5% beyond the layout's late derate, for the scan flops' longer setup and the placed wires
 set_timing_derate -late -cell_delay -net_delay 1.10
-# the stages guide the equivalence checker and leave the netlist as it is
-synthesize -effort high -stages $out_dir/stages
+# The stages guide the equivalence checker and leave the netlist as it is. An ECO's synthesis of
+# the patched text builds its operators as its base's run did (SYNTH_LIKE names that run's
+# choices), so the logic that the patch leaves alone comes out as in the base's netlist.
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -effort high -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+    synthesize -effort high -stages $out_dir/stages
+}
+report_choices > $out_dir/synth_choices.txt
 report_results
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
