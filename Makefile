@@ -22,8 +22,10 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # configurations synthesize from there
 ECO_SRC := build/eco1/src
 ECO_PATCH := eco/error_ctu.patch
+SYNTH_LIKE :=
 ifneq ($(ECO_BASE),)
 FILE_LIST := $(ECO_SRC)/rtl/files.f
+SYNTH_LIKE := $(BASE_BUILD_DIR)/synth/synth_choices.txt
 endif
 
 TECH_DIR  := $(BUILD_DIR)/tech
@@ -69,10 +71,10 @@ $(BUILD_DIR)/defines.txt: FORCE
 
 $(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt $(if $(ECO_BASE),$(FILE_LIST)) | $(TECH_DIR)/tech.tcl
 	@test -f $(FILE_LIST) || { echo "no $(FILE_LIST)"; exit 1; }
-	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt)
+	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt $(SYNTH_LIKE))
 $(NETLIST): $(BUILD_DIR)/synth.hash
 	@mkdir -p $(dir $@) $(LOG_DIR)
-	$(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
+	SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
 synth: $(NETLIST)
 
 # the frozen sources, copied and patched; make eco-source runs ahead of any two ECO configurations side by side
@@ -152,6 +154,9 @@ ECO_SETTINGS := flow/eco1/settings.tcl
 
 $(BASE_FINAL).odb: FORCE
 	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) final
+
+# the patched text is synthesized after its base, whose choices it follows
+$(BUILD_DIR)/synth.hash: $(BASE_FINAL).odb
 
 $(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
 	$(call hash_inputs,flow/eco1/edit.tcl flow/eco1/cones.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
