@@ -415,7 +415,7 @@ puts "edit: chain lengths $length_after, new clk flops on chain $core_chain"
 set out [open $build/scan_chains.txt w]
 foreach line $header { puts $out $line }
 foreach chain [lsort -integer [array names chains]] {
-    puts $out "chain $chain $ports($chain) [llength $chains($chain)]"
+    puts $out "chain $chain [join $ports($chain)] [llength $chains($chain)]"
     foreach inst $chains($chain) { puts $out [plain [$inst getName]] }
 }
 close $out
