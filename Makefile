@@ -86,6 +86,18 @@ $(ECO_SRC)/rtl/files.f: build/eco1/src.hash
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' rtl/files.f > $@
 eco-source: $(ECO_SRC)/rtl/files.f
 
+# the ECO 1 cases, written again from the patched model, must match the committed ones
+ECO_CASES_DIR := build/eco1/cases
+.PHONY: check-eco-cases
+check-eco-cases: $(ECO_SRC)/rtl/files.f
+	rm -rf $(ECO_CASES_DIR)
+	python3 tests/cases/generate_eco1.py --out $(ECO_CASES_DIR)
+	@names=$$(cd $(ECO_CASES_DIR) && ls eco1_*; cd $(CURDIR)/tests/cases && ls eco1_*.in eco1_*.out); \
+	for name in $$(echo $$names | tr ' ' '\n' | sort -u); do \
+		diff -u tests/cases/$$name $(ECO_CASES_DIR)/$$name > $(ECO_CASES_DIR)/$$name.diff 2>&1 \
+			|| { echo "FAIL eco cases: tests/cases/$$name differs from the generator's"; head -n 12 $(ECO_CASES_DIR)/$$name.diff; exit 1; }; \
+	done; echo "PASS eco cases: $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) files as generated"
+
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)
@@ -283,6 +295,8 @@ CI_PARTS := bench flow
 
 ci: check-tools
 	python3 model/test_model.py
+	$(MAKE) --no-print-directory CONFIG=kernite_rqt_eco1 eco-source check-eco-cases
+	python3 $(ECO_SRC)/model/test_model.py
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
 	for config in $(CONFIGS); do for part in $(CI_PARTS); do \
