@@ -234,3 +234,701 @@
        if (tu_done) begin
          tu_count[15:0]  <= tu_count[15:0] + 16'd1;
          tu_count[31:16] <= tu_count[31:16] + 16'(tu_low_full);
+--- a/tb/kernite_rqt_tb.sv
++++ b/tb/kernite_rqt_tb.sv
+@@ -12,6 +12,7 @@
+   localparam logic [7:0] ADDRESS_ERROR     = 8'h10;
+   localparam logic [7:0] ADDRESS_TU_COUNT  = 8'h14;
+   localparam logic [7:0] ADDRESS_CTU_COUNT = 8'h18;
++  localparam logic [7:0] ADDRESS_ERROR_CTU = 8'h1C;
+ 
+   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
+   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
+@@ -24,12 +25,16 @@
+   // TU_COUNT read mid-run may trail the east port by this many clk edges
+   localparam int COUNTER_LAG     = 8;
+   localparam int NEVER           = 32'h7FFFFFFF;
++  // cycles from a drain to an ERROR check, for records that leave no TU behind
++  localparam int SETTLE_CYCLES   = 16;
+ 
+   localparam int OP_BEAT       = 0;
+   localparam int OP_WRITE      = 1;
+   localparam int OP_DRAIN      = 2;
+   localparam int OP_CORE_RESET = 3;
+   localparam int OP_CFG_RESET  = 4;
++  localparam int OP_CHECK      = 5;
++  localparam int OP_CLEAR      = 6;
+ 
+   localparam int COMMAND_WRITE     = 0;
+   localparam int COMMAND_READ      = 1;
+@@ -38,8 +43,9 @@
+   localparam int COMMAND_CFG_RESET = 4;
+   localparam int COMMAND_SYNC      = 5;
+ 
+-  localparam int READ_MODEL = 0;
+-  localparam int READ_EXACT = 1;
++  localparam int READ_MODEL  = 0;
++  localparam int READ_EXACT  = 1;
++  localparam int READ_RECORD = 2;
+ 
+   localparam int READY_HIGH   = 0;
+   localparam int READY_LOW    = 1;
+@@ -163,6 +169,7 @@
+   logic [31:0] write_sequence[$];
+   logic [3:0]  write_tools[$];
+   int          core_reset_lines = 0;
++  int          check_lines = 0;
+ 
+   // expected east output
+   int          tu_x[$];
+@@ -182,6 +189,8 @@
+   int          status_tu_count = 0;
+   int          status_ctu_count = 0;
+   logic [31:0] status_error = 32'd0;
++  logic [31:0] check_error[$];
++  logic [31:0] check_error_ctu[$];
+ 
+   // measurements
+   int          accept_edge[];
+@@ -199,6 +208,9 @@
+   int          reset_end[$];
+   bit          cfg_low_q = 1'b0;
+   bit          cfg_reset_acted = 1'b0;
++  int          cfg_release_edge = -1;
++  int          core_release_edge = -1;
++  int          segment_base = 0;
+ 
+   // Every process samples the DUT and drives its inputs at the falling clk edge. Values that one
+   // process hands to another are read through copies taken at the rising edge, so both simulators
+@@ -222,6 +234,8 @@
+   bit          command_done[$];
+   int          command_edge_address[$];
+   int          command_edge_data[$];
++  int          command_edge_response[$];
++  logic [31:0] command_result[$];
+   int          command_next = 0;
+ 
+   int          aw_id[$];
+@@ -448,6 +462,17 @@
+         end
+         op_type.push_back(OP_CFG_RESET);
+         op_value.push_back(cycles);
++      end else if (line[0] == "E" && is_blank(line.substr(1, line.len() - 1))) begin
++        op_type.push_back(OP_CHECK);
++        op_value.push_back(check_lines++);
++      end else if (line[0] == "C") begin
++        fields = $sscanf(line, "C %h", sequence_word);
++        if (fields != 1 || sequence_word == 0 || sequence_word > 7) begin
++          fail($sformatf("%s:%0d: bad clear line", path, line_number));
++          continue;
++        end
++        op_type.push_back(OP_CLEAR);
++        op_value.push_back(int'(sequence_word));
+       end else
+         fail($sformatf("%s:%0d: unknown line", path, line_number));
+     end
+@@ -462,6 +487,7 @@
+     int          x, y, component, log2_size, close, ctu_last;
+     int          tu_count, ctu_count;
+     logic [31:0] error_value;
++    logic [31:0] error_ctu_value;
+     logic [63:0] data;
+     string       line;
+ 
+@@ -504,6 +530,14 @@
+         tu_beat_end[tu_x.size() - 1] = expect_data.size();
+       end else if (line[0] == "R") begin
+         segment_start.push_back(expect_data.size());
++      end else if (line[0] == "E") begin
++        fields = $sscanf(line, "E %h %d", error_value, error_ctu_value);
++        if (fields != 2 || error_value > 7) begin
++          fail($sformatf("%s:%0d: bad check line", path, line_number));
++          continue;
++        end
++        check_error.push_back(error_value);
++        check_error_ctu.push_back(error_ctu_value);
+       end else if (line[0] == "S") begin
+         fields = $sscanf(line, "S %d %d %h", tu_count, ctu_count, error_value);
+         if (fields != 3) begin
+@@ -527,6 +561,8 @@
+       fail($sformatf("%s: no S line", path));
+     if (segment_start.size() - 1 != core_reset_lines)
+       fail($sformatf("%s has %0d R lines, the stimulus %0d core resets", path, segment_start.size() - 1, core_reset_lines));
++    if (check_error.size() != check_lines)
++      fail($sformatf("%s has %0d E lines, the stimulus %0d", path, check_error.size(), check_lines));
+     return 1'b1;
+   endfunction
+ 
+@@ -539,7 +575,7 @@
+   endfunction
+ 
+   function automatic bit is_mapped(logic [7:0] address);
+-    return address <= ADDRESS_CTU_COUNT && address[1:0] == 2'b00;
++    return address <= ADDRESS_ERROR_CTU && address[1:0] == 2'b00;
+   endfunction
+ 
+   function automatic int push_command(int kind, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+@@ -554,6 +590,8 @@
+     command_done.push_back(1'b0);
+     command_edge_address.push_back(-1);
+     command_edge_data.push_back(-1);
++    command_edge_response.push_back(-1);
++    command_result.push_back(32'd0);
+     if (kind == COMMAND_WRITE && address == ADDRESS_SEQUENCE)
+       sequence_queued = merge_bytes(sequence_queued, data, strobe);
+     if (kind == COMMAND_WRITE && address == ADDRESS_TOOLS)
+@@ -626,6 +664,12 @@
+         fail($sformatf("read of 0x%02h: %h, expected %h", address, data, command_data[id]));
+       return;
+     end
++    if (command_mode[id] == READ_RECORD) begin
++      command_result[id] = data;
++      if ($isunknown(data))
++        fail($sformatf("read of 0x%02h: %h", address, data));
++      return;
++    end
+     if (!is_mapped(address)) begin
+       if (data !== 32'd0)
+         fail($sformatf("read of unmapped 0x%02h: %h, expected 0", address, data));
+@@ -655,6 +699,11 @@
+         end else if (address == ADDRESS_ERROR) begin
+           if ($isunknown(data) || data[31:3] != 0)
+             fail($sformatf("ERROR read %h", data));
++        end else if (address == ADDRESS_ERROR_CTU) begin
++          // a stream without errors leaves it at its reset value
++          upper = status_error == 0 ? 0 : count_ctu_accepted(since, at_edge + 1);
++          if ($isunknown(data) || data > upper)
++            fail($sformatf("ERROR_CTU read %0d at edge %0d, expected 0 to %0d", data, at_edge, upper));
+         end else if (!near_reset) begin
+           counter_reads++;
+           if (address == ADDRESS_TU_COUNT) begin
+@@ -730,6 +779,7 @@
+         return;
+       end
+       cfg_rst_n = 1'b1;
++      cfg_release_edge = next_edge;
+       sequence_edge.push_back(next_edge - 2);
+       sequence_value.push_back(SEQUENCE_RESET);
+       tools_edge.push_back(next_edge - 2);
+@@ -865,6 +915,9 @@
+ 
+     // write response
+     s_axil_bready = decide_ready(CHANNEL_B);
++    // the edge that raised bvalid, at which the write took effect
++    if (s_axil_bvalid === 1'b1 && b_expect.size() > 0 && command_edge_response[b_expect[0]] < 0)
++      command_edge_response[b_expect[0]] = next_edge - 2;
+     if (s_axil_bvalid === 1'b1) begin
+       if (b_expect.size() == 0 && s_axil_bready)
+         fail("write response with no write outstanding");
+@@ -1009,7 +1062,7 @@
+     if (east_started && !finished) begin
+       // core reset: beats after it start the next segment
+       if (rst_low_q && !rst_low_prev && reset_intervals > 1)
+-        begin_segment(reset_intervals - 1);
++        begin_segment(reset_intervals - 1 - segment_base);
+ 
+       if (core_reset_acted) begin
+         assert (!$isunknown({coef_ready, res_valid}))
+@@ -1068,6 +1121,10 @@
+   int          op_index = 0;
+   int          beats_accepted = 0;
+   int          west_segment = 0;
++  // in the ECO 1 part the west stream goes on once cfg_rst_n is low
++  bit          eco_part = 1'b0;
++  int          cfg_reset_waiting = -1;
++  int          beats_in_cfg_reset = 0;
+ 
+   function automatic int drain_target();
+     int target = segment_start.size() > west_segment ? segment_start[west_segment] : expect_data.size();
+@@ -1103,6 +1160,8 @@
+     bit  after_reset = 1'b0;
+     bit  again;
+     int  delays[4];
++    int  first_read = -1;
++    int  release_kind = OP_BEAT;
+ 
+     while (op_index < op_type.size() && !finished) begin
+       @(negedge clk);
+@@ -1137,6 +1196,8 @@
+                 accept_edge[beat] = next_edge;
+                 if (beat_kind[beat] == 3'd1)
+                   ctu_accept_edges.push_back(next_edge);
++                if (cfg_rst_n === 1'b0)
++                  beats_in_cfg_reset++;
+                 beats_accepted++;
+                 after_reset = 1'b0;
+                 offered = 1'b0;
+@@ -1169,6 +1230,11 @@
+               drive_idle_beat();
+               waiting = push_command(COMMAND_CFG_RESET, 8'd0, 32'd0, 4'd0, op_value[op_index], 0, 0);
+               phase = 1;
++            end else if (eco_part && cfg_rst_n === 1'b0) begin
++              cfg_reset_waiting = waiting;
++              phase = 0;
++              op_index++;
++              again = 1'b1;
+             end else if (done_seen > waiting) begin
+               phase = 0;
+               op_index++;
+@@ -1187,6 +1253,7 @@
+               if (count == 0) begin
+                 rst_n = 1'b1;
+                 release_edge = next_edge;
++                core_release_edge = next_edge;
+                 after_reset = 1'b1;
+                 west_segment++;
+                 phase = 0;
+@@ -1215,6 +1282,58 @@
+             end
+           end
+ 
++          // ERROR and ERROR_CTU against the model, or a clear of ERROR. Right after a reset the
++          // check reads ERROR_CTU in the first cycle after it ends, so it does not wait for a drain.
++          OP_CHECK, OP_CLEAR: begin
++            if (phase == 0) begin
++              drive_idle_beat();
++              release_kind = OP_BEAT;
++              if (op_type[op_index] == OP_CHECK && release_edge == next_edge) begin
++                release_kind = OP_CORE_RESET;
++                phase = 3;
++              end else if (op_type[op_index] == OP_CHECK && cfg_reset_waiting >= 0) begin
++                release_kind = OP_CFG_RESET;
++                phase = 4;
++              end else begin
++                target = drain_target();
++                phase = 1;
++              end
++            end
++            if (phase == 1 && expect_pointer_seen >= target) begin
++              count = SETTLE_CYCLES;
++              phase = 2;
++            end else if (phase == 2) begin
++              count--;
++              if (count == 0)
++                phase = 3;
++            end else if (phase == 4 && done_seen > cfg_reset_waiting) begin
++              cfg_reset_waiting = -1;
++              phase = 3;
++            end
++            if (phase == 3) begin
++              if (op_type[op_index] == OP_CLEAR) begin
++                waiting = push_command(COMMAND_WRITE, ADDRESS_ERROR, 32'(op_value[op_index]), 4'hF, 0, 0, 0);
++              end else begin
++                first_read = push_command(COMMAND_READ, ADDRESS_ERROR_CTU, check_error_ctu[op_value[op_index]], 4'd0,
++                                          0, 0, READ_EXACT);
++                waiting = push_command(COMMAND_READ, ADDRESS_ERROR, check_error[op_value[op_index]], 4'd0, 0, 0,
++                                       READ_EXACT);
++              end
++              phase = 5;
++            end else if (phase == 5 && done_seen > waiting) begin
++              if (release_kind == OP_CORE_RESET &&
++                  (command_edge_address[first_read] <= core_release_edge || command_edge_address[first_read] > core_release_edge + 2))
++                fail($sformatf("ERROR_CTU read taken at edge %0d, not in the first cycle after rst_n rose at edge %0d",
++                               command_edge_address[first_read], core_release_edge));
++              if (release_kind == OP_CFG_RESET && command_edge_address[first_read] != cfg_release_edge + 2)
++                fail($sformatf("ERROR_CTU read taken at edge %0d, not in the first cycle after cfg_rst_n rose at edge %0d",
++                               command_edge_address[first_read], cfg_release_edge));
++              phase = 0;
++              op_index++;
++              again = 1'b1;
++            end
++          end
++
+           default: op_index++;
+         endcase
+       end
+@@ -1275,7 +1394,7 @@
+   endtask
+ 
+   // unmapped addresses whose low bits name a register
+-  logic [7:0]  alias_address [9] = '{8'h24, 8'h28, 8'h30, 8'h44, 8'h48, 8'h84, 8'hE4, 8'hE8, 8'hF0};
++  logic [7:0]  alias_address [10] = '{8'h24, 8'h28, 8'h30, 8'h3C, 8'h44, 8'h48, 8'h84, 8'hE4, 8'hE8, 8'hF0};
+ 
+   // collisions, strobes, errors and accesses during core reset
+   task automatic configuration_prologue();
+@@ -1342,7 +1461,7 @@
+     set_ready(COMMAND_BREADY, READY_HIGH);
+ 
+     // back-to-back reads, rready high then stalled
+-    for (int i = 0; i < 7; i++)
++    for (int i = 0; i < 8; i++)
+       ids.push_back(push_command(COMMAND_READ, 8'(4 * i), 32'd0, 4'd0, 0, 0, READ_MODEL));
+     wait_command(ids[$]);
+     set_ready(COMMAND_RREADY, READY_LOW, 6);
+@@ -1373,11 +1492,13 @@
+     read_exact(ADDRESS_TOOLS, 32'h9);
+ 
+     // unmapped and read-only
+-    read_register(8'h1C);
++    read_register(8'h3C);
+     read_register(8'h20);
+     read_register(8'hFC);
+-    write_register(8'h1C, 32'hFFFF_FFFF);
++    write_register(8'h3C, 32'hFFFF_FFFF);
+     write_register(8'h40, 32'h1234_5678);
++    write_register(ADDRESS_ERROR_CTU, 32'hFFFF_FFFF);
++    read_exact(ADDRESS_ERROR_CTU, 32'd0);
+     write_register(ADDRESS_ID, 32'h0);
+     write_register(ADDRESS_STATUS, 32'hFFFF_FFFF);
+     write_register(ADDRESS_TU_COUNT, 32'h1234);
+@@ -1390,7 +1511,7 @@
+     // writes to register aliases
+     foreach (alias_address[i])
+       write_register(alias_address[i], alias_address[i][4:2] == 3'd1 ? ~sequence_queued : ~tools_queued);
+-    for (int i = 0; i < 7; i++)
++    for (int i = 0; i < 8; i++)
+       read_register(8'(4 * i));
+ 
+     // configuration reset, then a request in the first cycle after it
+@@ -1434,19 +1555,23 @@
+   task automatic configuration_epilogue();
+     int release_edge;
+ 
+-    // stray quad sets ERROR bit 0
++    // stray quad sets ERROR bit 0 in the last CTU
+     offer_beat(3'd0, 64'h0001_0001_0001_0001, 5'd0, 3'd0, 1'b0, -1);
+     wait_cycles(16);
+     read_exact(ADDRESS_ERROR, 32'h1);
++    read_exact(ADDRESS_ERROR_CTU, status_ctu_count);
+     foreach (alias_address[i])
+       write_register(alias_address[i], 32'hFFFF_FFFF);
++    write_register(ADDRESS_ERROR_CTU, ~status_ctu_count);
+     read_exact(ADDRESS_ERROR, 32'h1);
++    read_exact(ADDRESS_ERROR_CTU, status_ctu_count);
+     read_register(ADDRESS_SEQUENCE);
+     read_register(ADDRESS_TOOLS);
+     write_register(ADDRESS_ERROR, 32'h0);
+     read_exact(ADDRESS_ERROR, 32'h1);
+     write_register(ADDRESS_ERROR, 32'h1);
+     read_exact(ADDRESS_ERROR, 32'h0);
++    read_exact(ADDRESS_ERROR_CTU, status_ctu_count);
+ 
+     // accesses while rst_n is low
+     @(negedge clk);
+@@ -1456,6 +1581,7 @@
+     read_register(ADDRESS_TU_COUNT);
+     read_register(ADDRESS_CTU_COUNT);
+     read_register(ADDRESS_ERROR);
++    read_register(ADDRESS_ERROR_CTU);
+     write_register(ADDRESS_ERROR, 32'h7);
+     read_register(ADDRESS_ERROR);
+     write_register(ADDRESS_TOOLS, 32'h2);
+@@ -1473,6 +1599,7 @@
+     wait_cycles(24);
+     read_exact(ADDRESS_CTU_COUNT, 32'd1);
+     read_exact(ADDRESS_TU_COUNT, 32'd0);
++    read_exact(ADDRESS_ERROR_CTU, 32'd0);
+ 
+     // configuration reset with the core running
+     reset_configuration(3);
+@@ -1482,6 +1609,291 @@
+     read_exact(ADDRESS_SEQUENCE, SEQUENCE_RESET);
+   endtask
+ 
++  // ECO 1 stimulus, run after the release's own from both resets
++  task automatic run_eco_case(string name);
++    op_type.delete();
++    op_value.delete();
++    beat_kind.delete();
++    beat_data.delete();
++    beat_x.delete();
++    beat_y.delete();
++    beat_last.delete();
++    write_sequence.delete();
++    write_tools.delete();
++    core_reset_lines = 0;
++    check_lines = 0;
++    tu_x.delete();
++    tu_y.delete();
++    tu_component.delete();
++    tu_log2.delete();
++    tu_close.delete();
++    tu_ctu_last.delete();
++    tu_segment.delete();
++    tu_beat_start.delete();
++    tu_beat_end.delete();
++    expect_data.delete();
++    expect_tu.delete();
++    expect_index.delete();
++    segment_start.delete();
++    check_error.delete();
++    check_error_ctu.delete();
++    status_seen = 1'b0;
++
++    void'(read_stimulus({case_folder, "/", name, ".in"}));
++    void'(read_expected({case_folder, "/", name, ".out"}));
++    if (failures > 0)
++      return;
++    if (check_lines == 0)
++      fail($sformatf("%s checks neither ERROR nor ERROR_CTU", name));
++    accept_edge = new[beat_kind.size()];
++    foreach (accept_edge[i])
++      accept_edge[i] = -1;
++    tu_last_edge = new[tu_x.size()];
++    foreach (tu_last_edge[i])
++      tu_last_edge[i] = -1;
++    cycle_limit = edge_count + 200000 + 64 * (beat_kind.size() + expect_data.size());
++    note($sformatf("bench: %s, %0d west beats, %0d TUs, %0d east beats, %0d checks", name, beat_kind.size(), tu_x.size(),
++                   expect_data.size(), check_lines));
++
++    reset_configuration(4);
++    @(negedge clk);
++    segment_base = reset_intervals;
++    rst_n = 1'b0;
++    wait_cycles(4);
++    @(negedge clk);
++    rst_n = 1'b1;
++    wait_cycles(2);
++
++    eco_part = 1'b1;
++    op_index = 0;
++    beats_accepted = 0;
++    west_segment = 0;
++    beats_in_cfg_reset = 0;
++    stream_done = 1'b0;
++    run_stream();
++    final_checks();
++  endtask
++
++  // ERROR_CTU where a clear, an error and a read meet
++  int          meet_id = -1;
++  int          meet_follow_id = -1;
++  int          meet_beat_edge = -1;
++  int          ctus_taken = 0;
++
++  function automatic void expect_zero_tu(int x, int y, int log2_size);
++    tu_x.push_back(x);
++    tu_y.push_back(y);
++    tu_component.push_back(0);
++    tu_log2.push_back(log2_size);
++    tu_close.push_back(-1);
++    tu_ctu_last.push_back(0);
++    tu_segment.push_back(-1);
++    tu_beat_start.push_back(expect_data.size());
++    for (int i = 0; i < 1 << (2 * log2_size - 2); i++) begin
++      expect_index.push_back(i);
++      expect_tu.push_back(tu_x.size() - 1);
++      expect_data.push_back(64'd0);
++    end
++    tu_beat_end.push_back(expect_data.size());
++    tu_last_edge = new[tu_x.size()](tu_last_edge);
++    tu_last_edge[tu_x.size() - 1] = -1;
++    segment_end = expect_data.size();
++  endfunction
++
++  task automatic offer_ctu();
++    offer_beat(3'd1, 64'(ctus_taken % 64) << 6, 5'd0, 3'd0, 1'b0, -1);
++    ctus_taken++;
++  endtask
++
++  function automatic int read_result(logic [7:0] address);
++    return push_command(COMMAND_READ, address, 32'd0, 4'd0, 0, 0, READ_RECORD);
++  endfunction
++
++  // One beat offered from beat_cycle on and one command pushed at command_cycle, counted from a
++  // falling clk edge ahead of a cfg_clk edge so that every trial starts in the same phase.
++  // A follow read, if asked for, is queued right behind the command.
++  task automatic meet(logic [2:0] kind, logic [63:0] data, int beat_cycle, int command, logic [7:0] address,
++                      logic [31:0] value, int command_cycle, bit follow);
++    bit taken = 1'b0;
++    int id = -1;
++    meet_follow_id = -1;
++    @(negedge clk);
++    while (cfg_clk != 1'b0)
++      @(negedge clk);
++    for (int cycle = 0; !finished && (!taken || id < 0); cycle++) begin
++      if (cycle == command_cycle) begin
++        id = push_command(command, address, value, 4'hF, 0, 0, command == COMMAND_READ ? READ_RECORD : 0);
++        if (follow)
++          meet_follow_id = read_result(address);
++      end
++      coef_valid = 1'b0;
++      if (cycle >= beat_cycle && !taken) begin
++        coef_valid = 1'b1;
++        coef_kind = kind;
++        coef_data = data;
++        coef_x = 5'd0;
++        coef_y = 3'd0;
++        coef_last = 1'b0;
++        if (coef_ready === 1'b1) begin
++          taken = 1'b1;
++          meet_beat_edge = edge_count + 1;
++          progress();
++        end
++      end
++      @(negedge clk);
++    end
++    coef_valid = 1'b0;
++    meet_id = id;
++    wait_command(follow ? meet_follow_id : id);
++  endtask
++
++  // The edge at which the core sets ERROR is not seen at the ports. The beat is swept across the
++  // W1C write, and offset is its acceptance edge less the write's bvalid edge. ERROR bit 0 left set
++  // means the error came at or after the clear, so the smallest such offset is the coincident edge.
++  localparam int SWEEP_CYCLES  = 24;
++  localparam int COMMAND_CYCLE = 12;
++
++  int          coincident_offset = NEVER;
++
++  task automatic sweep_clear_meeting(bit closing);
++    int          id_error, id_ctu;
++    int          flagged_ctu, new_ctu;
++    int          offset;
++    int          outcome[int];
++    logic [31:0] error_value, error_ctu_value;
++    int          lowest_set = NEVER;
++    int          highest_clear = -NEVER;
++    int          first_offset = NEVER;
++    int          last_offset = -NEVER;
++
++    for (int beat_cycle = 0; beat_cycle <= SWEEP_CYCLES && !finished; beat_cycle++) begin
++      // bit 0 flagged in one CTU, the walk in the next
++      write_register(ADDRESS_ERROR, 32'h7);
++      offer_ctu();
++      flagged_ctu = ctus_taken;
++      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++      offer_ctu();
++      new_ctu = ctus_taken;
++      if (closing) begin
++        // an 8x8 intra CU with a luma block left open after one zero quad
++        offer_beat(3'd2, 64'h2100, 5'd0, 3'd0, 1'b0, -1);
++        offer_beat(3'd3, 64'h20, 5'd0, 3'd0, 1'b0, -1);
++        offer_beat(3'd4, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++        offer_beat(3'd0, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++        expect_zero_tu(((new_ctu - 1) % 64) * 64, 0, 3);
++      end
++      wait_cycles(SETTLE_CYCLES);
++
++      // a NODE where a CU is due sets bit 0; a CU that closes the block sets bit 1
++      meet(closing ? 3'd2 : 3'd3, 64'd0, beat_cycle, COMMAND_WRITE, ADDRESS_ERROR, 32'h1, COMMAND_CYCLE, 1'b0);
++      offset = meet_beat_edge - command_edge_response[meet_id];
++      wait_cycles(SETTLE_CYCLES);
++      id_error = read_result(ADDRESS_ERROR);
++      id_ctu = read_result(ADDRESS_ERROR_CTU);
++      wait_command(id_ctu);
++      error_value = command_result[id_error];
++      error_ctu_value = command_result[id_ctu];
++
++      if (!closing) begin
++        outcome[offset] = error_value[0];
++        if (error_value > 1 || error_ctu_value != (error_value[0] ? new_ctu : flagged_ctu))
++          fail($sformatf("clear of bit 0 and a bit 0 error %0d edges after it: ERROR %h, ERROR_CTU %0d, expected %0d",
++                         offset, error_value, error_ctu_value, error_value[0] ? new_ctu : flagged_ctu));
++      end else begin
++        outcome[offset] = error_ctu_value == new_ctu;
++        if (error_value != 2 || error_ctu_value != (offset >= coincident_offset ? new_ctu : flagged_ctu))
++          fail($sformatf("clear of bit 0 and a bit 1 error %0d edges after it: ERROR %h, ERROR_CTU %0d, expected 2 and %0d",
++                         offset, error_value, error_ctu_value, offset >= coincident_offset ? new_ctu : flagged_ctu));
++      end
++    end
++
++    // one step from clear to set, inside the window
++    foreach (outcome[offset]) begin
++      if (outcome[offset] && offset < lowest_set)
++        lowest_set = offset;
++      if (!outcome[offset] && offset > highest_clear)
++        highest_clear = offset;
++      if (offset < first_offset)
++        first_offset = offset;
++      if (offset > last_offset)
++        last_offset = offset;
++    end
++    if (lowest_set == NEVER || highest_clear == -NEVER || highest_clear != lowest_set - 1)
++      fail($sformatf("%s sweep: captured from offset %0d, held up to %0d, over %0d offsets", closing ? "bit 1" : "bit 0",
++                     lowest_set, highest_clear, outcome.num()));
++    note($sformatf("bench: clear of bit 0 and a bit %0d error, offsets %0d to %0d, ERROR_CTU captures from %0d on",
++                   closing ? 1 : 0, first_offset, last_offset, lowest_set));
++    if (!closing)
++      coincident_offset = lowest_set;
++    else if (lowest_set != coincident_offset)
++      fail($sformatf("bit 1 error captured from offset %0d, the coincident edge is at %0d", lowest_set, coincident_offset));
++  endtask
++
++  // A read whose address is taken at the capture edge returns the value before it, and the read
++  // after it the new one. The capture edge follows from the coincident offset.
++  task automatic sweep_read_meeting();
++    int          old_ctu, new_ctu;
++    int          capture_edge;
++    int          distance, next_distance;
++    int          seen_at = 0;
++    int          seen_after = 0;
++    logic [31:0] first_value, next_value;
++
++    for (int beat_cycle = 0; beat_cycle <= SWEEP_CYCLES && !finished; beat_cycle++) begin
++      write_register(ADDRESS_ERROR, 32'h7);
++      offer_ctu();
++      old_ctu = ctus_taken;
++      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++      wait_cycles(SETTLE_CYCLES);
++      write_register(ADDRESS_ERROR, 32'h7);
++      offer_ctu();
++      new_ctu = ctus_taken;
++      wait_cycles(SETTLE_CYCLES);
++
++      meet(3'd3, 64'd0, beat_cycle, COMMAND_READ, ADDRESS_ERROR_CTU, 32'd0, COMMAND_CYCLE, 1'b1);
++      capture_edge = meet_beat_edge - coincident_offset;
++      distance = command_edge_address[meet_id] - capture_edge;
++      next_distance = command_edge_address[meet_follow_id] - capture_edge;
++      first_value = command_result[meet_id];
++      next_value = command_result[meet_follow_id];
++      if (distance == 0 && next_distance > 0)
++        seen_at++;
++      if (distance > 0)
++        seen_after++;
++      if (first_value != (distance <= 0 ? old_ctu : new_ctu))
++        fail($sformatf("ERROR_CTU read taken %0d edges after its capture edge: %0d, expected %0d", distance, first_value,
++                       distance <= 0 ? old_ctu : new_ctu));
++      if (next_value != (next_distance <= 0 ? old_ctu : new_ctu))
++        fail($sformatf("ERROR_CTU read after it, taken %0d edges after the capture edge: %0d, expected %0d", next_distance,
++                       next_value, next_distance <= 0 ? old_ctu : new_ctu));
++      wait_cycles(SETTLE_CYCLES);
++    end
++    note($sformatf("bench: %0d ERROR_CTU reads taken at the capture edge, %0d after it", seen_at, seen_after));
++    if (seen_at == 0 || seen_after == 0)
++      fail($sformatf("the sweep took %0d reads at the capture edge and %0d after it, at least one of each expected",
++                     seen_at, seen_after));
++  endtask
++
++  task automatic eco_meetings();
++    @(negedge clk);
++    rst_n = 1'b0;
++    wait_cycles(4);
++    @(negedge clk);
++    rst_n = 1'b1;
++    wait_cycles(4);
++    ctus_taken = 0;
++    cycle_limit = edge_count + 200000;
++
++    sweep_clear_meeting(1'b0);
++    if (coincident_offset == NEVER)
++      return;
++    sweep_clear_meeting(1'b1);
++    sweep_read_meeting();
++    read_exact(ADDRESS_CTU_COUNT, ctus_taken);
++    if (expect_pointer != expect_data.size())
++      fail($sformatf("%0d of the closed blocks' east beats did not leave", expect_data.size() - expect_pointer));
++  endtask
++
+   // closing reads
+   task automatic final_checks();
+     logic [31:0] error_left;
+@@ -1716,10 +2128,18 @@
+     report_measurements();
+     if (axi_mode) begin
+       configuration_epilogue();
++      eco_meetings();
+       note($sformatf("bench: %0d register reads checked, %0d of the counters while running", reads_checked, counter_reads));
+       if (sync_missed > 0)
+         fail($sformatf("%0d collision tests could not bring the requests to one edge", sync_missed));
+     end
++    if (test_name inside {"malformed", "reset_core", "reset_cfg"})
++      run_eco_case({"eco1_", test_name});
++    if (test_name == "reset_cfg") begin
++      note($sformatf("bench: %0d west beats taken while cfg_rst_n was low", beats_in_cfg_reset));
++      if (beats_in_cfg_reset == 0)
++        fail("no west beat was taken while cfg_rst_n was low");
++    end
+     wait_cycles(32);
+     note($sformatf("bench: %0d east beats taken in %0d cycles", beats_received, edge_count));
+     finish_run();
