@@ -320,7 +320,7 @@ ci: check-tools
 # one configuration alone, its parts one after the other
 ci-config: ci-bench ci-flow
 
-ci-bench:
+ci-bench: $(if $(ECO_BASE),$(ECO_SRC)/rtl/files.f)
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 

@@ -26,6 +26,12 @@ else
   done
 fi
 
+# the bench as the description names it (an ECO configuration's patched copy), else tb/kernite_rqt_tb.sv
+bench=(tb/kernite_rqt_tb.sv)
+if [ -f "$description" ]; then
+  mapfile -t bench < <(python3 -c 'import json, sys; [print(f) for f in json.load(open(sys.argv[1]))["bench"]["files"] if not f.startswith("tb/models/")]' "$description")
+fi
+
 runs=(
   "+test=workload"
   "+test=latency"
@@ -46,7 +52,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -j 2 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
     --x-initial unique --x-assign unique \
     --top-module kernite_rqt_tb --Mdir "$folder/obj" -o kernite_rqt_tb "${defines[@]}" \
-    "${design[@]}" tb/models/*.v tb/kernite_rqt_tb.sv > "$folder/build.log" 2>&1; then
+    "${design[@]}" tb/models/*.v "${bench[@]}" > "$folder/build.log" 2>&1; then
   grep -m 5 '%Error' "$folder/build.log"
   echo "the bench did not build, see $folder/build.log"
   echo "0 passed, ${#runs[@]} failed"
