@@ -621,7 +621,7 @@
  
      // configuration reset with the core running
      reset_configuration(3);
-@@ -1482,6 +1609,291 @@
+@@ -1482,6 +1609,407 @@
      read_exact(ADDRESS_SEQUENCE, SEQUENCE_RESET);
    endtask
  
@@ -690,11 +690,13 @@
 +    final_checks();
 +  endtask
 +
-+  // ERROR_CTU where a clear, an error and a read meet
++  // ERROR_CTU where a clear, an error, a read or a reset meet
 +  int          meet_id = -1;
 +  int          meet_follow_id = -1;
 +  int          meet_beat_edge = -1;
 +  int          ctus_taken = 0;
++  int          flagged_ctu = 0;
++  int          new_ctu = 0;
 +
 +  function automatic void expect_zero_tu(int x, int y, int log2_size);
 +    tu_x.push_back(x);
@@ -721,13 +723,50 @@
 +    ctus_taken++;
 +  endtask
 +
++  // an 8x8 intra CU whose luma block is opened by one zero quad, so it leaves as a zero TU
++  task automatic open_zero_block(logic [4:0] x, logic last);
++    offer_beat(3'd2, 64'h2100, 5'd0, 3'd0, 1'b0, -1);
++    offer_beat(3'd3, 64'h20, 5'd0, 3'd0, 1'b0, -1);
++    offer_beat(3'd4, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++    offer_beat(3'd0, 64'd0, x, 3'd0, last, -1);
++    expect_zero_tu(((ctus_taken - 1) % 64) * 64, 0, 3);
++  endtask
++
++  // ERROR flagged with the given bits in one CTU (flagged_ctu), and the walk in the next (new_ctu)
++  task automatic flag_then_new_ctu(logic [2:0] bits);
++    write_register(ADDRESS_ERROR, 32'h7);
++    offer_ctu();
++    flagged_ctu = ctus_taken;
++    if (bits[2])
++      open_zero_block(5'd8, 1'b1);
++    else if (bits[1]) begin
++      open_zero_block(5'd0, 1'b0);
++      offer_beat(bits[0] ? 3'd3 : 3'd2, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++    end else
++      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++    offer_ctu();
++    new_ctu = ctus_taken;
++    while (expect_pointer_seen < expect_data.size() && !finished)
++      @(negedge clk);
++    wait_cycles(SETTLE_CYCLES);
++  endtask
++
 +  function automatic int read_result(logic [7:0] address);
 +    return push_command(COMMAND_READ, address, 32'd0, 4'd0, 0, 0, READ_RECORD);
 +  endfunction
 +
-+  // One beat offered from beat_cycle on and one command pushed at command_cycle, counted from a
-+  // falling clk edge ahead of a cfg_clk edge so that every trial starts in the same phase.
-+  // A follow read, if asked for, is queued right behind the command.
++  task automatic read_error_pair(output logic [31:0] error_value, output logic [31:0] error_ctu_value);
++    int id_error = read_result(ADDRESS_ERROR);
++    int id_ctu = read_result(ADDRESS_ERROR_CTU);
++    wait_command(id_ctu);
++    error_value = command_result[id_error];
++    error_ctu_value = command_result[id_ctu];
++  endtask
++
++  // One beat offered at beat_cycle and one command pushed at command_cycle, counted from a falling
++  // clk edge ahead of a cfg_clk edge so that every trial starts in the same phase. A follow read,
++  // if asked for, is queued right behind the command. The walker must take the beat at once, or
++  // the edge at which it flags the error would move.
 +  task automatic meet(logic [2:0] kind, logic [63:0] data, int beat_cycle, int command, logic [7:0] address,
 +                      logic [31:0] value, int command_cycle, bit follow);
 +    bit taken = 1'b0;
@@ -754,7 +793,8 @@
 +          taken = 1'b1;
 +          meet_beat_edge = edge_count + 1;
 +          progress();
-+        end
++        end else if (cycle == beat_cycle)
++          fail($sformatf("coef_ready low when the beat of a timed trial was offered at edge %0d", edge_count + 1));
 +      end
 +      @(negedge clk);
 +    end
@@ -770,12 +810,12 @@
 +  localparam int COMMAND_CYCLE = 12;
 +
 +  int          coincident_offset = NEVER;
++  int          coincident_cycle = -1;
 +
 +  task automatic sweep_clear_meeting(bit closing);
-+    int          id_error, id_ctu;
-+    int          flagged_ctu, new_ctu;
 +    int          offset;
 +    int          outcome[int];
++    int          cycle_at[int];
 +    logic [31:0] error_value, error_ctu_value;
 +    int          lowest_set = NEVER;
 +    int          highest_clear = -NEVER;
@@ -783,32 +823,18 @@
 +    int          last_offset = -NEVER;
 +
 +    for (int beat_cycle = 0; beat_cycle <= SWEEP_CYCLES && !finished; beat_cycle++) begin
-+      // bit 0 flagged in one CTU, the walk in the next
-+      write_register(ADDRESS_ERROR, 32'h7);
-+      offer_ctu();
-+      flagged_ctu = ctus_taken;
-+      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
-+      offer_ctu();
-+      new_ctu = ctus_taken;
++      flag_then_new_ctu(3'b001);
 +      if (closing) begin
-+        // an 8x8 intra CU with a luma block left open after one zero quad
-+        offer_beat(3'd2, 64'h2100, 5'd0, 3'd0, 1'b0, -1);
-+        offer_beat(3'd3, 64'h20, 5'd0, 3'd0, 1'b0, -1);
-+        offer_beat(3'd4, 64'd0, 5'd0, 3'd0, 1'b0, -1);
-+        offer_beat(3'd0, 64'd0, 5'd0, 3'd0, 1'b0, -1);
-+        expect_zero_tu(((new_ctu - 1) % 64) * 64, 0, 3);
++        open_zero_block(5'd0, 1'b0);
++        wait_cycles(SETTLE_CYCLES);
 +      end
-+      wait_cycles(SETTLE_CYCLES);
 +
 +      // a NODE where a CU is due sets bit 0; a CU that closes the block sets bit 1
 +      meet(closing ? 3'd2 : 3'd3, 64'd0, beat_cycle, COMMAND_WRITE, ADDRESS_ERROR, 32'h1, COMMAND_CYCLE, 1'b0);
 +      offset = meet_beat_edge - command_edge_response[meet_id];
++      cycle_at[offset] = beat_cycle;
 +      wait_cycles(SETTLE_CYCLES);
-+      id_error = read_result(ADDRESS_ERROR);
-+      id_ctu = read_result(ADDRESS_ERROR_CTU);
-+      wait_command(id_ctu);
-+      error_value = command_result[id_error];
-+      error_ctu_value = command_result[id_ctu];
++      read_error_pair(error_value, error_ctu_value);
 +
 +      if (!closing) begin
 +        outcome[offset] = error_value[0];
@@ -839,16 +865,69 @@
 +                     lowest_set, highest_clear, outcome.num()));
 +    note($sformatf("bench: clear of bit 0 and a bit %0d error, offsets %0d to %0d, ERROR_CTU captures from %0d on",
 +                   closing ? 1 : 0, first_offset, last_offset, lowest_set));
-+    if (!closing)
++    if (!closing && lowest_set != NEVER) begin
 +      coincident_offset = lowest_set;
-+    else if (lowest_set != coincident_offset)
++      coincident_cycle = cycle_at[lowest_set];
++    end else if (closing && lowest_set != coincident_offset)
 +      fail($sformatf("bit 1 error captured from offset %0d, the coincident edge is at %0d", lowest_set, coincident_offset));
++  endtask
++
++  // ERROR and whether ERROR_CTU captures, for an error set and a W1C clear in the given order
++  // (less than 0: the error's edge first, 0: one edge)
++  function automatic logic [3:0] rule_outcome(logic [2:0] flagged, logic [2:0] cleared, logic [2:0] set, int order);
++    logic [2:0] error = flagged;
++    bit         capture;
++    if (order < 0) begin
++      capture = error == 0;
++      error = (error | set) & ~cleared;
++    end else if (order == 0) begin
++      capture = (error & ~cleared) == 0;
++      error = (error & ~cleared) | set;
++    end else begin
++      error = error & ~cleared;
++      capture = error == 0;
++      error = error | set;
++    end
++    return {capture, error};
++  endfunction
++
++  // W1C clears of bit 1 and of bit 2 that meet a bit 0 error, and a clear that leaves bit 1 set,
++  // swept around the coincident cycle since awready need not be high at the first cfg_clk edge
++  task automatic clear_meetings();
++    logic [2:0]  flagged[3] = '{3'b010, 3'b100, 3'b011};
++    logic [2:0]  cleared[3] = '{3'b010, 3'b100, 3'b001};
++    logic [31:0] error_value, error_ctu_value;
++    logic [3:0]  wanted;
++    int          offset;
++    int          seen_at;
++
++    foreach (flagged[i]) begin
++      seen_at = 0;
++      for (int beat_cycle = coincident_cycle - 3; beat_cycle <= coincident_cycle + 3 && !finished; beat_cycle++) begin
++        flag_then_new_ctu(flagged[i]);
++        meet(3'd3, 64'd0, beat_cycle, COMMAND_WRITE, ADDRESS_ERROR, 32'(cleared[i]), COMMAND_CYCLE, 1'b0);
++        offset = meet_beat_edge - command_edge_response[meet_id];
++        if (offset == coincident_offset)
++          seen_at++;
++        wait_cycles(SETTLE_CYCLES);
++        read_error_pair(error_value, error_ctu_value);
++        wanted = rule_outcome(flagged[i], cleared[i], 3'b001, offset - coincident_offset);
++        if (error_value != 32'(wanted[2:0]) || error_ctu_value != (wanted[3] ? new_ctu : flagged_ctu))
++          fail($sformatf("ERROR %b, clear of %b and a bit 0 error %0d edges after it: ERROR %h, ERROR_CTU %0d, expected %h and %0d",
++                         flagged[i], cleared[i], offset, error_value, error_ctu_value, wanted[2:0],
++                         wanted[3] ? new_ctu : flagged_ctu));
++      end
++      note($sformatf("bench: ERROR %b, clear of %b and a bit 0 error, %0d of 7 at the coincident edge", flagged[i],
++                     cleared[i], seen_at));
++      if (seen_at == 0)
++        fail($sformatf("no clear of %b met a bit 0 error at the coincident edge", cleared[i]));
++    end
 +  endtask
 +
 +  // A read whose address is taken at the capture edge returns the value before it, and the read
 +  // after it the new one. The capture edge follows from the coincident offset.
 +  task automatic sweep_read_meeting();
-+    int          old_ctu, new_ctu;
++    int          old_ctu;
 +    int          capture_edge;
 +    int          distance, next_distance;
 +    int          seen_at = 0;
@@ -856,15 +935,9 @@
 +    logic [31:0] first_value, next_value;
 +
 +    for (int beat_cycle = 0; beat_cycle <= SWEEP_CYCLES && !finished; beat_cycle++) begin
++      flag_then_new_ctu(3'b001);
++      old_ctu = flagged_ctu;
 +      write_register(ADDRESS_ERROR, 32'h7);
-+      offer_ctu();
-+      old_ctu = ctus_taken;
-+      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
-+      wait_cycles(SETTLE_CYCLES);
-+      write_register(ADDRESS_ERROR, 32'h7);
-+      offer_ctu();
-+      new_ctu = ctus_taken;
-+      wait_cycles(SETTLE_CYCLES);
 +
 +      meet(3'd3, 64'd0, beat_cycle, COMMAND_READ, ADDRESS_ERROR_CTU, 32'd0, COMMAND_CYCLE, 1'b1);
 +      capture_edge = meet_beat_edge - coincident_offset;
@@ -890,6 +963,47 @@
 +                     seen_at, seen_after));
 +  endtask
 +
++  // rst_n falls at a swept cycle beside a read of ERROR_CTU; from the first edge at which rst_n is
++  // low the read returns 0
++  task automatic sweep_reset_read();
++    int          id;
++    int          distance;
++    int          seen_at = 0;
++
++    for (int reset_cycle = 0; reset_cycle <= 8 && !finished; reset_cycle++) begin
++      ctus_taken = 0;
++      offer_ctu();
++      offer_ctu();
++      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
++      wait_cycles(SETTLE_CYCLES);
++
++      @(negedge clk);
++      while (cfg_clk != 1'b0)
++        @(negedge clk);
++      for (int cycle = 0; cycle <= 8; cycle++) begin
++        if (cycle == 4)
++          id = read_result(ADDRESS_ERROR_CTU);
++        if (cycle == reset_cycle)
++          rst_n = 1'b0;
++        @(negedge clk);
++      end
++      wait_command(id);
++      distance = command_edge_address[id] - reset_start[reset_start.size() - 1];
++      if (distance == 0)
++        seen_at++;
++      if (command_result[id] != (distance >= 0 ? 0 : 2))
++        fail($sformatf("ERROR_CTU read taken %0d edges after rst_n fell: %0d, expected %0d", distance, command_result[id],
++                       distance >= 0 ? 0 : 2));
++      wait_cycles(4);
++      @(negedge clk);
++      rst_n = 1'b1;
++      wait_cycles(4);
++    end
++    note($sformatf("bench: %0d of 9 ERROR_CTU reads taken at the edge at which rst_n fell", seen_at));
++    if (seen_at == 0)
++      fail("no ERROR_CTU read was taken at the edge at which rst_n fell");
++  endtask
++
 +  task automatic eco_meetings();
 +    @(negedge clk);
 +    rst_n = 1'b0;
@@ -904,8 +1018,10 @@
 +    if (coincident_offset == NEVER)
 +      return;
 +    sweep_clear_meeting(1'b1);
++    clear_meetings();
 +    sweep_read_meeting();
 +    read_exact(ADDRESS_CTU_COUNT, ctus_taken);
++    sweep_reset_read();
 +    if (expect_pointer != expect_data.size())
 +      fail($sformatf("%0d of the closed blocks' east beats did not leave", expect_data.size() - expect_pointer));
 +  endtask
@@ -913,7 +1029,7 @@
    // closing reads
    task automatic final_checks();
      logic [31:0] error_left;
-@@ -1716,10 +2128,18 @@
+@@ -1716,10 +2244,18 @@
      report_measurements();
      if (axi_mode) begin
        configuration_epilogue();
