@@ -121,7 +121,8 @@ Limits of what was checked:
 | `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/) |
 | `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
 | `make signoff` | for both configurations side by side: rebuilds to GDS and the views, runs the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
-| `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative) |
+| `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative, `designs/kernite_rqt_eco1.json` or `designs/kernite_rqt_8k_eco1.json` for ECO 1 after `make CONFIG=kernite_rqt_eco1 eco-source`) |
+| `make CONFIG=kernite_rqt_eco1 check-eco-cases` | writes the ECO 1 cases again from the patched model and fails on any difference from tests/cases |
 | `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default) |
 | `make rc-study RC_LAYOUTS="a.odb b.odb"` | RC fits of several routed layouts, apart and together |
 
