@@ -621,7 +621,7 @@
  
      // configuration reset with the core running
      reset_configuration(3);
-@@ -1482,6 +1609,407 @@
+@@ -1482,6 +1609,411 @@
      read_exact(ADDRESS_SEQUENCE, SEQUENCE_RESET);
    endtask
  
@@ -763,18 +763,24 @@
 +    error_ctu_value = command_result[id_ctu];
 +  endtask
 +
-+  // One beat offered at beat_cycle and one command pushed at command_cycle, counted from a falling
-+  // clk edge ahead of a cfg_clk edge so that every trial starts in the same phase. A follow read,
-+  // if asked for, is queued right behind the command. The walker must take the beat at once, or
-+  // the edge at which it flags the error would move.
++  // Trials start at a falling clk edge ahead of a cfg_clk edge at which the command's channel is
++  // ready. The ready of an idle channel may toggle, and a trial that started in the other phase
++  // would have its command taken one cfg_clk cycle later.
++  task automatic align_trial(int command);
++    @(negedge clk);
++    while (cfg_clk != 1'b0 || (command == COMMAND_WRITE ? s_axil_awready : s_axil_arready) !== 1'b1)
++      @(negedge clk);
++  endtask
++
++  // One beat offered at beat_cycle and one command pushed at command_cycle of a trial. A follow
++  // read, if asked for, is queued right behind the command. The walker must take the beat at once,
++  // or the edge at which it flags the error would move.
 +  task automatic meet(logic [2:0] kind, logic [63:0] data, int beat_cycle, int command, logic [7:0] address,
 +                      logic [31:0] value, int command_cycle, bit follow);
 +    bit taken = 1'b0;
 +    int id = -1;
 +    meet_follow_id = -1;
-+    @(negedge clk);
-+    while (cfg_clk != 1'b0)
-+      @(negedge clk);
++    align_trial(command);
 +    for (int cycle = 0; !finished && (!taken || id < 0); cycle++) begin
 +      if (cycle == command_cycle) begin
 +        id = push_command(command, address, value, 4'hF, 0, 0, command == COMMAND_READ ? READ_RECORD : 0);
@@ -977,9 +983,7 @@
 +      offer_beat(3'd3, 64'd0, 5'd0, 3'd0, 1'b0, -1);
 +      wait_cycles(SETTLE_CYCLES);
 +
-+      @(negedge clk);
-+      while (cfg_clk != 1'b0)
-+        @(negedge clk);
++      align_trial(COMMAND_READ);
 +      for (int cycle = 0; cycle <= 8; cycle++) begin
 +        if (cycle == 4)
 +          id = read_result(ADDRESS_ERROR_CTU);
@@ -1029,7 +1033,7 @@
    // closing reads
    task automatic final_checks();
      logic [31:0] error_left;
-@@ -1716,10 +2244,18 @@
+@@ -1716,10 +2248,18 @@
      report_measurements();
      if (axi_mode) begin
        configuration_epilogue();

@@ -83,9 +83,11 @@ def monitor_source(ports):
 
 def mutate(folder, files, mutant):
     name, path, line_number, old, new = mutant
-    if path not in files:
+    # an ECO description names the patched copy, so rtl/NAME also finds build/eco1/src/rtl/NAME
+    found = [file for file in files if file == path or file.endswith("/" + path)]
+    if len(found) != 1:
         sys.exit(f"mutant {name}: {path} is not a design file")
-    target = os.path.join(folder, path)
+    target = os.path.join(folder, found[0])
     with open(target) as handle:
         lines = handle.readlines()
     line = lines[line_number - 1]
@@ -116,7 +118,7 @@ def build(root, description, folder, mutant, monitor, jobs):
         *defines,
         *[os.path.join(folder, path) for path in files],
         *[os.path.join(root, path) for path in MODELS],
-        os.path.join(root, "tb/kernite_rqt_tb.sv"),
+        *[os.path.join(root, path) for path in description["bench"]["files"] if not path.startswith("tb/models/")],
         os.path.join(folder, "port_trace.sv"),
     ]
     with open(os.path.join(folder, "build.log"), "w") as log:
