@@ -19,6 +19,20 @@ PY
 # the design description's defines, NAME=VALUE
 mapfile -t defines < <(python3 -c 'import json, sys; [print(f"+define+{k}={v}") for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
 
+# sources as the description names them, so an ECO configuration runs its patched RTL and bench;
+# the cell and macro models come from tb/models whatever the description lists
+python3 - "$design" > "$out/files.f" <<'LIST'
+import glob, json, sys
+description = json.load(open(sys.argv[1]))
+print("-timescale 1ns/1ps")
+print("\n".join(description["files"]))
+print("\n".join(sorted(glob.glob("tb/models/*.v"))))
+print("\n".join(f for f in description["bench"]["files"] if not f.startswith("tb/models/")))
+LIST
+while read -r file; do
+    [[ $file == -* || -f $file ]] || { echo "FAIL inputs: $file is missing (make eco-source builds the patched copy)"; exit 1; }
+done < "$out/files.f"
+
 passed=0
 failed=0
 for run in "${runs[@]}"; do
