@@ -7,15 +7,6 @@ design=${DESIGN:-design.json}
 out=build/bench_poppy/$(basename "$design" .json)
 mkdir -p "$out"
 mapfile -t runs < <(python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design")
-# sources as the design description names them, so an ECO configuration runs its patched copy
-python3 - "$design" > "$out/files.f" <<'PY'
-import json, sys
-design = json.load(open(sys.argv[1]))
-bench = design["bench"]
-print(f"-timescale {bench.get('timescale') or '1ns/1ps'}")
-for path in design["files"] + ["tb/models/ICGx1_ASAP7_75t_R.v"] + bench["files"]:
-    print(path)
-PY
 # the design description's defines, NAME=VALUE
 mapfile -t defines < <(python3 -c 'import json, sys; [print(f"+define+{k}={v}") for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()]' "$design")
 
