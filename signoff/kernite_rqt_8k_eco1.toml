@@ -208,6 +208,11 @@ except = [
 ]
 reason = "ECO 1 replaces the cones of s_axil_rdata, s_axil_rresp and s_axil_bresp, which removes the 124 cells that fed only the old cones, and adds the 64 flops of error_ctu and read_error_ctu on existing clock leaves"
 
+# the ECO's own target: every cell of the start layout that it keeps stays where it was
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -469,6 +469,9 @@ set kept [lmap net [$block getNets] { if {[$net isDoNotTouch]} { set net } else 
 set_dont_touch $held
 lock_base
 repair_design
+# Hold goes first. The new read flops start below the hold margin, and a setup repair that costs
+# hold slack anywhere is taken back whole, which left the capture cone 77 ps short at SS.
+repair_timing -hold -hold_margin $eco(hold_margin)
 repair_setup $eco(setup_margin) eco1
 repair_timing -hold -hold_margin $eco(hold_margin)
 unset_dont_touch $held
