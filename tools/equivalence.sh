@@ -23,15 +23,6 @@ grep -q "wire \[15:0\] scan_out;" "$work/in/netlist.v"
 
 cp -r "$build/synth/stages" "$work/in/stages"
 
-# more synthesis stages as hints: an ECO netlist keeps its base's gates outside the changed cones
-hints="'in/stages'"
-index=0
-for extra in ${EQUIVALENCE_HINTS:-}; do
-    index=$((index + 1))
-    cp -r "$extra" "$work/in/hints_$index"
-    hints="$hints, 'in/hints_$index'"
-done
-
 # reference from the RTL, in the file list's order
 sources=$(sed -e 's@//.*@@' -e 's@#.*@@' "$file_list" | grep -v '^[[:space:]]*[-+]' | tr -s ' \t' '\n\n' | sed "s@^@$root/@")
 libs=$(python3 -c "import json; t = json.load(open('$build/tech/tech.json')); print(' '.join(t['libs_slow'] + t['macro_libs']))")
@@ -44,8 +35,7 @@ cut -d' ' -f1 "$work/findings.txt" | sort | uniq -c
 
 # job file, with the libraries of every threshold
 list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
-sed -e "s@LIBERTY_FILES@[${list%, }]@" -e "s@^hints: .*@hints: [$hints]@" "$root/tools/equivalence.yaml" > "$work/job.yaml"
-grep "^hints:" "$work/job.yaml"
+sed "s@LIBERTY_FILES@[${list%, }]@" "$root/tools/equivalence.yaml" > "$work/job.yaml"
 
 # the checker wants the real folder, with its inputs one folder below
 cd "$work"
