@@ -391,7 +391,7 @@ check-scan:
 # the finished netlist of an ECO layout against the patched RTL
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
-	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v EQUIVALENCE_HINTS=$(BASE_BUILD_DIR)/synth/stages \
+	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v \
 		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
 
 check-slvt:
