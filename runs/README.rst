@@ -296,6 +296,61 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,314 / 10,652
      - release_1.1.rst: SIGNOFF PASS for both with the release bars, 6 and 7 fault tests, record 16 of 16 each, views built
+   * - hooks-1
+     - 75ab880
+     - 2 and 4
+     - GDS, both configurations
+     - +37.8 / +58.3
+     - 0
+     - +9.4 / +12.7
+     - 6 / 3
+     - 0 / 0
+     - 9,314 / 10,652
+     - flow_hooks.rst: the layout tool's own commands moved into hooks; both DEFs byte for byte those of signoff-5 (flow extraction)
+   * - drop-8k
+     - 75ab880
+     - 4
+     - sign-off ``ir`` read, derivative
+     -
+     -
+     -
+     -
+     -
+     - 10,652
+     - supply_drop_8k.rst: VSS drop of 1.35% traced to u_bank0's place on the M9 strap pitch (two VSS stacks in place of three); grid unchanged
+   * - eco1-a
+     - aec7f4d
+     - 2
+     - ECO GDS, release 1.0
+     - +43.9
+     - 0
+     - +7.9
+     -
+     - 0
+     - 9,353
+     - eco1_layout.rst: sign-off equiv of the ECO netlist ended in an error with 214 registers undecided against a separate synthesis; own proof out of budget
+   * - eco1-b
+     - 75d5998
+     - 2 and 4
+     - ECO GDS, both configurations
+     - -85.0 / +50.8
+     - -1,306 / 0
+     - +6.6 / +12.1
+     -
+     - 0 / 0
+     - 9,353 / 10,690
+     - eco1_layout.rst: synthesis after the base's choices, sign-off equiv passes on both; the capture cone of release 1.0's ECO missed setup by 85 ps (flow extraction), its repair taken back for hold
+   * - eco1-c
+     - cfaf160
+     - 2 and 4
+     - ECO sign-off, both configurations
+     - +44.0 / +58.9
+     - 0
+     - +7.7 / +10.3
+     -
+     - 0 / 0
+     - 9,354 / 10,690
+     - eco1_layout.rst: hold repair before setup; every sign-off check passes on both but record (rows not yet written), every own check passes (a0ba8dd: equivalence with the ECO's own stages)
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
