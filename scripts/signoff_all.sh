@@ -1,8 +1,8 @@
 #!/bin/bash
 # Signs off every configuration from one checkout. The bases' layouts are built first, because the
-# ECO layouts start from them. The bases are then signed off side by side while the ECO layouts and
-# views are built, and the ECO configurations are signed off after the bases, so no more than two
-# sign-off runs share the machine. Each step writes its own log, printed whole once it ends.
+# ECO layouts start from them. Then all four sign-offs run side by side, each ECO configuration
+# building its layout and views before its own. Each step writes its own log, printed whole once it
+# ends.
 set -u -o pipefail
 logs=build/signoff_logs
 mkdir -p "$logs"
@@ -49,16 +49,10 @@ for config in $ECO_CONFIGS; do
         failed="$failed $config"
         echo "NOT RUN $config: its base $base did not build"
     else
-        start "$config" layout final views
+        start "$config" signoff signoff-config
     fi
 done
-for config in $ECO_CONFIGS; do has_failed "$config" || finish "$config" layout; done
-for config in $BASE_CONFIGS; do has_failed "$config" || finish "$config" signoff; done
-
-for config in $ECO_CONFIGS; do
-    has_failed "$config" || start "$config" signoff signoff-config
-done
-for config in $ECO_CONFIGS; do has_failed "$config" || finish "$config" signoff; done
+for config in $BASE_CONFIGS $ECO_CONFIGS; do has_failed "$config" || finish "$config" signoff; done
 
 echo
 for config in $BASE_CONFIGS $ECO_CONFIGS; do
