@@ -458,3 +458,88 @@ the clock tree, of which 1.1 mW is leakage. Its static drop, measured as for
      - 0.65% (4.5 mV)
 
 The power and the drop rest on the same estimate of the SRAMs' power as above.
+
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 adds the read-only register ERROR_CTU at offset 0x1C to both blocks (Kernite-RQT
+interface, Registers). A read of 0x1C now returns the register with OKAY and a write there is
+dropped with OKAY, where releases 1.0 and 1.1 answered SLVERR. Nothing else changes at the
+ports. The blocks are the released layouts with an ECO on top, so the outline, pins, pin order,
+supply straps, macros and clock tree are those of release 1.1, and every cell of release 1.1
+keeps its place except the 126 (``kernite_rqt``) and 124 (``kernite_rqt_8k``) that fed only the
+replaced read logic. The ECO layouts are built by ``make CONFIG=kernite_rqt_eco1 views`` and
+``make CONFIG=kernite_rqt_8k_eco1 views`` into ``build/flow_eco1/views/`` and
+``build/flow_8k_eco1/views/``. Their views keep the cell names ``kernite_rqt`` and
+``kernite_rqt_8k``, so they replace the released ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Change from release 1.1
+   * - abstract (``.lef``)
+     - none, the file is identical
+   * - layout (``.gds``), netlist (``.v``), DEF
+     - the ECO's cells and wires in ``config_regs``; replace
+   * - timing models (``.lib``)
+     - new and changed paths move arcs: at SS the setup of ``rst_n`` against ``cfg_clk`` by up
+       to 120 ps and of ``cfg_rst_n`` against ``clk`` by up to 95 ps (the paths into
+       ``error_ctu`` and ``read_error_ctu``), the clock-to-output delays of ``s_axil_rdata``,
+       ``s_axil_bvalid`` and ``s_axil_bresp`` by up to 66 ps, and of ``scan_out[2]`` by up to 31
+       ps, each the largest change over the arc's table in ``kernite_rqt``. The derivative's
+       arcs move alike. The minimum period of ``cfg_clk`` rises from 703 to 734 ps, and from
+       688 to 812 ps in ``kernite_rqt_8k``, against its period of 2 ns; replace
+   * - parasitics (``.spef``)
+     - the rerouted nets; replace
+   * - constraints (``_func.sdc``, ``_shift.sdc``)
+     - same budgets, other reference registers for ``-reference_pin`` (below); replace
+   * - technology set-up (``tech/``)
+     - none
+
+The constraints' reference registers, nearest the mean clock arrival of each ECO layout, are
+``u_transpose_buffer.square[0][9]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_config_regs.read_ctu_count[19]$_SDFF_PP0_/CLK`` for ``cfg_clk`` in ``kernite_rqt``, and
+``u_row_engine.finished_odd[12][7]$_DFF_P_/CLK`` and ``u_config_regs.w_data[13]$_DFFE_PP_/CLK``
+in ``kernite_rqt_8k``.
+
+The new flops join the scan chains. In ``kernite_rqt`` chain 2 grows from 617 to 649 flops and
+chain 15 from 214 to 246, so a load takes 649 cycles (6.49 us at 100 MHz). In ``kernite_rqt_8k``
+chain 3 grows from 652 to 684 and chain 15 from 214 to 246, for 684 cycles. No chain changes the
+parity of its length, so each still returns its input as before (inverted or not).
+
+The figures of the ECO layouts come from run eco1-c, the sign-off of commit cfaf160 (Runs,
+ECO 1 layouts), whose DEFs have SHA-256 beginning 685b7fedfdb7 (``kernite_rqt``) and
+9b5647e1263a (``kernite_rqt_8k``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``kernite_rqt``
+     - ``kernite_rqt_8k``
+   * - Setup slack at SS, both modes
+     - +44.0 ps
+     - +58.9 ps
+   * - Hold slack at FF, both modes
+     - +7.7 ps
+     - +10.3 ps
+   * - Power on the workload at TT (estimate)
+     - 92.6 mW
+     - 104.0 mW
+   * - Static drop, VDD and VSS (estimates)
+     - 1.42% and 0.96%
+     - 1.40% and 1.35%
+   * - Port skew at the registers (clocks check)
+     - 8.9 ps
+     - 17.9 ps
+
+The drops leave the chip the same share of the 2% as in release 1.1, and the timing models
+hold the new arcs. The clock insertion delays of the ECO layouts, from the timer on each final
+layout as above:
+
+.. include:: kernite_rqt_eco1/clock_insertion.inc
+
+.. include:: kernite_rqt_8k_eco1/clock_insertion.inc
