@@ -9,11 +9,61 @@ import subprocess
 import sys
 
 CONFIGURATIONS = ["design.json", "designs/kernite_rqt_8k.json"]
+ECO1_CONFIGURATIONS = ["designs/kernite_rqt_eco1.json", "designs/kernite_rqt_8k_eco1.json"]
 
 # the mutation check's two survivors, as its report names them
 SURVIVORS = [
     ("92", "rtl/input_stage.sv", 129, "tu4_ok | tu4_cover", "tu4_ok | 1'b0"),
     ("101", "rtl/coef_buffer.sv", 112, "bank_write[0] | bank_read[0]", "bank_write[0] | 1'b1"),
+]
+
+# ECO 1's new logic in the patched copy: address decode, read mux and copy, reset and capture.
+# Each changes one bit or one operator, except the two that restore release 1.1's decode.
+ERROR_CTU = "rtl/config_regs.sv"
+ECO1_MUTANTS = [
+    ("write_map_1", ERROR_CTU, 106, "aw_address[7:5] == 3'd0", "1'b1"),
+    ("write_map_0", ERROR_CTU, 106, "aw_address[7:5] == 3'd0", "1'b0"),
+    ("write_map_a7", ERROR_CTU, 106, "aw_address[7:5]", "{1'b0, aw_address[6:5]}"),
+    ("write_map_a5", ERROR_CTU, 106, "aw_address[7:5]", "{aw_address[7:6], 1'b0}"),
+    ("write_map_old", ERROR_CTU, 106, "aw_address[7:5] == 3'd0", "aw_address[7:5] == 3'd0 && write_index != 3'd7"),
+    ("read_map_1", ERROR_CTU, 155, "ar_address[7:5] == 3'd0", "1'b1"),
+    ("read_map_0", ERROR_CTU, 155, "ar_address[7:5] == 3'd0", "1'b0"),
+    ("read_map_a7", ERROR_CTU, 155, "ar_address[7:5]", "{1'b0, ar_address[6:5]}"),
+    ("read_map_a5", ERROR_CTU, 155, "ar_address[7:5]", "{ar_address[7:6], 1'b0}"),
+    ("read_map_old", ERROR_CTU, 155, "ar_address[7:5] == 3'd0", "ar_address[7:5] == 3'd0 && ar_address[4:2] != 3'd7"),
+    ("mux_b0_0", ERROR_CTU, 166, "= read_error_ctu", "= {read_error_ctu[31:1], 1'b0}"),
+    ("mux_b0_1", ERROR_CTU, 166, "= read_error_ctu", "= {read_error_ctu[31:1], 1'b1}"),
+    ("mux_b7_0", ERROR_CTU, 166, "= read_error_ctu", "= {read_error_ctu[31:8], 1'b0, read_error_ctu[6:0]}"),
+    ("mux_b31_1", ERROR_CTU, 166, "= read_error_ctu", "= {1'b1, read_error_ctu[30:0]}"),
+    ("mux_b31_0", ERROR_CTU, 166, "= read_error_ctu", "= {1'b0, read_error_ctu[30:0]}"),
+    ("copy_rst_1", ERROR_CTU, 187, "rst_n ? error_ctu", "1'b1 ? error_ctu"),
+    ("copy_rst_0", ERROR_CTU, 187, "rst_n ? error_ctu", "1'b0 ? error_ctu"),
+    ("copy_zero_b0", ERROR_CTU, 187, "32'd0", "32'd1"),
+    ("copy_b0_inv", ERROR_CTU, 187, "? error_ctu :", "? error_ctu ^ 32'd1 :"),
+    ("reset_lost", ERROR_CTU, 225, "error_ctu    <= 32'd0;", ""),
+    ("reset_b0", ERROR_CTU, 225, "32'd0", "32'd1"),
+    ("set_any_1", ERROR_CTU, 233, "error_set != 3'd0", "1'b1"),
+    ("set_any_0", ERROR_CTU, 233, "error_set != 3'd0", "1'b0"),
+    ("set_b0_0", ERROR_CTU, 233, "error_set != 3'd0", "{error_set[2:1], 1'b0} != 3'd0"),
+    ("set_b1_0", ERROR_CTU, 233, "error_set != 3'd0", "{error_set[2], 1'b0, error_set[0]} != 3'd0"),
+    ("set_b2_0", ERROR_CTU, 233, "error_set != 3'd0", "{1'b0, error_set[1:0]} != 3'd0"),
+    ("first_1", ERROR_CTU, 233, "(error & ~error_clear) == 3'd0", "1'b1"),
+    ("first_0", ERROR_CTU, 233, "(error & ~error_clear) == 3'd0", "1'b0"),
+    ("and_or", ERROR_CTU, 233, "&& (error", "|| (error"),
+    ("error_b0_0", ERROR_CTU, 233, "(error &", "({error[2:1], 1'b0} &"),
+    ("error_b1_0", ERROR_CTU, 233, "(error &", "({error[2], 1'b0, error[0]} &"),
+    ("error_b2_0", ERROR_CTU, 233, "(error &", "({1'b0, error[1:0]} &"),
+    ("clear_b0_0", ERROR_CTU, 233, "~error_clear", "~{error_clear[2:1], 1'b0}"),
+    ("clear_b1_0", ERROR_CTU, 233, "~error_clear", "~{error_clear[2], 1'b0, error_clear[0]}"),
+    ("clear_b2_0", ERROR_CTU, 233, "~error_clear", "~{1'b0, error_clear[1:0]}"),
+    ("clear_b0_1", ERROR_CTU, 233, "~error_clear", "~{error_clear[2:1], 1'b1}"),
+    ("clear_b1_1", ERROR_CTU, 233, "~error_clear", "~{error_clear[2], 1'b1, error_clear[0]}"),
+    ("clear_b2_1", ERROR_CTU, 233, "~error_clear", "~{1'b1, error_clear[1:0]}"),
+    ("take_b0_0", ERROR_CTU, 234, "<= ctu_count", "<= {ctu_count[31:1], 1'b0}"),
+    ("take_b0_1", ERROR_CTU, 234, "<= ctu_count", "<= {ctu_count[31:1], 1'b1}"),
+    ("take_b7_0", ERROR_CTU, 234, "<= ctu_count", "<= {ctu_count[31:8], 1'b0, ctu_count[6:0]}"),
+    ("take_b31_1", ERROR_CTU, 234, "<= ctu_count", "<= {1'b1, ctu_count[30:0]}"),
+    ("take_b31_0", ERROR_CTU, 234, "<= ctu_count", "<= {1'b0, ctu_count[30:0]}"),
 ]
 
 MODELS = [
@@ -136,13 +186,14 @@ def run(root, binary, plusargs, trace):
     with open(log) as handle:
         text = handle.read()
     passed = "BENCH PASS" in text and "BENCH FAIL" not in text and "%Error" not in text
+    failure = next((line for line in text.splitlines() if line.startswith(("FAIL", "%Error"))), "")
     if not os.path.exists(trace):
         sys.exit(f"{binary} {plusargs} wrote no trace")
     with open(trace) as handle:
         lines = handle.read().splitlines()
     if not lines or not lines[-1].startswith("end "):
         sys.exit(f"the trace {trace} is not closed")
-    return passed, lines
+    return passed, lines, failure
 
 
 def first_difference(reference, mutated, ports):
@@ -169,19 +220,32 @@ def main():
     parser.add_argument("--design", action="append", help="design description, both configurations unless given")
     parser.add_argument("--mutant", nargs=5, action="append", metavar=("NAME", "FILE", "LINE", "OLD", "NEW"),
                         help="another mutant in place of the survivors")
+    parser.add_argument("--eco1", action="store_true",
+                        help="ECO 1's mutants on both ECO configurations; fails on one that the bench misses and "
+                             "that changes a port")
+    parser.add_argument("--only", nargs="+", metavar="NAME", help="these of ECO 1's mutants alone")
     parser.add_argument("--out", default="build/mutant_trace")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
     root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-    mutants = [(m[0], m[1], int(m[2]), m[3], m[4]) for m in arguments.mutant] if arguments.mutant else SURVIVORS
+    if arguments.mutant:
+        mutants = [(m[0], m[1], int(m[2]), m[3], m[4]) for m in arguments.mutant]
+    elif arguments.eco1:
+        mutants = [m for m in ECO1_MUTANTS if not arguments.only or m[0] in arguments.only]
+        unknown = set(arguments.only or []) - {m[0] for m in ECO1_MUTANTS}
+        if unknown:
+            sys.exit(f"no ECO 1 mutant named {', '.join(sorted(unknown))}")
+    else:
+        mutants = SURVIVORS
+    configurations = arguments.design or (ECO1_CONFIGURATIONS if arguments.eco1 else CONFIGURATIONS)
     out = os.path.abspath(os.path.join(root, arguments.out))
     ports = output_ports(os.path.join(root, "rtl/kernite_rqt.sv"))
     monitor = monitor_source(ports)
     failed = False
     rows = []
 
-    for configuration in arguments.design or CONFIGURATIONS:
+    for configuration in configurations:
         with open(os.path.join(root, configuration)) as handle:
             description = json.load(handle)
         samples = (description.get("defines") or {}).get("KERNITE_SAMPLES_PER_CYCLE", "2")
@@ -207,16 +271,17 @@ def main():
             results = {key: job.result() for key, job in jobs.items()}
 
         for plusarg in plusargs:
-            passed, _ = results[("original", plusarg)]
+            passed, _, _ = results[("original", plusarg)]
             if not passed:
                 print(f"{stem} original {plusarg}: the bench fails without a mutant")
                 failed = True
 
         for name, _ in variants[1:]:
             differences = []
+            catches = []
             for plusarg in plusargs:
-                _, reference = results[("original", plusarg)]
-                passed, mutated = results[(name, plusarg)]
+                _, reference, _ = results[("original", plusarg)]
+                passed, mutated, failure = results[(name, plusarg)]
                 found = first_difference(reference, mutated, ports)
                 cycles = str(int(reference[-1].split()[1]) // 2)
                 verdict = found or "identical"
@@ -224,16 +289,24 @@ def main():
                       f"{'pass' if passed else 'FAIL'}  {verdict}")
                 if found:
                     differences.append(f"{plusarg}: {found}")
-            rows.append((name, samples, len(plusargs), differences))
-            failed |= bool(differences)
+                if not passed:
+                    catches.append(f"{plusarg}: {failure}")
+            rows.append((name, samples, len(plusargs), differences, catches))
+            # a mutant that the bench misses must leave every port as it was
+            failed |= bool(differences) and (not arguments.eco1 or not catches)
 
     print()
     print(f"{'mutant':8} {'samples':8} result")
-    for name, samples, count, differences in rows:
-        if differences:
+    for name, samples, count, differences, catches in rows:
+        if arguments.eco1 and catches:
+            print(f"{name:8} {samples:8} caught in {len(catches)} of {count} runs, first {catches[0]}")
+        elif differences:
             print(f"{name:8} {samples:8} {len(differences)} of {count} runs differ, first {differences[0]}")
         else:
             print(f"{name:8} {samples:8} identical in all {count} runs")
+    if arguments.eco1:
+        caught = sum(1 for row in rows if row[4])
+        print(f"{caught} of {len(rows)} caught")
     return 1 if failed else 0
 
 
