@@ -542,7 +542,7 @@
  
    // unmapped addresses whose low bits name a register
 -  logic [7:0]  alias_address [9] = '{8'h24, 8'h28, 8'h30, 8'h44, 8'h48, 8'h84, 8'hE4, 8'hE8, 8'hF0};
-+  logic [7:0]  alias_address [10] = '{8'h24, 8'h28, 8'h30, 8'h3C, 8'h44, 8'h48, 8'h84, 8'hE4, 8'hE8, 8'hF0};
++  logic [7:0]  alias_address [11] = '{8'h24, 8'h28, 8'h30, 8'h3C, 8'h44, 8'h48, 8'h84, 8'h9C, 8'hE4, 8'hE8, 8'hF0};
  
    // collisions, strobes, errors and accesses during core reset
    task automatic configuration_prologue();
@@ -580,7 +580,7 @@
        read_register(8'(4 * i));
  
      // configuration reset, then a request in the first cycle after it
-@@ -1434,19 +1555,23 @@
+@@ -1434,19 +1555,25 @@
    task automatic configuration_epilogue();
      int release_edge;
  
@@ -592,6 +592,8 @@
 +    read_exact(ADDRESS_ERROR_CTU, status_ctu_count);
      foreach (alias_address[i])
        write_register(alias_address[i], 32'hFFFF_FFFF);
++    foreach (alias_address[i])
++      read_register(alias_address[i]);
 +    write_register(ADDRESS_ERROR_CTU, ~status_ctu_count);
      read_exact(ADDRESS_ERROR, 32'h1);
 +    read_exact(ADDRESS_ERROR_CTU, status_ctu_count);
@@ -605,7 +607,7 @@
  
      // accesses while rst_n is low
      @(negedge clk);
-@@ -1456,6 +1581,7 @@
+@@ -1456,6 +1583,7 @@
      read_register(ADDRESS_TU_COUNT);
      read_register(ADDRESS_CTU_COUNT);
      read_register(ADDRESS_ERROR);
@@ -613,7 +615,7 @@
      write_register(ADDRESS_ERROR, 32'h7);
      read_register(ADDRESS_ERROR);
      write_register(ADDRESS_TOOLS, 32'h2);
-@@ -1473,6 +1599,7 @@
+@@ -1473,6 +1601,7 @@
      wait_cycles(24);
      read_exact(ADDRESS_CTU_COUNT, 32'd1);
      read_exact(ADDRESS_TU_COUNT, 32'd0);
@@ -621,7 +623,7 @@
  
      // configuration reset with the core running
      reset_configuration(3);
-@@ -1482,6 +1609,411 @@
+@@ -1482,6 +1611,411 @@
      read_exact(ADDRESS_SEQUENCE, SEQUENCE_RESET);
    endtask
  
@@ -1033,7 +1035,7 @@
    // closing reads
    task automatic final_checks();
      logic [31:0] error_left;
-@@ -1716,10 +2248,18 @@
+@@ -1716,10 +2250,18 @@
      report_measurements();
      if (axi_mode) begin
        configuration_epilogue();
