@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# usage: tests/faults/error_ctu.sh [designs/kernite_rqt_eco1.json | designs/kernite_rqt_8k_eco1.json]
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+design=${1:-designs/kernite_rqt_eco1.json}
+source=build/eco1/src
+[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make eco-source builds it)"; exit 1; }
+[ -f "$design" ] || { echo "FAIL inputs: $design is missing"; exit 1; }
+
+# fault, the run that must fail, and a line that it must print
+faults=(
+  "error_ctu_clear_wins|test=axi|clear of bit 0 and a bit 0 error [-0-9]* edges after it: ERROR 00000000,"
+  "error_ctu_every_error|test=malformed|read of 0x1c: 00000001, expected 00000000"
+  "error_ctu_cfg_reset|test=reset_cfg|read of 0x1c: 00000000, expected 00000004"
+  "error_ctu_core_reset|test=reset_core|read of 0x1c: 00000002, expected 00000000"
+  "error_ctu_after_record|test=malformed|read of 0x1c: 00000007, expected 00000006"
+)
+
+failed=0
+for entry in "${faults[@]}"; do
+  IFS='|' read -r fault run says <<< "$entry"
+  name=${fault}_$(basename "$design" .json)
+  copy=build/eco1/faults/$name
+
+  # the patched sources again, with the fault on top
+  rm -rf "$copy"
+  mkdir -p "$copy"
+  cp -rp "$source" "$copy/src"
+  if ! patch -s -d "$copy/src" -p1 < "tests/faults/$fault.patch"; then
+    echo "FAIL $fault: the patch does not apply"
+    failed=1
+    continue
+  fi
+  sed "s@$source/@$copy/src/@g" "$design" > "$copy.json"
+
+  DESIGN=$copy.json tb/run_bench.sh > "$copy.log" 2>&1
+  log=build/bench/$name/run.$run.log
+  if [ ! -f "$log" ]; then
+    echo "FAIL $fault: no $run log, see $copy.log"
+    failed=1
+  elif grep -q 'BENCH PASS' "$log" || ! grep -q "$says" "$log"; then
+    echo "FAIL $fault: $run passed or did not print '$says', see $log"
+    failed=1
+  else
+    echo "PASS $fault: $run fails, $(grep -m 1 "$says" "$log")"
+  fi
+done
+[ $failed -eq 0 ]
