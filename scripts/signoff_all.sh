@@ -1,13 +1,14 @@
 #!/bin/bash
 # Signs off every configuration from one checkout. The bases' layouts are built first, because the
-# ECO layouts start from them. Then all four sign-offs run side by side, each ECO configuration
-# building its layout and views before its own. Each step writes its own log, printed whole once it
-# ends.
+# ECO layouts start from them, and the ECO layouts are then built while the bases are signed off.
+# At most SIGNOFF_JOBS sign-off runs share the machine, because each holds about 8 GB. Each step
+# writes its own log, printed whole once it ends.
 set -u -o pipefail
 logs=build/signoff_logs
 mkdir -p "$logs"
 run_make="${MAKE:-make} --no-print-directory"
 declare -A runs
+declare -A done_layout
 failed=""
 
 start() {
@@ -38,21 +39,46 @@ has_failed() {
 $run_make eco-source || exit 1
 
 for config in $BASE_CONFIGS; do start "$config" layout final; done
-for config in $BASE_CONFIGS; do finish "$config" layout; done
+for config in $BASE_CONFIGS; do finish "$config" layout; done_layout[$config]=1; done
 
-for config in $BASE_CONFIGS; do
-    has_failed "$config" || start "$config" signoff signoff-config
-done
 for config in $ECO_CONFIGS; do
     base=$(sed -n 's/^ECO_BASE := //p' "flow/config/$config.mk")
     if has_failed "$base"; then
         failed="$failed $config"
         echo "NOT RUN $config: its base $base did not build"
     else
-        start "$config" signoff signoff-config
+        start "$config" layout final views
     fi
 done
-for config in $BASE_CONFIGS $ECO_CONFIGS; do has_failed "$config" || finish "$config" signoff; done
+
+# sign-offs in order, each once its layout is built and a slot is free
+limit=${SIGNOFF_JOBS:-3}
+queue=""
+for config in $BASE_CONFIGS $ECO_CONFIGS; do has_failed "$config" || queue="$queue $config"; done
+running=""
+while [ -n "$queue$running" ]; do
+    for config in $running; do
+        if ! kill -0 "${runs[$config.signoff]}" 2>/dev/null; then
+            finish "$config" signoff
+            running=$(echo "$running" | tr ' ' '\n' | grep -vx "$config" | tr '\n' ' ')
+        fi
+    done
+    for config in $queue; do
+        [ "$(echo $running | wc -w)" -lt "$limit" ] || break
+        if [ -n "${runs[$config.layout]:-}" ] && [ -z "${done_layout[$config]:-}" ]; then
+            kill -0 "${runs[$config.layout]}" 2>/dev/null && break
+            finish "$config" layout
+            done_layout[$config]=1
+        fi
+        queue=$(echo "$queue" | tr ' ' '\n' | grep -vx "$config" | tr '\n' ' ')
+        if has_failed "$config"; then continue; fi
+        start "$config" signoff signoff-config
+        running="$running $config"
+    done
+    queue=$(echo $queue)
+    running=$(echo $running)
+    [ -z "$queue$running" ] || sleep 10
+done
 
 echo
 for config in $BASE_CONFIGS $ECO_CONFIGS; do
