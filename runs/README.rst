@@ -351,6 +351,28 @@ standard-cell area without taps or macros.
      - 0 / 0
      - 9,354 / 10,690
      - eco1_layout.rst: hold repair before setup; every sign-off check passes on both but record (rows not yet written), every own check passes (a0ba8dd: equivalence with the ECO's own stages)
+   * - signoff-6a
+     - 2761ab2
+     - 2 and 4
+     - sign-off, four configurations at once
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_6.rst: stopped; the sign-off runs of kernite_rqt_8k and kernite_rqt_8k_eco1 ran out of memory with four at once, so make signoff now runs at most three
+   * - signoff-6
+     - fc0fcb6
+     - 2 and 4
+     - sign-off, four configurations
+     - +44.0 / +67.0 / +44.0 / +58.9
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3
+     - 6 / 3 / - / -
+     - 0 / 0 / 0 / 0
+     - 9,314 / 10,652 / 9,354 / 10,690
+     - signoff_6.rst: SIGNOFF PASS for kernite_rqt, kernite_rqt_8k, kernite_rqt_eco1 and kernite_rqt_8k_eco1, every own check passes on all four; the ECO rows added to signoff.csv, the bases' unchanged
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

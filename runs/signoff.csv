@@ -27,3 +27,31 @@ kernite_rqt_8k,setup_slack_ns,0.066988
 kernite_rqt_8k,synth_cells,62916
 kernite_rqt_8k,timed_endpoints,42088
 kernite_rqt_8k,wire_length_um,410733
+kernite_rqt_8k_eco1,bench_ctu_cycles,3100
+kernite_rqt_8k_eco1,bench_tu4_latency_cycles,23
+kernite_rqt_8k_eco1,cell_area_um2,10689.7
+kernite_rqt_8k_eco1,core_area_um2,25558.2
+kernite_rqt_8k_eco1,die_area_um2,27046.2
+kernite_rqt_8k_eco1,excepted_endpoints,0
+kernite_rqt_8k_eco1,exceptions,2
+kernite_rqt_8k_eco1,hold_slack_ns,0.010271
+kernite_rqt_8k_eco1,period_ns,1
+kernite_rqt_8k_eco1,power_mw,103.97
+kernite_rqt_8k_eco1,setup_slack_ns,0.058945
+kernite_rqt_8k_eco1,synth_cells,63157
+kernite_rqt_8k_eco1,timed_endpoints,42344
+kernite_rqt_8k_eco1,wire_length_um,413254
+kernite_rqt_eco1,bench_ctu_cycles,6144
+kernite_rqt_eco1,bench_tu4_latency_cycles,23
+kernite_rqt_eco1,cell_area_um2,9353.61
+kernite_rqt_eco1,core_area_um2,23536.3
+kernite_rqt_eco1,die_area_um2,24965.4
+kernite_rqt_eco1,excepted_endpoints,0
+kernite_rqt_eco1,exceptions,2
+kernite_rqt_eco1,hold_slack_ns,0.007662
+kernite_rqt_eco1,period_ns,1
+kernite_rqt_eco1,power_mw,92.5644
+kernite_rqt_eco1,setup_slack_ns,0.043953
+kernite_rqt_eco1,synth_cells,57819
+kernite_rqt_eco1,timed_endpoints,40276
+kernite_rqt_eco1,wire_length_um,354317

@@ -6,9 +6,58 @@ from the entropy decoder and returns residual samples to reconstruction. It is o
 block on ASAP7 at a 1.0 GHz core clock, with eight SRAMs, a valid/ready stream on each of
 its west and east edges and an AXI4-Lite slave at 500 MHz. It comes in two configurations
 of one RTL: `kernite_rqt`, release 1.0, at two samples per cycle, and `kernite_rqt_8k`, the
-derivative at four samples per cycle for 8K at 30 frames/s.
+derivative at four samples per cycle for 8K at 30 frames/s. Release 1.2 adds a register,
+ERROR_CTU, to both as a functional ECO on their signed-off layouts (`kernite_rqt_eco1` and
+`kernite_rqt_8k_eco1`).
 
 ![Final layout of kernite_rqt](runs/kernite_rqt.png)
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 1: ERROR_CTU at offset 0x1C holds the CTU count of the
+CTU in whose walk the first error since ERROR was clear was seen (doc/interface.rst,
+Registers). The frozen RTL, bench, model, cases and flow scripts are unchanged and rebuild
+release 1.1's layouts to the same DEFs. The change is one patch, eco/error_ctu.patch, applied
+to a copy in build/eco1/src, and a script in flow/eco1/ on each base's routed database. The
+ECO configurations have their own build folders (build/flow_eco1, build/flow_8k_eco1), views,
+record rows and sign-off configurations, with their bases' locked limits and a frozen table
+whose start is the base's signed-off DEF.
+
+All four configurations are signed off by one `make signoff RECORD=1` of commit fc0fcb6
+from a clean checkout with an empty build folder (run signoff-6, runs/signoff_6.rst): the
+sign-off command ends in SIGNOFF PASS for each, the bases' DEFs are those of signoff-5, and
+every own check passes on all four layouts. The release run of the
+commit that records it (`make signoff RELEASE=1`, from a clean checkout) is recorded in
+runs/release_1.2.rst.
+
+### ECO layouts
+
+Figures of the closing run signoff-6, before (the base, from signoff-5) and after the ECO.
+The records of how they were reached are runs/eco1_layout.rst and runs/eco1_bench.rst.
+
+| Target | Limit | `kernite_rqt_eco1` | `kernite_rqt_8k_eco1` | Source |
+|---|---|---|---|---|
+| Sign-off with the base's limits | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | `make signoff` |
+| No cell of the start layout moved | 0 | 0 | 0 | sign-off `frozen`, `goals` |
+| Cells added, removed, resized | | 370, 126, 0 | 345, 124, 0 | sign-off `frozen` |
+| Nets touched by the edit (rerouted, sign-off's count) | | 641 (807) | 608 (764) | ECO edit report, sign-off `frozen` |
+| Wire length, before and after | | 351,996 to 354,317 um | 410,733 to 413,254 um | sign-off `routing` |
+| Setup slack at SS, before and after | at least 0 | +44.0 to +44.0 ps | +67.0 to +58.9 ps | sign-off `slack` |
+| Hold slack at FF, before and after | at least 0 | +9.6 to +7.7 ps | +10.1 to +10.3 ps | sign-off `slack` |
+| Scan chains | cfg_clk flops on chain 15, clk flops on the shortest core chain, core chains within 10% | chain 2 617 to 649, chain 15 214 to 246, spread 5.2% | chain 3 652 to 684, chain 15 214 to 246, spread 4.9% | `make check-floorplan`, `make check-scan` |
+| New flops' clocks | ungated leaves of `error` and `read_ctu_count`, no clock cell added or moved | 1 clk and 3 cfg_clk leaves | 1 clk and 4 cfg_clk leaves | ECO edit report, sign-off `frozen` |
+| Equivalence with the patched RTL | proved | proved | proved | `make check-equivalence`, sign-off `equiv` |
+| Static IR drop | at most 2% per rail | VDD 1.42%, VSS 0.96% | VDD 1.40%, VSS 1.35% | sign-off `ir` |
+| SLVT share | at most 25% | 0% | 0% | `make check-slvt` |
+| Layer R and C, M2 to M7 | within 5% of extraction | within 3.6% (M6) | within 4.1% (M6) | `make check-rc` |
+| Power on the workload | | 92.6 mW at TT (estimate) | 104.0 mW at TT (estimate) | sign-off `power` |
+| Coverage of the patched RTL | 90% lines and branches | 100% lines, 99.6% branches | 100% lines, 99.6% branches | sign-off `coverage` |
+| Mutants of the patched RTL | 85% and 70% | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+
+The stage-slack comparison (`make check-slack`) does not apply to an ECO layout: it compares
+the slack of the flow's placement, clock-tree and global-route databases with sign-off, and an
+ECO layout has none of its own. Every other own check runs on the ECO layouts, with the scan
+shift through the finished netlist alone.
 
 ## Release 1.1
 
@@ -18,7 +67,8 @@ checkout with an empty build folder (run signoff-5, runs/signoff_5.rst): the sig
 command ends in SIGNOFF PASS for each configuration, and every own check passes on both
 layouts. The release run of commit 683b250 (`make signoff RELEASE=1`, from a clean
 checkout, with the release bars and the fault tests of both configurations) is recorded in
-runs/release_1.1.rst. Later commits change only documents and records.
+runs/release_1.1.rst. Release 1.2 leaves both layouts as they were: they rebuild to the same
+DEFs, and their record rows are unchanged.
 
 ### kernite_rqt
 
@@ -90,23 +140,37 @@ and stage margins (runs/rc_fit_8k.rst, runs/margins_8k.rst). signoff/pending is 
 The hand-off views of both, each with its own cell name, and their check are described in
 doc/integration.rst.
 
+Closed for ECO 1 on both layouts: the patched RTL and bench pass all runs in both simulators
+at two and four samples per cycle, and the sign-off command's gate-level runs on both ECO
+netlists. Coverage of the patched RTL is 100% of lines and 99.6% of branches, the mutation
+check catches 30 of 30 and 18 of 20 with the release's two survivors, and 41 of 43 mutants
+written into the new logic are caught at each count. The two left are bit 31 stuck at 0 in
+the captured count and in the read mux, which the bench cannot reach because its ERROR_CTU
+values stay below 256. Five faults of the capture rule each fail the bench
+(runs/eco1_bench.rst). Each ECO netlist is proved equal to the
+patched RTL of its configuration, both by the sign-off command against the ECO's synthesis and
+by the project's own proof against the RTL, and each ECO layout meets setup and hold in both
+modes at every corner with no cell of its base moved. The ECO's placement, repair and routing
+are in runs/eco1_layout.rst, and what changes for the chip is in doc/integration.rst (ECO 1).
+
 Limits of what was checked:
 
 - DRC runs on a sample of the die's windows, as the sign-off command draws them (56 of
-  276 for `kernite_rqt`, 58 of 288 for `kernite_rqt_8k`). Markers in the rules that stock
+  276 for `kernite_rqt` and its ECO layout, 58 of 288 for `kernite_rqt_8k` and its ECO
+  layout). Markers in the rules that stock
   blocks break too (50,468 and 54,065) are not judged.
 - The kit has no LVS deck and no antenna rules; the sign-off command traces the GDS's
   metal to the cells' pins.
-- The RTL comparison of each final netlist rests partly on random cycles (2,646 of 29,467
-  compare points for `kernite_rqt`, 3,053 of 31,031 for `kernite_rqt_8k`).
+- The sign-off command's RTL comparison of each final netlist rests partly on random cycles
+  (2,646 of 29,467 compare points for `kernite_rqt`, 3,053 of 31,031 for `kernite_rqt_8k`,
+  2,647 of 29,659 and 3,052 of 31,223 for their ECO layouts). The ECO netlists are also proved
+  in full by `make check-equivalence`.
 - The two uncovered branches are the clamps of `right_amount` in the cross-component
   unit, at either count. They need a chroma bit depth more than four above or below the
   luma's, which the profiles do not allow.
 - Timing, power and drop that involve the SRAMs rest on their typical-only views.
 - The port-register arrival window is judged by the sign-off command's clocks check, so
   the project has no script of its own for it.
-- The derivative's die-area bound of 27,047 um2 stands in its own sign-off configuration,
-  not in its locked limits.
 - The derivative's RC table is within 4.4% on its closing layout's M6, near the 5% limit,
   and one of the six layouts routed with it missed by 0.3% (runs/rc_fit_8k.rst). Its
   global-route estimate is scaled by a factor measured on one layout (0.918), and its
@@ -117,13 +181,14 @@ Limits of what was checked:
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command, for both configurations side by side: model self-test, the bench in the four-state simulator, sign-off of the bench, coverage and mutants, flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks |
-| `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/) |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, then six parts side by side: for each of the four configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, and for both bases the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (9.7 minutes on a clean clone with an empty HOME, at commit 2761ab2) |
+| `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/; `CONFIG=kernite_rqt_eco1` or `kernite_rqt_8k_eco1`: the base's layout, then the ECO on it, in build/flow_eco1/ or build/flow_8k_eco1/) |
 | `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
-| `make signoff` | for both configurations side by side: rebuilds to GDS and the views, runs the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
+| `make signoff` | for all four configurations: rebuilds the bases to GDS, then signs off all four side by side, each after building its layout and views, with the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative, `designs/kernite_rqt_eco1.json` or `designs/kernite_rqt_8k_eco1.json` for ECO 1 after `make CONFIG=kernite_rqt_eco1 eco-source`) |
 | `make CONFIG=kernite_rqt_eco1 check-eco-cases` | writes the ECO 1 cases again from the patched model and fails on any difference from tests/cases |
-| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default) |
+| `tests/faults/error_ctu.sh designs/kernite_rqt_eco1.json` | runs the patched bench on five faults of ERROR_CTU's capture rule and fails unless each fails the named run |
+| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default); an ECO configuration runs `check-equivalence` in place of `check-slack` |
 | `make rc-study RC_LAYOUTS="a.odb b.odb"` | RC fits of several routed layouts, apart and together |
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is the only
