@@ -230,8 +230,9 @@ gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F
      - The ECO reads its base's saved database and never writes it. Each ECO configuration
        has its own build folder, views and record rows, and its frozen start is its base's
        signed-off DEF.
-     - sign-off of both bases with their record rows unchanged and their DEFs equal to those
-       of signoff-5; the frozen check of each ECO configuration
+     - signoff-6 (runs/signoff_6.rst): both bases signed off with their record rows unchanged
+       and their DEFs equal to those of signoff-5, and the frozen check of each ECO
+       configuration passes
    * - E6
      - ERROR_CTU = 0 was defined as an error before the first CTU record, but CTU_COUNT wraps,
        and an error in the CTU at the wrap also reads 0.

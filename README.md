@@ -16,7 +16,7 @@ ERROR_CTU, to both as a functional ECO on their signed-off layouts (`kernite_rqt
 
 Release 1.2 is release 1.1 with ECO 1: ERROR_CTU at offset 0x1C holds the CTU count of the
 CTU in whose walk the first error since ERROR was clear was seen (doc/interface.rst,
-Registers). The frozen RTL, bench, model, cases and flow scripts are unchanged and rebuild
+Registers). The frozen RTL, bench, model and cases are unchanged, and the flow rebuilds
 release 1.1's layouts to the same DEFs. The change is one patch, eco/error_ctu.patch, applied
 to a copy in build/eco1/src, and a script in flow/eco1/ on each base's routed database. The
 ECO configurations have their own build folders (build/flow_eco1, build/flow_8k_eco1), views,
@@ -33,7 +33,8 @@ runs/release_1.2.rst.
 ### ECO layouts
 
 Figures of the closing run signoff-6, before (the base, from signoff-5) and after the ECO.
-The records of how they were reached are runs/eco1_layout.rst and runs/eco1_bench.rst.
+The records of how they were reached are runs/eco1_layout.rst and runs/eco1_bench.rst, and
+the pictures of the two layouts are runs/kernite_rqt_eco1.png and runs/kernite_rqt_8k_eco1.png.
 
 | Target | Limit | `kernite_rqt_eco1` | `kernite_rqt_8k_eco1` | Source |
 |---|---|---|---|---|
