@@ -373,6 +373,17 @@ standard-cell area without taps or macros.
      - 0 / 0 / 0 / 0
      - 9,314 / 10,652 / 9,354 / 10,690
      - signoff_6.rst: SIGNOFF PASS for kernite_rqt, kernite_rqt_8k, kernite_rqt_eco1 and kernite_rqt_8k_eco1, every own check passes on all four; the ECO rows added to signoff.csv, the bases' unchanged
+   * - release-1.2
+     - 05efe39
+     - 2 and 4
+     - release sign-off, four configurations
+     - +44.0 / +67.0 / +44.0 / +58.9
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3
+     - 6 / 3 / - / -
+     - 0 / 0 / 0 / 0
+     - 9,314 / 10,652 / 9,354 / 10,690
+     - release_1.2.rst: SIGNOFF PASS for all four with the release bars, 6, 7, 5 and 6 fault tests, record 16 of 16 each, views built
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

@@ -26,9 +26,10 @@ whose start is the base's signed-off DEF.
 All four configurations are signed off by one `make signoff RECORD=1` of commit fc0fcb6
 from a clean checkout with an empty build folder (run signoff-6, runs/signoff_6.rst): the
 sign-off command ends in SIGNOFF PASS for each, the bases' DEFs are those of signoff-5, and
-every own check passes on all four layouts. The release run of the
-commit that records it (`make signoff RELEASE=1`, from a clean checkout) is recorded in
-runs/release_1.2.rst.
+every own check passes on all four layouts. The release run of commit 05efe39, which holds
+signoff-6's record rows (`make signoff RELEASE=1`, from a clean checkout, with the release bars
+and the fault tests of all four configurations), ends in SIGNOFF PASS for each and is recorded
+in runs/release_1.2.rst. Later commits change only documents and records.
 
 ### ECO layouts
 
