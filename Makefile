@@ -7,14 +7,18 @@ include tools/tools.mk
 # the configuration: release 1.0 (kernite_rqt), the derivative at four samples per cycle (kernite_rqt_8k),
 # or ECO 1 on either (kernite_rqt_eco1, kernite_rqt_8k_eco1); each has its build folder, design
 # description, defines, view name and sign-off configuration
+# or the speed grade at 1.2 GHz (kernite_rqt_8k_1200), laid out from the patched sources
 BASE_CONFIGS := kernite_rqt kernite_rqt_8k
 ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1
-CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS)
+GRADE_CONFIGS := kernite_rqt_8k_1200
+CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS) $(GRADE_CONFIGS)
 CONFIG ?= kernite_rqt
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is $(CONFIG); it must be one of $(CONFIGS))
 endif
 ECO_BASE :=
+PATCHED :=
+CORE_PERIOD :=
 include flow/config/$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
@@ -26,6 +30,14 @@ SYNTH_LIKE :=
 ifneq ($(ECO_BASE),)
 FILE_LIST := $(ECO_SRC)/rtl/files.f
 SYNTH_LIKE := $(BASE_BUILD_DIR)/synth/synth_choices.txt
+endif
+# the speed grade lays out the patched sources from synthesis, as a base does
+ifneq ($(PATCHED),)
+FILE_LIST := $(ECO_SRC)/rtl/files.f
+endif
+# the core period in ps, which the constraints read; 1,000 where the configuration gives none
+ifneq ($(CORE_PERIOD),)
+export CORE_PERIOD
 endif
 
 TECH_DIR  := $(BUILD_DIR)/tech
@@ -69,7 +81,7 @@ $(BUILD_DIR)/defines.txt: FORCE
 	@echo $(DEFINES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt $(if $(ECO_BASE),$(FILE_LIST)) | $(TECH_DIR)/tech.tcl
+$(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt $(if $(ECO_BASE)$(PATCHED),$(FILE_LIST)) | $(TECH_DIR)/tech.tcl
 	@test -f $(FILE_LIST) || { echo "no $(FILE_LIST)"; exit 1; }
 	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt $(SYNTH_LIKE))
 $(NETLIST): $(BUILD_DIR)/synth.hash
@@ -320,7 +332,7 @@ ci: check-tools
 # one configuration alone, its parts one after the other
 ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
-ci-bench: $(if $(ECO_BASE),$(ECO_SRC)/rtl/files.f)
+ci-bench: $(if $(ECO_BASE)$(PATCHED),$(ECO_SRC)/rtl/files.f)
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 

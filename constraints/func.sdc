@@ -1,9 +1,18 @@
 # functional mode, times in ps and loads in fF
 set_cmd_units -time ps -capacitance fF
 
-# clocks
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
+# clocks: the core period in ps is CORE_PERIOD, given as a Tcl or an environment variable by each
+# configuration, 1,000 where none is given; cfg_clk is the core clock divided by two, so it takes
+# twice the period with an even duty cycle
+if {[info exists ::CORE_PERIOD]} {
+    set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 1000
+}
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name cfg_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

@@ -1,0 +1,9 @@
+# the speed grade at 1.2 GHz: the derivative with ECO 1 (the patched sources at four samples per
+# cycle, as kernite_rqt_8k_eco1 builds them), synthesized afresh and laid out again at 833 ps
+include flow/config/kernite_rqt_8k.mk
+PATCHED := eco1
+CORE_PERIOD := 833
+BUILD_DIR := build/flow_8k_1200
+CHECK_DIR := build/checks_8k_1200
+DESIGN := designs/kernite_rqt_8k_1200.json
+VIEW_CELL := kernite_rqt_8k_1200

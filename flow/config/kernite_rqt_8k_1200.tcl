@@ -1,0 +1,3 @@
+# the speed grade at 1.2 GHz starts from the derivative's settings: its outline, the global routes'
+# scale and the few-cell repair after placement, each measured again on the grade's own layout
+source [file join [file dirname [info script]] kernite_rqt_8k.tcl]
