@@ -280,7 +280,6 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# own checks, each seen to fail on a bad input
 # own checks on the ECO layout, each seen to fail on a bad input
 [[fault]]
 name = "reset_bvalid"
