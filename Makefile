@@ -19,6 +19,7 @@ endif
 ECO_BASE :=
 PATCHED :=
 CORE_PERIOD :=
+SYNTH_PERIOD :=
 include flow/config/$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 
@@ -86,7 +87,7 @@ $(BUILD_DIR)/synth.hash: FORCE $(BUILD_DIR)/defines.txt $(if $(ECO_BASE)$(PATCHE
 	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk $(BUILD_DIR)/tech.hash $(BUILD_DIR)/defines.txt $(SYNTH_LIKE))
 $(NETLIST): $(BUILD_DIR)/synth.hash
 	@mkdir -p $(dir $@) $(LOG_DIR)
-	SYNTH_LIKE=$(SYNTH_LIKE) $(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
+	SYNTH_LIKE=$(SYNTH_LIKE) $(if $(SYNTH_PERIOD),CORE_PERIOD=$(SYNTH_PERIOD)) $(SYNTH_RUN) $(TECH_DIR)/tech.tcl $(TECH_DIR)/rc.tcl $(FILE_LIST) $(SDC) $(dir $@) $(THREADS) $(DEFINES) 2>&1 | tee $(LOG_DIR)/synth.log
 synth: $(NETLIST)
 
 # the frozen sources, copied and patched; make eco-source runs ahead of any two ECO configurations side by side
@@ -260,7 +261,8 @@ check-views:
 	done
 	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
 		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(MODES),--mode $(mode)) \
-		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL) --settings flow/config/$(CONFIG).tcl
+		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL) --settings flow/config/$(CONFIG).tcl \
+		$(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT))
 
 # pictures of the finished layout
 $(FINAL_DIR)/kernite_rqt.png: $(FINAL_DIR)/kernite_rqt.def flow/picture.tcl
@@ -285,7 +287,7 @@ OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-e
 endif
 # make signoff runs every configuration, bases first (scripts/signoff_all.sh)
 signoff:
-	BASE_CONFIGS="$(BASE_CONFIGS)" ECO_CONFIGS="$(ECO_CONFIGS)" scripts/signoff_all.sh
+	BASE_CONFIGS="$(BASE_CONFIGS)" ECO_CONFIGS="$(ECO_CONFIGS)" GRADE_CONFIGS="$(GRADE_CONFIGS)" scripts/signoff_all.sh
 signoff-config: final views
 	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
@@ -301,9 +303,11 @@ bench-four-state:
 	tools/bench_four_state.sh
 
 # every part writes its own log, printed whole once the part ends, so no two parts interleave; an ECO
-# configuration has a bench part only, since its layout starts from a base's finished one
+# configuration has a bench part only, since its layout starts from a base's finished one, and the
+# speed grade a layout part only, since it shares its RTL and bench with kernite_rqt_8k_eco1
 CI_LOG_DIR := build/ci
-CI_JOBS := $(foreach config,$(BASE_CONFIGS),$(config):bench $(config):flow) $(foreach config,$(ECO_CONFIGS),$(config):bench)
+CI_JOBS := $(foreach config,$(BASE_CONFIGS),$(config):bench $(config):flow) $(foreach config,$(ECO_CONFIGS),$(config):bench) \
+	$(foreach config,$(GRADE_CONFIGS),$(config):flow)
 
 ci: check-tools
 	python3 model/test_model.py
@@ -336,7 +340,8 @@ ci-bench: $(if $(ECO_BASE)$(PATCHED),$(ECO_SRC)/rtl/files.f)
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
-ci-flow:
+ci-flow: $(if $(PATCHED),$(ECO_SRC)/rtl/files.f)
+	$(if $(PATCHED),signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff_ci/$(CONFIG))
 	$(MAKE) scan_stitch
 	$(MAKE) check-reset
 	$(MAKE) check-place
@@ -467,3 +472,9 @@ check-slack:
 	python3 scripts/check_slack.py --signoff $(SIGNOFF_TIMING) --tech $(TECH_DIR)/tech.json \
 		$(foreach entry,$(SLACK_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(SLACK_DIR)/$(firstword $(subst :, ,$(entry))).tsv \
 		--after $(BUILD_DIR)/$(lastword $(subst :, ,$(entry))).odb)
+
+# clock arrivals of a stage: each tree and gated branch, and launch against capture on the worst paths
+.PHONY: clock-skew
+SKEW_STAGE ?= cts
+clock-skew:
+	SKEW_STAGE=$(SKEW_STAGE) $(PNR_RUN) flow/clock_skew.tcl 2>&1 | tee $(LOG_DIR)/clock_skew_$(SKEW_STAGE).log

@@ -62,15 +62,105 @@ proc repair_setup_once {margin stage} {
     }
 }
 
+# With budgets by stage in flow(slvt_budget), SLVT comes only from the counted swap below, and the
+# repair itself never picks it. The swap ends the stage's setup repair, since a repair after it, barred
+# from SLVT, sized about half of the swapped cells back to LVT.
 proc repair_setup {margin stage} {
     global tech flow
     set_dont_use [get_lib_cells $tech(slvt)]
     repair_setup_once $margin $stage
-    if {[worst_slack -max] < $margin} {
+    if {[worst_slack -max] >= $margin} return
+    if {$flow(slvt_budget) ne ""} {
+        swap_slvt_on_cones $margin [dict get $flow(slvt_budget) $stage] $stage
+    } else {
         unset_dont_use [get_lib_cells $tech(slvt)]
         repair_setup_once $margin $stage
         set_dont_use [get_lib_cells $tech(slvt)]
     }
+}
+
+# standard cells of the logic, and how many of them are SLVT
+proc slvt_count {} {
+    global tech
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_* $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        incr cells
+        if {[string match $tech(slvt) $master]} { incr slvt }
+    }
+    list $slvt $cells
+}
+
+# Logic cells on the setup paths under the margin go to their SLVT twins, the cells of the worst
+# paths first, and the swap stops at the budget's share of all cells. Registers and clock gates
+# keep their Vt, since the scan swap and the tree depend on their masters.
+proc swap_slvt_on_cones {margin budget stage} {
+    global tech build
+    lassign [slvt_count] slvt cells
+    set limit [expr {int(floor($budget * $cells))}]
+    set start $slvt
+    set before [worst_slack -max]
+    for {set round 1} {$round <= 8} {incr round} {
+        if {[worst_slack -max] >= $margin || $slvt >= $limit} break
+        set slack_of [dict create]
+        set inst_of [dict create]
+        foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
+                -slack_max $margin -scenes slow] {
+            set slack [get_property $path slack]
+            foreach point [get_property $path points] {
+                set inst [get_cells -quiet -of_objects [get_property $point pin]]
+                if {$inst eq ""} continue
+                set name [get_full_name $inst]
+                dict set inst_of $name $inst
+                if {![dict exists $slack_of $name] || [dict get $slack_of $name] > $slack} { dict set slack_of $name $slack }
+            }
+        }
+        set swaps 0
+        foreach {name slack} [lsort -stride 2 -index 1 -real $slack_of] {
+            if {$slvt >= $limit} break
+            set inst [dict get $inst_of $name]
+            set master [get_property $inst ref_name]
+            if {[string match $tech(slvt) $master] || [regexp {^(DFF|SDF|ICG|DHL|DLL|ASYNC)} $master]} continue
+            set twin [regsub {_(L|R)$} $master _SL]
+            if {$twin eq $master || [get_lib_cells -quiet */$twin] eq ""} continue
+            replace_cell $inst $twin
+            incr slvt
+            incr swaps
+        }
+        puts [format "slvt %s round %d: %d cells on %d paths' cones swapped, %d of %d cells SLVT (%.2f%%, budget %.0f%%)" \
+            $stage $round $swaps [dict size $slack_of] $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100.0 * $budget}]]
+        if {!$swaps} break
+        if {$stage eq "grt"} { estimate_parasitics -global_routing } else { estimate_parasitics -placement }
+    }
+    report_slvt $stage $start $before
+}
+
+# the share of SLVT by unit after a stage's swap
+proc report_slvt {stage start before} {
+    global tech build
+    set units [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_* $master] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        set name [$inst getName]
+        set unit [expr {[string match u_* $name] ? [lindex [split $name .] 0] : "top"}]
+        if {![dict exists $units $unit]} { dict set units $unit {0 0} }
+        lassign [dict get $units $unit] count slvt
+        dict set units $unit [list [incr count] [expr {$slvt + [string match $tech(slvt) $master]}]]
+    }
+    lassign [slvt_count] slvt cells
+    set out [open $build/reports/slvt_$stage.txt w]
+    puts $out [format "setup WNS %.1f ps before the swap, %.1f ps after; SLVT cells %d before, %d after, of %d (%.2f%%)" \
+        $before [worst_slack -max] $start $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    puts $out [format "%-22s %8s %8s %8s" unit cells SLVT share]
+    foreach unit [lsort [dict keys $units]] {
+        lassign [dict get $units $unit] count part
+        puts $out [format "%-22s %8d %8d %7.2f%%" $unit $count $part [expr {100.0 * $part / $count}]]
+    }
+    close $out
+    puts [exec cat $build/reports/slvt_$stage.txt]
 }
 
 proc open_stage {name sdc} {

@@ -161,6 +161,50 @@ while {$delays < $flow(clock_delay_limit)} {
     estimate_parasitics -placement
 }
 puts $out "cfg_clk delay chain: $delays buffers of $flow(clock_delay_buffer)"
+
+# late registers: a chain of delay buffers for each leaf net that clocks them
+set index 0
+foreach {pattern count} $flow(late_registers) {
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    }
+    dict for {leaf pins} $leaves {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [centre $pin] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        set net [$block findNet $leaf]
+        for {set step 0} {$step < $count} {incr step} {
+            set buffer [odb::dbInst_create $block [$db findMaster $flow(clock_delay_buffer)] "clock_late_${index}_$step"]
+            set next [odb::dbNet_create $block "clock_late_net_${index}_$step"]
+            $next setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $next
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $next
+        }
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        puts $out "late registers: [llength $pins] of $pattern on $leaf behind $count buffers of $flow(clock_delay_buffer)"
+        incr index
+    }
+}
+if {$index} {
+    detailed_placement
+    estimate_parasitics -placement
+}
 report_latency $out "latency at the registers after the delay chain, ps"
 crossing_hold $out
 close $out

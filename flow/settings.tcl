@@ -40,16 +40,22 @@ set flow(pins_south) {s_axil_* scan_* clk cfg_clk rst_n cfg_rst_n}
 set flow(pin_layer_horizontal) M4
 set flow(pin_layer_vertical) M5
 
-# clock tree
+# clock tree; with a count in flow(gate_registers), each clock gate is split after global placement
+# into copies of at most that many registers
+set flow(gate_registers) 0
 set flow(cts_buffer) BUFx12f_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(macro_clock_pins) {clk rclk wclk}
 set flow(clock_delay_buffer) BUFx4_ASAP7_75t_L
 set flow(clock_delay_step) 27.0
 set flow(clock_delay_limit) 20
+# registers whose clock is delayed after the tree, as pattern and count of delay buffers
+set flow(late_registers) {}
 
-# setup repair
+# setup repair; with shares by stage in flow(slvt_budget), SLVT is taken only by a counted swap
+# that stops at the stage's share
 set flow(repair_few_cells) {}
+set flow(slvt_budget) {}
 
 # routing; the global routes' estimate of the wires can be scaled where it reads them longer than
 # the detailed routes turn out

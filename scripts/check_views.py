@@ -662,6 +662,27 @@ def check_abstract(report, lef_path, def_path):
         report.line(share > 0.9999, f"obstruction on {layer}: {100 * share:.2f}% of the die")
 
 
+def check_same_abstract(report, lef_path, reference_path):
+    macro, pins, obstructions = parse_lef(lef_path)
+    other, other_pins, other_obstructions = parse_lef(reference_path)
+    reference = os.path.basename(reference_path)
+    report.line(all(abs(a - b) < 1e-3 for a, b in zip(macro["size"], other["size"])),
+                f"abstract size {macro['size'][0]:g} x {macro['size'][1]:g} um against {other['size'][0]:g} x "
+                f"{other['size'][1]:g} um in {reference}")
+    moved = 0
+    for name in sorted(set(pins) | set(other_pins)):
+        pin, theirs = pins.get(name), other_pins.get(name)
+        if pin is None or theirs is None:
+            report.line(False, f"pin {name}: in {os.path.basename(lef_path) if theirs is None else reference} only")
+            moved += 1
+            continue
+        if pin["direction"] != theirs["direction"] or pin["use"] != theirs["use"] \
+                or not same_shapes(pin["shapes"], theirs["shapes"]):
+            report.line(False, f"pin {name}: differs from {reference} in direction, use or shapes")
+            moved += 1
+    report.line(moved == 0, f"pins: {len(pins)} in the abstract, {len(other_pins)} in {reference}, {moved} differ")
+
+
 def listed(names):
     return ", ".join(names) or "none"
 
@@ -828,12 +849,13 @@ def main():
     parser.add_argument("--tables", help="folder for the tables that the integration notes include")
     parser.add_argument("--cell", default="kernite_rqt", help="the cell name that every view carries")
     parser.add_argument("--settings", required=True, help="the configuration's settings, whose flow(die) fixes the outline")
+    parser.add_argument("--same-abstract", help="an abstract whose size and pins this one must equal, apart from its name")
     args = parser.parse_args()
     cell = args.cell
 
     report = Report()
     rows, insertion = [], []
-    needed = [args.def_path, args.sdc, args.settings]
+    needed = [args.def_path, args.sdc, args.settings] + ([args.same_abstract] if args.same_abstract else [])
     needed += [os.path.join(args.views, cell + suffix) for suffix in (".lef", ".v", ".def", ".gds")]
     needed += [os.path.join(args.views, f"{cell}_{mode}.sdc") for mode in args.mode]
     for corner in args.corner:
@@ -866,6 +888,8 @@ def main():
         check_abstract(report, os.path.join(args.views, f"{cell}.lef"), args.def_path)
         die, layout_pins = parse_def(args.def_path)
         check_outline(report, os.path.join(args.views, f"{cell}.lef"), die, args.settings)
+        if args.same_abstract:
+            check_same_abstract(report, os.path.join(args.views, f"{cell}.lef"), args.same_abstract)
         check_def_view(report, os.path.join(args.views, f"{cell}.def"), die, layout_pins)
         for mode in args.mode:
             check_constraints(report, mode, os.path.join(args.views, f"{cell}_{mode}.sdc"), layout_pins)

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Signs off every configuration from one checkout. The bases' layouts are built first, because the
 # ECO layouts start from them, and the ECO layouts are then built while the bases are signed off.
+# The speed grade's layout starts from synthesis beside the bases' and is signed off once built.
 # At most SIGNOFF_JOBS sign-off runs share the machine, because each holds about 8 GB. Each step
 # writes its own log, printed whole once it ends.
 set -u -o pipefail
@@ -35,10 +36,11 @@ has_failed() {
     return 1
 }
 
-# patched sources, once for both ECO configurations
+# patched sources, once for the ECO configurations and the speed grade
 $run_make eco-source || exit 1
 
 for config in $BASE_CONFIGS; do start "$config" layout final; done
+for config in ${GRADE_CONFIGS:-}; do start "$config" layout final views; done
 for config in $BASE_CONFIGS; do finish "$config" layout; done_layout[$config]=1; done
 
 for config in $ECO_CONFIGS; do
@@ -54,7 +56,7 @@ done
 # sign-offs in order, each once its layout is built and a slot is free
 limit=${SIGNOFF_JOBS:-3}
 queue=""
-for config in $BASE_CONFIGS $ECO_CONFIGS; do has_failed "$config" || queue="$queue $config"; done
+for config in $BASE_CONFIGS $ECO_CONFIGS ${GRADE_CONFIGS:-}; do has_failed "$config" || queue="$queue $config"; done
 running=""
 while [ -n "$queue$running" ]; do
     for config in $running; do
@@ -81,7 +83,7 @@ while [ -n "$queue$running" ]; do
 done
 
 echo
-for config in $BASE_CONFIGS $ECO_CONFIGS; do
+for config in $BASE_CONFIGS $ECO_CONFIGS ${GRADE_CONFIGS:-}; do
     if has_failed "$config"; then echo "FAIL signoff $config"; else echo "PASS signoff $config"; fi
 done
 [ -z "$failed" ]

@@ -7,3 +7,9 @@ BUILD_DIR := build/flow_8k_1200
 CHECK_DIR := build/checks_8k_1200
 DESIGN := designs/kernite_rqt_8k_1200.json
 VIEW_CELL := kernite_rqt_8k_1200
+# Synthesized at 833 ps, the netlist held 10,706 um2 of cells at scan-twin size (56.5% of the
+# core against the floorplan check's 53.5%), so the grade keeps the structure of a synthesis at
+# 1,000 ps and buys its slack after the floorplan by sizing, buffering and Vt.
+SYNTH_PERIOD := 1000
+# the grade's abstract must equal the derivative's apart from its name
+SAME_ABSTRACT := build/flow_8k/views/kernite_rqt_8k.lef

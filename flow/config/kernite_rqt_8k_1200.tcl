@@ -1,3 +1,17 @@
 # the speed grade at 1.2 GHz starts from the derivative's settings: its outline, the global routes'
 # scale and the few-cell repair after placement, each measured again on the grade's own layout
 source [file join [file dirname [info script]] kernite_rqt_8k.tcl]
+
+# SLVT only by the counted swap on the cones under the margin, up to 22% of the cells at the end,
+# which leaves room under the specification's 25% for later ECOs. Placement takes at most 16%, so
+# that the swaps after the tree can reach the few cones that still fail there.
+set flow(slvt_budget) {place 0.16 cts 0.20 grt 0.22}
+
+# The capture cone of error_ctu from cfg_rst_n keeps 333 ps inside the block and runs through 12
+# levels of the netlist synthesized at 1,000 ps. The capture clock of those 32 registers is delayed
+# by two buffers, and the hold repair pays for it on the paths into them.
+set flow(late_registers) {u_config_regs.error_ctu* 2}
+
+# clock gates of at most 64 registers each, beside them, so the tree below each gate is shallow
+# and its clock arrives close to its registers'
+set flow(gate_registers) 64

@@ -1,10 +1,12 @@
-# deliberate test bug: the derivative's abstract keeps the macro name of release 1.0
+# deliberate test bug: an abstract keeps the macro name of an earlier configuration
 import re
 import sys
 
 path = sys.argv[1]
-text, count = re.subn(r"^(MACRO|END) kernite_rqt_8k$", r"\1 kernite_rqt", open(path).read(), flags=re.M)
+cell = sys.argv[2] if len(sys.argv) > 2 else "kernite_rqt_8k"
+old = sys.argv[3] if len(sys.argv) > 3 else "kernite_rqt"
+text, count = re.subn(rf"^(MACRO|END) {re.escape(cell)}$", rf"\1 {old}", open(path).read(), flags=re.M)
 if count != 2:
-    sys.exit(f"{path}: {count} MACRO and END lines name kernite_rqt_8k, not 2")
+    sys.exit(f"{path}: {count} MACRO and END lines name {cell}, not 2")
 open(path, "w").write(text)
-print(f"{path}: macro renamed kernite_rqt")
+print(f"{path}: macro renamed {old}")
