@@ -386,6 +386,18 @@ check-floorplan:
 		$(BASE_BUILD_DIR)/scan_swap.def $(TECH_DIR)/tech.json
 endif
 
+# pins kept from another layout: the configuration's table, written from that layout's DEF
+# (PINS_REFERENCE)
+PIN_TABLE := $(shell sed -n 's/^set flow(pin_table) *//p' flow/config/$(CONFIG).tcl)
+.PHONY: pin-table
+
+pin-table: $(TECH_DIR)/tech.tcl
+	@test -n "$(PIN_TABLE)" || { echo "FAIL inputs: $(CONFIG) sets no pin table"; exit 1; }
+	@test -f "$(PINS_REFERENCE)" || { echo "FAIL inputs: $(PINS_REFERENCE) is missing"; exit 1; }
+	@mkdir -p $(LOG_DIR)
+	PINS_SOURCE=$(PINS_REFERENCE) PIN_TABLE=$(PIN_TABLE) $(PNR_RUN) scripts/pin_table.tcl 2>&1 | tee $(LOG_DIR)/pin_table.log
+	python3 scripts/check_pins.py --table $(PIN_TABLE) --reference $(PINS_REFERENCE)
+
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.guide \
 		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR) $(VIEWS_WORK)

@@ -7,3 +7,5 @@ BUILD_DIR := build/flow_8k_1200
 CHECK_DIR := build/checks_8k_1200
 DESIGN := designs/kernite_rqt_8k_1200.json
 VIEW_CELL := kernite_rqt_8k_1200
+# the derivative's signed-off layout, whose pins the grade keeps
+PINS_REFERENCE := build/flow_8k/final/kernite_rqt.def
