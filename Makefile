@@ -116,7 +116,7 @@ check-eco-cases: $(ECO_SRC)/rtl/files.f
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)
-	$(call hash_inputs,flow/floorplan.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash)
+	$(call hash_inputs,flow/floorplan.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(PIN_TABLE))
 $(BUILD_DIR)/powergrid.hash: FORCE | $(BUILD_DIR)/floorplan.odb
 	$(call hash_inputs,flow/powergrid.tcl $(FLOW_COMMON) $(BUILD_DIR)/floorplan.hash)
 $(BUILD_DIR)/scan_swap.hash: FORCE | $(BUILD_DIR)/powergrid.odb

@@ -167,6 +167,49 @@ tapcell -tapcell_master $tech(tap_cell) -endcap_master $tech(tap_cell) \
     -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo) \
     -row_min_width $flow(tap_row)
 
+# A configuration with a pin table keeps another layout's pins. Each is placed on its layer, at its
+# place and size, and fixed whatever its status in the table, so no later stage moves it. The stage
+# ends here, since the pins from the bands below would move them.
+if {[info exists flow(pin_table)]} {
+    set units [$block getDbUnitsPerMicron]
+    set in [open $flow(pin_table)]
+    set rows [split [read $in] \n]
+    close $in
+    set tabled [dict create]
+    foreach row $rows {
+        if {$row eq "" || [string index $row 0] eq "#"} continue
+        lassign $row name direction layer x_min y_min x_max y_max
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: $name of $flow(pin_table) is no port of the netlist" }
+        if {[$bterm getIoType] ne $direction} {
+            error "floorplan: $name is [$bterm getIoType] in the netlist and $direction in $flow(pin_table)"
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]] \
+            -pin_size [list [expr {$x_max - $x_min}] [expr {$y_max - $y_min}]]
+
+        # the pin as placed against its row, in database units
+        set wanted [list $layer]
+        foreach value [list $x_min $y_min $x_max $y_max] { lappend wanted [expr {round($value * $units)}] }
+        lappend wanted FIRM
+        set found {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend found [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                    [$bpin getPlacementStatus]]
+            }
+        }
+        if {$found ne [list $wanted]} { error "floorplan: $name is placed as $found, where its row asks for $wanted" }
+        dict set tabled $name 1
+    }
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $tabled [$bterm getName]]} { error "floorplan: port [$bterm getName] has no row in $flow(pin_table)" }
+    }
+    puts "floorplan: [dict size $tabled] pins from $flow(pin_table), each fixed"
+    save_stage floorplan
+    exit
+}
+
 # streams in the channels between the banks, the rest on the south edge
 proc free_spans {edge lo hi {keep {}} {macros 1}} {
     global macro_box core_left core_right core_bottom core_top pin_room
