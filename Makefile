@@ -387,9 +387,9 @@ check-floorplan:
 endif
 
 # pins kept from another layout: the configuration's table, written from that layout's DEF
-# (PINS_REFERENCE)
+# (PINS_REFERENCE), and the placed layout and the committed table, each held to that DEF
 PIN_TABLE := $(shell sed -n 's/^set flow(pin_table) *//p' flow/config/$(CONFIG).tcl)
-.PHONY: pin-table
+.PHONY: pin-table check-pins ci-pins
 
 pin-table: $(TECH_DIR)/tech.tcl
 	@test -n "$(PIN_TABLE)" || { echo "FAIL inputs: $(CONFIG) sets no pin table"; exit 1; }
@@ -397,6 +397,18 @@ pin-table: $(TECH_DIR)/tech.tcl
 	@mkdir -p $(LOG_DIR)
 	PINS_SOURCE=$(PINS_REFERENCE) PIN_TABLE=$(PIN_TABLE) $(PNR_RUN) scripts/pin_table.tcl 2>&1 | tee $(LOG_DIR)/pin_table.log
 	python3 scripts/check_pins.py --table $(PIN_TABLE) --reference $(PINS_REFERENCE)
+
+check-pins:
+	@test -n "$(PIN_TABLE)" || { echo "FAIL inputs: $(CONFIG) sets no pin table"; exit 1; }
+	python3 scripts/check_pins.py $(BUILD_DIR)/placed.def --reference $(PINS_REFERENCE) --fixed
+	python3 scripts/check_pins.py --table $(PIN_TABLE) --reference $(PINS_REFERENCE)
+	python3 tests/cases/pins_bad.py $(BUILD_DIR)/placed.def $(PIN_TABLE) $(PINS_REFERENCE) $(BUILD_DIR)/pins_bad
+	PNR_RUN="$(PNR_RUN)" python3 tests/cases/pin_table_bad.py $(PIN_TABLE) $(BUILD_DIR)/pin_table_bad
+
+# the grade's pins against the derivative's placed layout, once CI has built both; no stage after
+# the derivative's floorplan moves a pin, so its placed DEF holds the pins of its signed-off one
+ci-pins:
+	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_1200 check-pins PINS_REFERENCE=build/flow_8k/placed.def
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.guide \
