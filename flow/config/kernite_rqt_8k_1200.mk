@@ -13,3 +13,5 @@ VIEW_CELL := kernite_rqt_8k_1200
 SYNTH_PERIOD := 1000
 # the grade's abstract must equal the derivative's apart from its name
 SAME_ABSTRACT := build/flow_8k/views/kernite_rqt_8k.lef
+# the derivative's signed-off layout, whose pins the grade keeps
+PINS_REFERENCE := build/flow_8k/final/kernite_rqt.def

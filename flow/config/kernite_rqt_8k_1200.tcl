@@ -15,3 +15,6 @@ set flow(late_registers) {u_config_regs.error_ctu* 2}
 # clock gates of at most 64 registers each, beside them, so the tree below each gate is shallow
 # and its clock arrives close to its registers'
 set flow(gate_registers) 64
+
+# the derivative's pins, each where its signed-off layout has it, so the grade is pin-compatible
+set flow(pin_table) flow/config/kernite_rqt_8k_1200_pins.txt
