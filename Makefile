@@ -101,6 +101,26 @@ check-eco-cases: $(ECO_SRC)/rtl/files.f
 			|| { echo "FAIL eco cases: tests/cases/$$name differs from the generator's"; head -n 12 $(ECO_CASES_DIR)/$$name.diff; exit 1; }; \
 	done; echo "PASS eco cases: $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) files as generated"
 
+# The CTU_COUNT wrap run has its own patch of the bench and model on top of the ECO 1 copy. It
+# deposits the count into the RTL's counter, so it needs the RTL and never joins a design's runs.
+WRAP_SRC := build/eco1/wrap
+WRAP_PATCH := eco/ctu_wrap.patch
+WRAP_CASES := ctu_wrap.in ctu_wrap.out
+.PHONY: wrap-source bench-wrap
+$(WRAP_SRC)/tb/kernite_rqt_tb.sv: $(ECO_SRC)/rtl/files.f $(WRAP_PATCH)
+	rm -rf $(WRAP_SRC)
+	mkdir -p $(WRAP_SRC)
+	cp -rp $(ECO_SRC)/tb $(ECO_SRC)/model $(WRAP_SRC)/
+	patch -d $(WRAP_SRC) -p1 -s --no-backup-if-mismatch < $(WRAP_PATCH)
+wrap-source: $(WRAP_SRC)/tb/kernite_rqt_tb.sv
+
+bench-wrap: wrap-source
+	python3 $(WRAP_SRC)/model/test_model.py
+	python3 tests/cases/generate_wrap.py --out $(WRAP_SRC)/cases
+	@for name in $(WRAP_CASES); do cmp -s tests/cases/$$name $(WRAP_SRC)/cases/$$name \
+		|| { echo "FAIL wrap cases: tests/cases/$$name differs from the generator's"; exit 1; }; done
+	tb/run_wrap.sh $(foreach config,$(ECO_CONFIGS),designs/$(config).json)
+
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
 $(BUILD_DIR)/floorplan.hash: FORCE | $(NETLIST)
@@ -297,6 +317,7 @@ ci: check-tools
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory CONFIG=kernite_rqt_eco1 eco-source check-eco-cases
 	python3 $(ECO_SRC)/model/test_model.py
+	$(MAKE) --no-print-directory bench-wrap
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
 	for job in $(CI_JOBS); do \

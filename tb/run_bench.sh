@@ -46,6 +46,10 @@ runs=(
   "+test=random"
   "+test=crosscomp"
 )
+# another list of runs, one a line (RUNS=+test=ctu_wrap)
+if [ -n "${RUNS:-}" ]; then
+  mapfile -t runs <<< "$RUNS"
+fi
 
 echo "building the bench in $folder"
 if ! verilator --binary --timing --timescale 1ns/1ps -j 2 \
