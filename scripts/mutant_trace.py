@@ -224,6 +224,9 @@ def main():
                         help="ECO 1's mutants on both ECO configurations; fails on one that the bench misses and "
                              "that changes a port")
     parser.add_argument("--only", nargs="+", metavar="NAME", help="these of ECO 1's mutants alone")
+    parser.add_argument("--bench", help="the testbench in place of the description's (build/eco1/wrap/tb/kernite_rqt_tb.sv)")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
+                        help="a run beside the description's (+test=ctu_wrap)")
     parser.add_argument("--out", default="build/mutant_trace")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -249,7 +252,10 @@ def main():
         with open(os.path.join(root, configuration)) as handle:
             description = json.load(handle)
         samples = (description.get("defines") or {}).get("KERNITE_SAMPLES_PER_CYCLE", "2")
-        plusargs = description["bench"]["plusargs"]
+        if arguments.bench:
+            models = [path for path in description["bench"]["files"] if path.startswith("tb/models/")]
+            description["bench"]["files"] = models + [arguments.bench]
+        plusargs = description["bench"]["plusargs"] + arguments.run
         stem = os.path.basename(configuration).removesuffix(".json")
         variants = [("original", None)] + [(m[0], m) for m in mutants]
 
