@@ -238,7 +238,9 @@ gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F
        and an error in the CTU at the wrap also reads 0.
      - low
      - ERROR_CTU holds CTU_COUNT modulo 2^32, as CTU_COUNT does.
-     - the register table of doc/interface.rst
+     - the register table of doc/interface.rst; run ``ctu_wrap`` (``make bench-wrap``), which
+       sets the count below 2^31 and below 2^32 by a deposit and reads ERROR_CTU and CTU_COUNT
+       across both
    * - F1
      - The layout scripts called five of the layout tool's own commands and options, which
        OpenROAD lacks, so the flow could not move to another tool that takes OpenROAD's Tcl.

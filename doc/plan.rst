@@ -450,3 +450,12 @@ checks cover what it does not measure: the four-state reset simulation, the scan
 simulation through every chain, the SLVT share, the floorplan rules, and the RC and slack
 correlation (``make check-reset``, ``check-scan``, ``check-slvt``, ``check-floorplan``,
 ``check-rc``, ``check-slack``).
+
+The ECO 1 bench is the patched copy of the bench, and it runs the twelve runs of the release
+with the cases of ECO 1 added. The wrap of CTU_COUNT and ERROR_CTU at 2^32 has a run of its
+own, ``ctu_wrap``, on a second patch of the bench and model (eco/ctu_wrap.patch), because the
+count reaches the wrap only by a deposit into the counter register (Test cases, The CTU_COUNT
+wrap). ``make bench-wrap`` runs it at two and four samples per cycle in both simulators. It
+runs on the RTL only. In a gate-level netlist the counter is 33 separate flop cells that the
+deposit cannot name, so the ECO netlists rely on their proof against the patched RTL for the
+wrap.
