@@ -268,5 +268,108 @@ Unchecked
 Gate-level simulation was not part of these runs, so the ECO netlists' ERROR_CTU is checked
 here only through the RTL. Each of the coincident meetings is hit by one trial of its sweep
 (one offset of 25 or of 7) with one seed. The 43 mutants of the new logic are a chosen set
-and not the sign-off's draw, and bits 8 to 31 of ERROR_CTU are never read as 1, so a
-stuck-at-0 there and the wrap of CTU_COUNT at 2^32 are not seen by the bench.
+and not the sign-off's draw, and bits 8 to 31 of ERROR_CTU are never read as 1 in the twelve
+runs, so a stuck-at-0 there and the wrap of CTU_COUNT at 2^32 are not seen by them. The
+``ctu_wrap`` run reads both (section Wrap of CTU_COUNT).
+
+Wrap of CTU_COUNT
+-----------------
+
+The two mutants left above change ERROR_CTU only once CTU_COUNT has reached 2^31, and the wrap
+at 2^32 (design review E6) had never been run. The run ``ctu_wrap`` sets the count by a deposit
+into ``ctu_count`` and its carry flag ``ctu_low_full`` in ``config_regs``, first to 2^31 - 1 and
+then to 2^32 - 3, and reads ERROR_CTU, ERROR and CTU_COUNT against the model around both (Test
+cases, The CTU_COUNT wrap). Its bench and model are a second patch on the ECO 1 copy
+(eco/ctu_wrap.patch), so the ECO configurations' sources, runs and record rows are unchanged.
+The deposit names RTL registers, so the run cannot run on the ECO netlists.
+
+``make bench-wrap`` ran on commit 4c59398 from an empty build folder, the mutant trace on
+54a9356 and the fault runs on 25c4ec3. No commit between them changes a file that the runs
+read. Each command ran alone, with at most 4 threads.
+
+.. code-block:: text
+
+   make bench-wrap
+   python3 scripts/mutant_trace.py --eco1 --bench build/eco1/wrap/tb/kernite_rqt_tb.sv --run +test=ctu_wrap \
+       --out build/mutant_wrap
+   tests/faults/ctu_wrap.sh designs/kernite_rqt_eco1.json
+   tests/faults/ctu_wrap.sh designs/kernite_rqt_8k_eco1.json
+
+``make bench-wrap`` passed the wrap model's 37 tests and the cases as generated, and then 4 of 4
+runs in 38 s, both Verilator builds side by side on 2 threads each and then both four-state
+runs. The run gave the same lines at both configurations, except that the second deposit came
+before edge 284 at four samples per cycle:
+
+.. code-block:: text
+
+   bench: test=ctu_wrap seed=1 period 1.000 ns, 146 west beats, 16 TUs, 160 east beats
+   bench: CTU_COUNT set to 7fffffff before edge 29
+   bench: CTU_COUNT set to fffffffd before edge 316
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 2 samples per cycle (``kernite_rqt_eco1``)
+     - 4 samples per cycle (``kernite_rqt_8k_eco1``)
+   * - ``ctu_wrap`` passed, Verilator and four-state
+     - 2 of 2
+     - 2 of 2
+   * - cycles of the run
+     - 1,623
+     - 1,375
+   * - ERROR_CTU and ERROR checks, CTU_COUNT checks
+     - 9 and 7
+     - 9 and 7
+   * - ECO 1 mutants caught by ``ctu_wrap`` alone
+     - 23 of 43
+     - 23 of 43
+   * - ECO 1 mutants caught, twelve runs and ``ctu_wrap``
+     - 43 of 43
+     - 43 of 43
+   * - wrap faults that fail ``ctu_wrap``
+     - 2 of 2
+     - 2 of 2
+
+The trace took 23 minutes for both configurations and ended ``86 of 86 caught``. Every
+original run passed, and the twelve runs still catch the other 41 at each configuration. The
+two survivors are now caught by ``ctu_wrap`` alone, at the first read of ERROR_CTU
+after the count passed 2^31:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Bench
+     - ``take_b31_0`` and ``mux_b31_0``
+     - ECO 1 mutants caught, 2 and 4
+   * - twelve runs (f45ad37)
+     - identical in all 12 runs
+     - 41 and 41 of 43
+   * - with ``ctu_wrap`` (54a9356)
+     - ``FAIL edge 210: read of 0x1c: 00000000, expected 80000000`` (edge 178 at 4)
+     - 43 and 43 of 43
+
+Both wrap faults in ``tests/faults`` (bit 31 of the captured count and of the read mux stuck at
+0) fail ``ctu_wrap`` at both configurations with the same first line as the mutants, and go on
+to fail at 0xFFFFFFFE and 0xFFFFFFFF:
+
+.. code-block:: text
+
+   FAIL edge 210: read of 0x1c: 00000000, expected 80000000
+   FAIL edge 290: read of 0x1c: 00000000, expected 80000000
+   FAIL edge 562: read of 0x1c: 7ffffffe, expected fffffffe
+   FAIL edge 730: read of 0x1c: 7fffffff, expected ffffffff
+   BENCH FAIL: 6 checks failed in test=ctu_wrap
+
+The deposit itself was checked once by leaving out the carry flag. The count then stepped from
+0x7FFFFFFF to 0x7FFF0000 and the run failed at its first ERROR_CTU and CTU_COUNT reads
+(``read of 0x18: 7fff0000, expected 80000000``). The four-state simulator warns at the deposit
+that ``ctu_count`` has a second writer, and the run passes there with the same reads.
+
+Not checked: the run uses one seed without stalls, each deposit follows a drain, so no deposit
+meets a CTU record, and the carry into bit 31 from a count reached through the port is seen
+only from the deposited 2^31 - 1. The ECO netlists' wrap rests on their equivalence with the
+patched RTL, since the run cannot be simulated at gate level.
