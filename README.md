@@ -145,11 +145,12 @@ doc/integration.rst.
 Closed for ECO 1 on both layouts: the patched RTL and bench pass all runs in both simulators
 at two and four samples per cycle, and the sign-off command's gate-level runs on both ECO
 netlists. Coverage of the patched RTL is 100% of lines and 99.6% of branches, the mutation
-check catches 30 of 30 and 18 of 20 with the release's two survivors, and 41 of 43 mutants
-written into the new logic are caught at each count. The two left are bit 31 stuck at 0 in
-the captured count and in the read mux, which the bench cannot reach because its ERROR_CTU
-values stay below 256. Five faults of the capture rule each fail the bench
-(runs/eco1_bench.rst). Each ECO netlist is proved equal to the
+check catches 30 of 30 and 18 of 20 with the release's two survivors, and 43 of 43 mutants
+written into the new logic are caught at each count. The two with bit 31 stuck at 0, in the
+captured count and in the read mux, are caught only by the wrap run `ctu_wrap`, which sets
+CTU_COUNT just below 2^31 and 2^32 by a deposit and reads ERROR_CTU and CTU_COUNT across the
+wrap (`make bench-wrap`). Five faults of the capture rule and two of the wrap each fail the
+bench (runs/eco1_bench.rst). Each ECO netlist is proved equal to the
 patched RTL of its configuration, both by the sign-off command against the ECO's synthesis and
 by the project's own proof against the RTL, and each ECO layout meets setup and hold in both
 modes at every corner with no cell of its base moved. The ECO's placement, repair and routing
@@ -167,6 +168,10 @@ Limits of what was checked:
   (2,646 of 29,467 compare points for `kernite_rqt`, 3,053 of 31,031 for `kernite_rqt_8k`,
   2,647 of 29,659 and 3,052 of 31,223 for their ECO layouts). The ECO netlists are also proved
   in full by `make check-equivalence`.
+- The wrap of CTU_COUNT is simulated on the RTL only. The `ctu_wrap` run reaches it by a
+  deposit into the counter's registers, which a gate-level netlist holds as separate flop
+  cells that the bench cannot name, so the ECO netlists' wrap rests on their proof against
+  the patched RTL.
 - The two uncovered branches are the clamps of `right_amount` in the cross-component
   unit, at either count. They need a chroma bit depth more than four above or below the
   luma's, which the profiles do not allow.
@@ -183,13 +188,15 @@ Limits of what was checked:
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, then six parts side by side: for each of the four configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, and for both bases the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (7.4 minutes on a clean clone with an empty HOME, at commit f1ec98f) |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then six parts side by side: for each of the four configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, and for both bases the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (7.4 minutes on a clean clone with an empty HOME, at commit f1ec98f, before `make bench-wrap` joined it) |
 | `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/; `CONFIG=kernite_rqt_eco1` or `kernite_rqt_8k_eco1`: the base's layout, then the ECO on it, in build/flow_eco1/ or build/flow_8k_eco1/) |
 | `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
 | `make signoff` | for all four configurations: rebuilds the bases to GDS, then signs off all four side by side, each after building its layout and views, with the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative, `designs/kernite_rqt_eco1.json` or `designs/kernite_rqt_8k_eco1.json` for ECO 1 after `make CONFIG=kernite_rqt_eco1 eco-source`) |
 | `make CONFIG=kernite_rqt_eco1 check-eco-cases` | writes the ECO 1 cases again from the patched model and fails on any difference from tests/cases |
 | `tests/faults/error_ctu.sh designs/kernite_rqt_eco1.json` | runs the patched bench on five faults of ERROR_CTU's capture rule and fails unless each fails the named run |
+| `make bench-wrap` | the CTU_COUNT wrap run `ctu_wrap` at two and four samples per cycle in both simulators, on its own patch of the ECO 1 bench and model in build/eco1/wrap (about 40 s) |
+| `tests/faults/ctu_wrap.sh designs/kernite_rqt_eco1.json` | runs `ctu_wrap` on two faults of ERROR_CTU's bit 31 and fails unless each fails it |
 | `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default); an ECO configuration runs `check-equivalence` in place of `check-slack` |
 | `make rc-study RC_LAYOUTS="a.odb b.odb"` | RC fits of several routed layouts, apart and together |
 
