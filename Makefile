@@ -22,6 +22,9 @@ CORE_PERIOD :=
 SYNTH_PERIOD :=
 include flow/config/$(CONFIG).mk
 SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+# pins kept from another layout: the configuration's table, written from that layout's DEF
+# (PINS_REFERENCE), and the placed layout and the committed table, each held to that DEF
+PIN_TABLE := $(shell sed -n 's/^set flow(pin_table) *//p' flow/config/$(CONFIG).tcl)
 
 # ECO 1 changes copies of the frozen RTL, bench and model, patched in build/eco1/src, and its
 # configurations synthesize from there
@@ -301,7 +304,8 @@ RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clock
 # An ECO layout has no stage databases of its own before routing, so the stage-slack comparison
 # does not apply to it; its netlist is proved against the patched RTL instead.
 ifeq ($(ECO_BASE),)
-OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views
+OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views \
+	$(if $(PIN_TABLE),check-pins) $(if $(PATCHED),check-equivalence)
 else
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-equivalence check-views
 endif
@@ -349,7 +353,9 @@ ci: check-tools
 		cat $$log; \
 		echo "==== $$config $$part: $$verdict"; \
 	done; \
-	echo; for config in $(CONFIGS); do \
+	echo; echo "==== speed grade pins against the derivative's"; \
+	$(MAKE) --no-print-directory ci-pins || failed[pins]=" check-pins"; \
+	echo; for config in $(CONFIGS) pins; do \
 		if [ -n "$${failed[$$config]}" ]; then echo "FAIL ci $$config:$${failed[$$config]}"; else echo "PASS ci $$config"; fi; \
 	done; \
 	test $${#failed[@]} -eq 0
@@ -412,9 +418,7 @@ check-floorplan:
 		$(BASE_BUILD_DIR)/scan_swap.def $(TECH_DIR)/tech.json
 endif
 
-# pins kept from another layout: the configuration's table, written from that layout's DEF
-# (PINS_REFERENCE), and the placed layout and the committed table, each held to that DEF
-PIN_TABLE := $(shell sed -n 's/^set flow(pin_table) *//p' flow/config/$(CONFIG).tcl)
+# pin table and its checks
 .PHONY: pin-table check-pins ci-pins
 
 pin-table: $(TECH_DIR)/tech.tcl
