@@ -111,6 +111,12 @@ foreach band $flow(bands) {
     set band_left($band) $left
     set left [expr {$left + $width($band)}]
     set band_right($band) $left
+    if {[info exists flow(band_edges)]} {
+        set index [lsearch $flow(bands) $band]
+        puts [format "floorplan: band %-9s x %8.3f to %8.3f by the areas" $band $band_left($band) $band_right($band)]
+        set band_left($band) [lindex $flow(band_edges) $index]
+        set band_right($band) [lindex $flow(band_edges) [expr {$index + 1}]]
+    }
     puts [format "floorplan: band %-9s x %8.3f to %8.3f" $band $band_left($band) $band_right($band)]
 }
 

@@ -18,3 +18,9 @@ set flow(gate_registers) 64
 
 # the derivative's pins, each where its signed-off layout has it, so the grade is pin-compatible
 set flow(pin_table) flow/config/kernite_rqt_8k_1200_pins.txt
+
+# The bands keep the derivative's edges, so the macros and with them the supply straps, which end
+# where the macros let them, stay where the derivative has them. By the grade's own areas the
+# transpose band would move 0.4 um east, which shortened one M9 strap of each net by 31 nm and made
+# the supply pins differ from the derivative's.
+set flow(band_edges) {2.160 46.475 98.392 131.312 195.087 230.256}
