@@ -18,8 +18,19 @@ def read_settings(paths):
 
 
 def read_settings_file(path, settings):
+    """Settings in the order of the file; a configuration that sources another configuration's
+    file beside it (source [file join [file dirname [info script]] NAME.tcl]) takes that file's
+    settings at that line, as the flow does."""
     text = open(path).read()
-    for match in re.finditer(r"^set flow\((\w+)\)\s+(\{.*?\}|\S+)", text, re.M | re.S):
+    pattern = (r"^set flow\((\w+)\)\s+(\{.*?\}|\S+)"
+               r"|^source \[file join \[file dirname \[info script\]\] (\S+?\.tcl)\]")
+    for match in re.finditer(pattern, text, re.M | re.S):
+        if match.group(3):
+            included = os.path.join(os.path.dirname(path), match.group(3))
+            if not os.path.isfile(included):
+                raise SystemExit(f"FAIL inputs: {path} sources {included}, which is missing")
+            read_settings_file(included, settings)
+            continue
         value = match.group(2)
         if value.startswith("{"):
             value = value[1:-1].split()

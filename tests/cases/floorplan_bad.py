@@ -20,9 +20,9 @@ units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 if not die:
     sys.exit("floorplan_bad: no DIEAREA")
 top = int(die.group(4))
-pin = re.search(r"(- coef_data\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.S)
+pin = re.search(r"(- coef_data\[0\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;)", text, re.S)
 if not pin:
-    sys.exit("floorplan_bad: no placed pin coef_data[0]")
+    sys.exit("floorplan_bad: no placed or fixed pin coef_data[0]")
 moved = text[:pin.start()] + f"{pin.group(1)}{(int(die.group(1)) + int(die.group(3))) // 2} {top}{pin.group(4)}" + text[pin.end():]
 wider = text[:die.start(3)] + str(int(die.group(3)) + 10 * units) + text[die.end(3):]
 
@@ -30,8 +30,17 @@ config = os.environ.get("CONFIG", "kernite_rqt")
 configs = os.path.join(os.path.dirname(checker), "config")
 
 def outline(name):
-    found = re.findall(r"^\s*set\s+flow\(die\)\s+(.*?)\s*$", open(os.path.join(configs, name + ".tcl")).read(), re.M)
-    return found[-1].split() if found else None
+    """The last outline that the configuration's file sets, itself or in a file that it sources."""
+    found = None
+    text = open(os.path.join(configs, name + ".tcl")).read()
+    pattern = (r"^\s*set\s+flow\(die\)\s+(.*?)\s*$"
+               r"|^source \[file join \[file dirname \[info script\]\] (\S+?)\.tcl\]")
+    for match in re.finditer(pattern, text, re.M):
+        if match.group(2):
+            found = outline(match.group(2)) or found
+        else:
+            found = match.group(1).strip("{}").split()
+    return found
 
 
 # an ECO keeps its base's outline, so only configurations with another outline can catch it
