@@ -60,6 +60,17 @@ foreach clock {clk cfg_clk} {
     set mean($clock) [expr {$sum / [llength $all]}]
     puts $out [format "%-8s insertion min %.1f mean %.1f max %.1f over %d registers" $clock \
         [lindex $sorted 0] [expr {$sum / [llength $all]}] [lindex $sorted end] [llength $all]]
+    set gated {}
+    dict for {gate values} $by_gate {
+        if {$gate ne "(ungated)"} { lappend gated {*}$values }
+    }
+    if {[llength $gated] && [dict exists $by_gate "(ungated)"]} {
+        set ungated [dict get $by_gate "(ungated)"]
+        set gated_mean [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]
+        set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+        puts $out [format "  gated registers mean %.1f, ungated mean %.1f, gated minus ungated %.1f ps" \
+            $gated_mean $ungated_mean [expr {$gated_mean - $ungated_mean}]]
+    }
     foreach gate [lsort [dict keys $by_gate]] {
         set values [dict get $by_gate $gate]
         set sorted [lsort -real $values]
@@ -78,6 +89,10 @@ set count 0
 set skew_sum 0.0
 set worst_skew -1e9
 set lines {}
+array set kind_count {register 0 port 0}
+array set kind_sum {register 0.0 port 0.0}
+array set kind_abs {register 0.0 port 0.0}
+array set kind_max {register -1e9 port -1e9}
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -scenes slow -sort_by_slack] {
     if {$count >= 100} break
     set points [get_property $path points]
@@ -85,6 +100,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     set launch [clock_pin_of $start]
     set capture [clock_pin_of [get_property $path endpoint]]
     if {$capture eq ""} continue
+    set kind [expr {$launch ne "" ? "register" : "port"}]
     if {$launch ne ""} {
         set launch_arrival [get_property $launch arrival_max_rise]
     } else {
@@ -97,12 +113,22 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
     set skew_sum [expr {$skew_sum + $skew}]
     set worst_skew [expr {max($worst_skew, $skew)}]
     incr count
+    incr kind_count($kind)
+    set kind_sum($kind) [expr {$kind_sum($kind) + $skew}]
+    set kind_abs($kind) [expr {$kind_abs($kind) + abs($skew)}]
+    set kind_max($kind) [expr {max($kind_max($kind), $skew)}]
     lappend lines [format "  %8.1f %8.1f  %s -> %s" [get_property $path slack] $skew \
         [expr {[string match *mean* $launch] ? $launch : [get_full_name $launch]}] [get_full_name $capture]]
 }
 puts $out [format "worst %d setup paths: launch minus capture arrival mean %.1f ps, largest %.1f ps" \
     $count [expr {$count ? $skew_sum / $count : 0}] $worst_skew]
+foreach kind {register port} {
+    set n $kind_count($kind)
+    puts $out [format "  from a %-8s %3d paths: mean %.1f ps, mean of magnitudes %.1f ps, largest %s" $kind $n \
+        [expr {$n ? $kind_sum($kind) / $n : 0}] [expr {$n ? $kind_abs($kind) / $n : 0}] \
+        [expr {$n ? [format "%.1f ps" $kind_max($kind)] : "-"}]]
+}
 puts $out [format "  %8s %8s  %s" slack skew "launch -> capture"]
-foreach line [lrange $lines 0 19] { puts $out $line }
+foreach line $lines { puts $out $line }
 close $out
 puts [exec cat $build/reports/clock_skew_$stage.txt]
