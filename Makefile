@@ -25,6 +25,9 @@ SIGNOFF_CONFIG := signoff/$(CONFIG).toml
 # pins kept from another layout: the configuration's table, written from that layout's DEF
 # (PINS_REFERENCE), and the placed layout and the committed table, each held to that DEF
 PIN_TABLE := $(shell sed -n 's/^set flow(pin_table) *//p' flow/config/$(CONFIG).tcl)
+# clock gates split into copies after placement (flow(gate_registers)); the equivalence check folds
+# the copies back, and its fault cases run where there are copies
+GATE_COPIES := $(filter-out 0,$(shell sed -n 's/^set flow(gate_registers) *//p' flow/config/$(CONFIG).tcl))
 
 # ECO 1 changes copies of the frozen RTL, bench and model, patched in build/eco1/src, and its
 # configurations synthesize from there
@@ -400,7 +403,7 @@ check-place: $(BUILD_DIR)/placed.odb
 $(BUILD_DIR)/placed.v: $(BUILD_DIR)/placed.odb flow/netlist.tcl
 	$(PNR_RUN) flow/netlist.tcl 2>&1 | tee $(LOG_DIR)/netlist.log
 $(BUILD_DIR)/equivalence.hash: FORCE | $(BUILD_DIR)/placed.v
-	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) tools/equivalence.sh tools/equivalence.yaml flow/netlist.tcl $(BUILD_DIR)/placed.hash)
+	$(call hash_inputs,$(FILE_LIST) $(RTL_FILES) tools/equivalence.sh scripts/merge_gate_copies.py tools/equivalence.yaml flow/netlist.tcl $(BUILD_DIR)/placed.hash)
 $(BUILD_DIR)/equivalence/passed: $(BUILD_DIR)/equivalence.hash
 	tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/equivalence.log
 equivalence: $(BUILD_DIR)/equivalence/passed
@@ -454,11 +457,12 @@ check-reset:
 check-scan:
 	$(if $(ECO_BASE),SCAN_PLACED=no) tools/scan_check.sh
 
-# the finished netlist of an ECO layout against the patched RTL
+# the finished netlist against the RTL of its configuration (an ECO layout's and the grade's: the patched RTL)
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
 	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v \
 		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
+	$(if $(GATE_COPIES),python3 tests/cases/merge_gates_bad.py $(FINAL_DIR)/kernite_rqt.v $(BUILD_DIR)/merge_gates_bad)
 
 check-slvt:
 	python3 scripts/check_slvt.py $(if $(ECO_BASE),$(FINAL_DIR)/kernite_rqt.def,$(BUILD_DIR)/placed.def --later $(FINAL_DIR)/kernite_rqt.def)

@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Fault cases of scripts/merge_gate_copies.py on a netlist with clock-gate copies.
+
+usage: merge_gates_bad.py NETLIST WORK_DIR
+
+Two bad copies of the netlist, each of which the merge must refuse with FAIL and write nothing:
+one copy's enable taken from another gate's enable net (another root), and one copy's enable taken
+one inverter earlier (the same root, the other polarity)."""
+import os
+import re
+import subprocess
+import sys
+
+netlist, work = sys.argv[1], sys.argv[2]
+os.makedirs(work, exist_ok=True)
+script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "merge_gate_copies.py")
+text = open(netlist).read()
+
+gates = re.findall(r"ICG\w+ (\\\S+ |\w+)\s*\(\.ENA\((\\\S+ |[^()\s]+)\)", text)
+enable = {name.strip(): net.strip() for name, net in gates}
+copies = [name for name in enable if re.match(r"^(.*)_(\d+)$", name) and re.match(r"^(.*)_(\d+)$", name).group(1) in enable]
+if not copies:
+    sys.exit("merge_gates_bad: the netlist has no clock-gate copies to spoil")
+
+
+def with_enable(gate, net):
+    pattern = re.compile(r"(ICG\w+ " + re.escape(gate) + r"\s*\s*\(\.ENA\()(\\\S+ |[^()\s]+)(\))")
+    spoiled, count = pattern.subn(lambda m: m.group(1) + net + (" " if net.startswith("\\") else "") + m.group(3), text)
+    if count != 1:
+        sys.exit(f"merge_gates_bad: could not reconnect {gate}")
+    return spoiled
+
+
+cases = []
+# another root: the enable of a gate that is neither this copy's original nor another copy of it
+copy = copies[0]
+original = re.match(r"^(.*)_(\d+)$", copy).group(1)
+other = next(name for name in enable if not name.startswith(original))
+cases.append(("enable from another gate's net", with_enable(copy, enable[other]), f"{copy}/ENA comes from"))
+
+# the other polarity: a copy whose enable an inverter drives, reconnected to that inverter's input
+drivers = dict((y.strip(), a.strip()) for a, y in re.findall(
+    r"INV\w+ \S+\s*\(\.A\((\\\S+ |[^()\s]+)\),\s*\.Y\((\\\S+ |[^()\s]+)\)\)", text))
+inverted = next((name for name in copies if enable[name] in drivers), None)
+if inverted is None:
+    sys.exit("merge_gates_bad: no copy's enable comes from an inverter")
+cases.append(("enable one inverter earlier", with_enable(inverted, drivers[enable[inverted]]), f"{inverted}/ENA comes from"))
+
+missed = 0
+for name, content, expected in cases:
+    bad = os.path.join(work, "bad.v")
+    out = os.path.join(work, "merged.v")
+    if os.path.exists(out):
+        os.remove(out)
+    with open(bad, "w") as handle:
+        handle.write(content)
+    result = subprocess.run([sys.executable, script, bad, out], capture_output=True, text=True)
+    caught = [row for row in result.stdout.splitlines() if row.startswith("FAIL merge: ") and expected in row]
+    if result.returncode == 1 and caught and not os.path.exists(out):
+        print(f"merge_gates_bad: the {name} fails the merge, as it must: {caught[0]}")
+    else:
+        print(f"merge_gates_bad: the merge did not refuse the {name}")
+        print(result.stdout, end="")
+        missed += 1
+sys.exit(1 if missed else 0)
