@@ -21,6 +21,12 @@ open(sys.argv[2], "w").write(head + ";" + rest)
 PY
 grep -q "wire \[15:0\] scan_out;" "$work/in/netlist.v"
 
+# copies of a clock gate (the grade's placement splits large gates) are folded back into their
+# original once the script has traced every copy's inputs to the original's nets, because the
+# checker pairs each register with the gate that synthesis gave it
+python3 "$root/scripts/merge_gate_copies.py" "$work/in/netlist.v" "$work/in/merged.v"
+mv "$work/in/merged.v" "$work/in/netlist.v"
+
 cp -r "$build/synth/stages" "$work/in/stages"
 
 # reference from the RTL, in the file list's order
