@@ -540,13 +540,28 @@ def gds_tops(path):
 
 
 def fixed_outline(path):
-    settings = re.findall(r"^\s*set\s+flow\(die\)\s+(.*?)\s*$", open(path).read(), re.M)
-    if not settings:
-        return None
-    match = re.fullmatch(r"\{\s*(\d+(?:\.\d*)?)\s+(\d+(?:\.\d*)?)\s*\}", settings[-1])
-    if len(settings) > 1 or not match:
-        raise Unreadable(f"{path}: flow(die) is not set once as {{WIDTH HEIGHT}}")
-    return float(match.group(1)), float(match.group(2))
+    """The outline that the configuration's settings fix, in the order the flow reads them: a file
+    that another configuration's file sources beside it (source [file join [file dirname
+    [info script]] NAME.tcl]) counts at that line, and the last setting stands."""
+    text = open(path).read()
+    settings = re.findall(r"^\s*set\s+flow\(die\)\s+(.*?)\s*$", text, re.M)
+    if len(settings) > 1:
+        raise Unreadable(f"{path}: flow(die) is set more than once")
+    outline = None
+    pattern = (r"^\s*set\s+flow\(die\)\s+(.*?)\s*$"
+               r"|^source \[file join \[file dirname \[info script\]\] (\S+?\.tcl)\]")
+    for found in re.finditer(pattern, text, re.M):
+        if found.group(2):
+            included = os.path.join(os.path.dirname(path), found.group(2))
+            if not os.path.isfile(included):
+                raise Unreadable(f"{path}: sources {included}, which is missing")
+            outline = fixed_outline(included) or outline
+            continue
+        match = re.fullmatch(r"\{\s*(\d+(?:\.\d*)?)\s+(\d+(?:\.\d*)?)\s*\}", found.group(1))
+        if not match:
+            raise Unreadable(f"{path}: flow(die) is not set as {{WIDTH HEIGHT}}")
+        outline = float(match.group(1)), float(match.group(2))
+    return outline
 
 
 # checks
