@@ -462,7 +462,7 @@ check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
 	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v \
 		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
-	$(if $(GATE_COPIES),python3 tests/cases/merge_gates_bad.py $(FINAL_DIR)/kernite_rqt.v $(BUILD_DIR)/merge_gates_bad)
+	$(if $(GATE_COPIES),python3 tests/cases/merge_gates_bad.py $(FINAL_DIR)/kernite_rqt.v $(BUILD_DIR)/merge_gates_bad $(TECH_DIR)/tech.json)
 
 check-slvt:
 	python3 scripts/check_slvt.py $(if $(ECO_BASE),$(FINAL_DIR)/kernite_rqt.def,$(BUILD_DIR)/placed.def --later $(FINAL_DIR)/kernite_rqt.def)

@@ -1,17 +1,21 @@
 #!/usr/bin/env python3
 """Fault cases of scripts/merge_gate_copies.py on a netlist with clock-gate copies.
 
-usage: merge_gates_bad.py NETLIST WORK_DIR
+usage: merge_gates_bad.py NETLIST WORK_DIR TECH_JSON
 
 Two bad copies of the netlist, each of which the merge must refuse with FAIL and write nothing:
-one copy's enable taken from another gate's enable net (another root), and one copy's enable taken
-one inverter earlier (the same root, the other polarity)."""
+one copy's enable taken from another gate's enable net, and one copy's enable taken one inverter
+earlier (the other polarity). A third run names a solver that is not installed, which must fail
+too, since a proof that cannot run is no proof."""
+import json
 import os
 import re
 import subprocess
 import sys
 
 netlist, work = sys.argv[1], sys.argv[2]
+tech = json.load(open(sys.argv[3]))
+liberty = tech["libs_slow"] + tech["macro_libs"]
 os.makedirs(work, exist_ok=True)
 script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "merge_gate_copies.py")
 text = open(netlist).read()
@@ -36,7 +40,7 @@ cases = []
 copy = copies[0]
 original = re.match(r"^(.*)_(\d+)$", copy).group(1)
 other = next(name for name in enable if not name.startswith(original))
-cases.append(("enable from another gate's net", with_enable(copy, enable[other]), f"{copy}/ENA comes from"))
+cases.append(("enable from another gate's net", with_enable(copy, enable[other]), f"{copy}/ENA (", []))
 
 # the other polarity: a copy whose enable an inverter drives, reconnected to that inverter's input
 drivers = dict((y.strip(), a.strip()) for a, y in re.findall(
@@ -44,17 +48,19 @@ drivers = dict((y.strip(), a.strip()) for a, y in re.findall(
 inverted = next((name for name in copies if enable[name] in drivers), None)
 if inverted is None:
     sys.exit("merge_gates_bad: no copy's enable comes from an inverter")
-cases.append(("enable one inverter earlier", with_enable(inverted, drivers[enable[inverted]]), f"{inverted}/ENA comes from"))
+cases.append(("enable one inverter earlier", with_enable(inverted, drivers[enable[inverted]]), f"{inverted}/ENA (", []))
+cases.append(("missing solver", text, "did not run", ["--solver", "no-such-solver"]))
 
 missed = 0
-for name, content, expected in cases:
+for name, content, expected, options in cases:
     bad = os.path.join(work, "bad.v")
     out = os.path.join(work, "merged.v")
     if os.path.exists(out):
         os.remove(out)
     with open(bad, "w") as handle:
         handle.write(content)
-    result = subprocess.run([sys.executable, script, bad, out], capture_output=True, text=True)
+    result = subprocess.run([sys.executable, script, bad, out, "--liberty", *liberty, *options],
+                            capture_output=True, text=True)
     caught = [row for row in result.stdout.splitlines() if row.startswith("FAIL merge: ") and expected in row]
     if result.returncode == 1 and caught and not os.path.exists(out):
         print(f"merge_gates_bad: the {name} fails the merge, as it must: {caught[0]}")
