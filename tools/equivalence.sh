@@ -22,9 +22,10 @@ PY
 grep -q "wire \[15:0\] scan_out;" "$work/in/netlist.v"
 
 # copies of a clock gate (the grade's placement splits large gates) are folded back into their
-# original once the script has traced every copy's inputs to the original's nets, because the
-# checker pairs each register with the gate that synthesis gave it
-python3 "$root/scripts/merge_gate_copies.py" "$work/in/netlist.v" "$work/in/merged.v"
+# original once the script has proved each copy's clock, enable and test enable equal to the
+# original's, because the checker pairs each register with the gate that synthesis gave it
+gate_libs=$(python3 -c "import json; t = json.load(open('$build/tech/tech.json')); print(' '.join(t['libs_slow'] + t['macro_libs']))")
+python3 "$root/scripts/merge_gate_copies.py" "$work/in/netlist.v" "$work/in/merged.v" --liberty $gate_libs
 mv "$work/in/merged.v" "$work/in/netlist.v"
 
 cp -r "$build/synth/stages" "$work/in/stages"
