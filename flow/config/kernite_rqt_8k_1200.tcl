@@ -7,10 +7,11 @@ source [file join [file dirname [info script]] kernite_rqt_8k.tcl]
 # that the swaps after the tree can reach the few cones that still fail there.
 set flow(slvt_budget) {place 0.16 cts 0.20 grt 0.22}
 
-# The capture cone of error_ctu from cfg_rst_n keeps 333 ps inside the block and runs through 12
-# levels of the netlist synthesized at 1,000 ps. The capture clock of those 32 registers is delayed
-# by two buffers, and the hold repair pays for it on the paths into them.
-set flow(late_registers) {u_config_regs.error_ctu* 2}
+# The capture cone of error_ctu from cfg_rst_n keeps 333 ps inside the block. Its registers take
+# cfg_rst_n, so they are port registers, and their clock must arrive within 5% of the period of
+# the clock's mean (sign-off's port skew): the two late buffers of layouts L1 to L4 (67 ps) broke
+# that, and hold repair had put back 57 ps of buffers on the path. The cone is closed by repair
+# and the SLVT swap alone.
 
 # clock gates of at most 64 registers each, beside them, so the tree below each gate is shallow
 # and its clock arrives close to its registers'
