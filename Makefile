@@ -364,6 +364,7 @@ ci: check-tools
 	test $${#failed[@]} -eq 0
 
 # one configuration alone, its parts one after the other
+comma := ,
 ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
 ci-bench: $(if $(ECO_BASE)$(PATCHED),$(ECO_SRC)/rtl/files.f)
@@ -371,7 +372,7 @@ ci-bench: $(if $(ECO_BASE)$(PATCHED),$(ECO_SRC)/rtl/files.f)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
 ci-flow: $(if $(PATCHED),$(ECO_SRC)/rtl/files.f)
-	$(if $(PATCHED),signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out build/signoff_ci/$(CONFIG))
+	$(if $(PATCHED),signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design -j $(THREADS) --out build/signoff_ci/$(CONFIG))
 	$(MAKE) scan_stitch
 	$(MAKE) check-reset
 	$(MAKE) check-place
