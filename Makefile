@@ -523,7 +523,7 @@ check-slack:
 			$(PNR_RUN) flow/stage_slack.tcl > $(SLACK_DIR)/$$stage.log 2>&1 \
 			|| { echo "FAIL $$stage slack: see $(SLACK_DIR)/$$stage.log"; exit 1; }; \
 	done
-	python3 scripts/check_slack.py --signoff $(SIGNOFF_TIMING) --tech $(TECH_DIR)/tech.json \
+	python3 scripts/check_slack.py --signoff $(SIGNOFF_TIMING) --tech $(TECH_DIR)/tech.json --config $(CONFIG) \
 		$(foreach entry,$(SLACK_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(SLACK_DIR)/$(firstword $(subst :, ,$(entry))).tsv \
 		--after $(BUILD_DIR)/$(lastword $(subst :, ,$(entry))).odb)
 

@@ -47,7 +47,14 @@ def main():
     parser.add_argument("--tech", required=True, help="tech.json with the stage margins")
     parser.add_argument("--against", default="grt", help="stage whose slack must match sign-off")
     parser.add_argument("--after", action="append", default=[], help="database that sign-off must be newer than")
+    parser.add_argument("--config", default="", help="the configuration, whose open margin items signoff/pending may list")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"),
+                        help="the project's open items; a margin miss listed there as slack_margin_STAGE_SIDE_CONFIG "
+                             "is printed OPEN, and a listed margin that is met fails")
     args = parser.parse_args()
+    pending = set()
+    if os.path.isfile(args.pending):
+        pending = {line.split()[0] for line in open(args.pending) if line.strip() and not line.startswith("#")}
 
     corners, signoff = read_signoff(args.signoff)
     if not corners or not signoff["max"]:
@@ -105,14 +112,21 @@ def main():
                 print(f"FAIL {name} {word} margin: no endpoint in common with sign-off")
                 failed = True
                 continue
-            optimism = max(slacks[side][end] - signoff[side][end] for end in common)
+            optimism, at = max((slacks[side][end] - signoff[side][end], end) for end in common)
             escaped = [end for end in signoff[side] if signoff[side][end] < 0 and slacks[side].get(end, -math.inf) >= margin]
             ok = optimism <= margin and not escaped
-            failed |= not ok
+            key = f"slack_margin_{name}_{word}_{args.config}"
+            verdict = "PASS" if ok else "FAIL"
+            note = ""
+            if key in pending and not ok:
+                verdict, note = "OPEN", f" (listed in signoff/pending as {key})"
+            elif key in pending:
+                verdict, note = "FAIL", f"; met, but signoff/pending still lists {key}"
+            failed |= verdict == "FAIL"
             needed = max(0, 5 * math.ceil(optimism / 5))
-            print(f"{'PASS' if ok else 'FAIL'} {name} {word} margin: {margin:g} ps against an optimism of {optimism:+.1f} ps"
-                  f" over {len(common)} endpoints (needs {needed} ps)"
-                  + (f"; {len(escaped)} endpoints meet it and fail sign-off, such as {escaped[0]}" if escaped else ""))
+            print(f"{verdict} {name} {word} margin: {margin:g} ps against an optimism of {optimism:+.1f} ps"
+                  f" over {len(common)} endpoints (needs {needed} ps), largest at {at}"
+                  + (f"; {len(escaped)} endpoints meet it and fail sign-off, such as {escaped[0]}" if escaped else "") + note)
     return 1 if failed else 0
 
 
