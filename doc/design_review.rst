@@ -8,7 +8,9 @@ of tb/kernite_rqt_tb.sv, vectors in tests/cases/) or flow run that covers it. A 
 reading of the plan gave findings S1 to S4, a reading of the first full layout pass gave
 findings C1 to C5, and a reading of the plan's derivative at four samples per cycle gave
 findings D1 and D2. A reading of the plan's ECO 1 (the first-error CTU register of release 1.2)
-gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F2.
+gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F2. A reading
+of what release 1.2 contains gave H1 and H2, and a reading of the plan's speed grade at 1.2 GHz
+(``kernite_rqt_8k_1200``, release 1.3) with a worked layout gave G1 to G5.
 
 .. list-table::
    :header-rows: 1
@@ -255,3 +257,74 @@ gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F
      - Traced to the macro's place on the M9 strap pitch, where two VSS stacks serve its pins
        in place of three. The grid meets its rule and is not changed.
      - runs/supply_drop_8k.rst, sign-off ``ir`` of the derivative
+   * - H1
+     - The wrap of E6 was untested, and two of the 43 mutants written into ECO 1's logic
+       survived (bit 31 stuck at 0 in the captured count and in the read mux), because the
+       bench never let CTU_COUNT pass 255. A fault in the upper bits of ERROR_CTU or at the
+       wrap would ship unseen.
+     - medium
+     - A bench run, ``ctu_wrap``, starts the core's CTU counter just below 2^31 and 2^32 by a
+       simulation deposit, captures errors before and across the wrap and reads ERROR_CTU and
+       CTU_COUNT back against the model.
+     - ``make bench-wrap`` (both simulators, two and four samples per cycle, in CI); the
+       mutant trace of the new logic, 43 of 43 caught at each count; the two wrap faults of
+       tests/faults/ctu_wrap.sh, each failing the run (runs/eco1_bench.rst). The run needs the
+       RTL's register names, so it does not run on a gate-level netlist (README, Limits)
+   * - H2
+     - Both ECO sign-off configurations carried two comment lines for one group of fault
+       tests, one left from the base's file.
+     - low
+     - One label for the fault tests in each ECO sign-off configuration.
+     - reading of signoff/kernite_rqt_eco1.toml and signoff/kernite_rqt_8k_eco1.toml
+   * - G1
+     - The pins were placed from the band edges. ECO 1 and a new synthesis grow the bands, so
+       the bands move and every AXI4-Lite and scan pin with them: on the grade's netlist the
+       band rule put 295 of 328 signal pins elsewhere than the derivative, and the grade would
+       not be pin-compatible, unseen by CI.
+     - high
+     - Every pin is placed where the derivative's signed-off DEF has it, from a table read
+       from that DEF by query, and fixed. The grade keeps the derivative's band edges, so the
+       macros and the M9 supply pins stay too. CI compares the placed pins with the
+       derivative's.
+     - sign-off ``frozen`` of the grade (ports, pins, pin order and outline against the
+       derivative's signed-off DEF); ``make check-pins`` (330 pins equal and fixed) and its
+       fault cases, among them a pin moved by one track; CI part ``pins``
+       (runs/grade_pins.rst, runs/grade_layout.rst)
+   * - G2
+     - The fixed outline leaves about 1% of area: a synthesis at 833 ps that grows more fails
+       the floorplan check's 53.5% on every landing.
+     - high
+     - The first step is the synthesis at 833 ps, read through the floorplan's utilization
+       line: 56.54%, so the grade keeps the structure of the netlist synthesized at 1,000 ps
+       (53.13%) and buys its slack after the floorplan by sizing, buffering and SLVT.
+     - runs/grade_synthesis.rst; ``make check-floorplan`` on the grade, in CI and at sign-off
+   * - G3
+     - The repair's SLVT pass had no count. At 833 ps it would run past 25% and fail the SLVT
+       check whatever the timing.
+     - medium
+     - SLVT only by a counted swap on the cells of the cones under each stage's margin, found
+       by query, with budgets of 16%, 20% and 22% of the cells at placement, clock tree and
+       global routing; the repair itself never picks SLVT.
+     - ``make check-slvt`` on the placed and finished layouts (16.00% and 18.92%); the share
+       by unit in runs/grade_layout.rst
+   * - G4
+     - The timing baseline came from release 1.1's derivative without ECO 1. The ECO
+       layout's worst path is the ``error_ctu`` capture cone from ``cfg_rst_n``, a
+       ``cfg_clk`` to ``clk`` crossing that keeps 333 ps inside the block at 833 ps. The
+       plan also said every port path loses 167 ps, while ``cfg_clk`` port paths lose 334 ps.
+     - medium
+     - The capture cone is among the cones to close, by repair and the counted SLVT swap; a
+       late clock on its registers was tried and dropped, since they take a port and sign-off
+       holds port registers to 5% of the period around the clock's mean. The gated engine
+       branches are balanced by splitting each clock gate into copies of at most 64 registers
+       beside them. The port sentence is corrected in the plan.
+     - sign-off ``slack`` of the grade in both modes; the worst paths by unit and the clock
+       skew before and after in runs/grade_layout.rst
+   * - G5
+     - With only the periods made variables, ``cfg_clk`` kept the waveform {0 1000} at
+       1,666 ps, a 60/40 clock that a divide-by-two cannot give, and the hand-off constraints
+       would carry it.
+     - low
+     - The waveform follows the period: {0 P} for a ``cfg_clk`` of 2P, {0 833} in the grade.
+     - sign-off ``sdc`` and ``slack`` (pulse width) of the grade; the grade's hand-off
+       constraints (doc/integration.rst, Speed grade at 1.2 GHz)

@@ -6,7 +6,8 @@ Kernite-RQT was the first block through this flow on ASAP7, one flat block of ab
 they stand for the closing run signoff-4, a whole ``make signoff`` of commit 8a8244a, and
 how the next block derives its own. The derivative ``kernite_rqt_8k``, the same RTL at four
 samples per cycle with about 71,000 placed cells, was the second block through the flow,
-and section "The derivative" gives what carried over to it and what did not. Each figure
+and section "The derivative" gives what carried over to it and what did not; section "The
+speed grade" does the same for ``kernite_rqt_8k_1200``. Each figure
 names the layout and the run that made it.
 
 RC table
@@ -283,6 +284,55 @@ endpoints, against 22.7 ps on release 1.0. The three figures that release 1.0 le
 are therefore measured again and covered on the derivative: its hold margin is 15 ps
 against an optimism of 10.7 ps, its worst RC layer is 4.4% off, and its global-route
 correlation 20.3 ps.
+
+The speed grade
+---------------
+
+The speed grade ``kernite_rqt_8k_1200`` is the third block through the flow: the derivative
+with ECO 1, laid out again at 833 ps inside the derivative's outline and pins. It started from
+the derivative's table, margins, global-route scale and settings (runs/grade_layout.rst, its
+closing layout L5).
+
+Carried over unchanged: the outline, the five bands with the derivative's edges, the macros and
+the supply grid, the ``cfg_clk`` delay chain rule (five BUFx4 again), the scale of 0.918 on the
+global routes' estimate, the few-cell repair after placement, and the global-route margin of
+30 ps and the hold margin of 15 ps. On L5 the global routes lie within 18.2 ps of sign-off at
+the 500 worst endpoints (mean -3.3 ps), and the global-route margin and both hold margins cover
+their stages (8.3 ps, 13.0 ps and 9.4 ps of optimism).
+
+Changed, each with its cause:
+
+- The RC table. The derivative's read the grade's clock wires' resistance 5.4% high on L3 (its
+  layers passed, worst M6 +4.7%). The grade has its own table, the mean of the fits of four of
+  its layouts (B, L2, L3, L4), because the mean of three read the fourth's M6 capacitance 5.7%
+  low: M6 spreads 7.3% over the four, the most of any layer, as it did on the derivative. L5 is
+  within 1.2% of the table on every layer and 1.7% on the clock wires.
+- SLVT. The repair no longer picks SLVT; a counted swap on the failing cones does, with budgets
+  by stage (16%, 20%, 22%). On L5 the swap stops at 19.1% with nothing left to swap on the
+  failing cones.
+- Clock gates. Each gate is split into copies of at most 64 registers after global placement.
+  A netlist with copies needs the copies folded back before a register-by-register proof
+  (scripts/merge_gate_copies.py), and repair after placement may rebuild the copies' enable
+  logic, so the fold proves each copy's inputs equal by an SMT miter rather than by tracing
+  buffers.
+- Port registers keep their clock near the mean: sign-off holds every register that takes a
+  port to 5% of the period around its clock's mean arrival, so a late clock for useful skew on
+  such registers fails it (L3: 67 ps against 41.65).
+- Synthesis runs at 1,000 ps, since the netlist synthesized at 833 ps does not fit the outline
+  (runs/grade_synthesis.rst).
+
+Not covered on the grade: the placement and clock-tree margins. On L5 the placement's
+optimism is 130.9 ps against 80 ps, at the clock gates' enables, which placement times with
+ideal clocks while after the tree each gate's clock pin comes 62 to 114 ps before its
+registers'. The clock tree's is 76.0 ps against 30 ps, at ``read_error_ctu`` from ``rst_n``:
+after routing the ``clk`` tree reads about 25 ps faster than the tree's estimate while
+``cfg_clk`` does not, and the hold repair of the ``clk`` to ``cfg_clk`` crossing slows these
+paths after the tree. Margins of 140 and 85 ps (L6) made the repair size 2,607 more cells and
+lost sign-off setup by 3.5 ps, so they were dropped; the two items are open in signoff/pending.
+A next block with clock gates ahead of deep branches should give placement the gates' clock
+latency (a predicted insertion delay on the gates' clock pins) rather than a larger margin, and
+check the tree's estimate of its deep branches against an extraction before sizing the
+``cfg_clk`` chain by it.
 
 Other findings
 --------------

@@ -412,6 +412,111 @@ a path between coincident edges of the two trees, so it is timed at FF before ro
 touched nets are then routed incrementally, fill is put back, and the views are written
 into the ECO's folder.
 
+Speed grade at 1.2 GHz
+----------------------
+
+``kernite_rqt_8k_1200`` is the derivative with ECO 1, the function of
+``kernite_rqt_8k_eco1`` exactly, laid out again from synthesis and closed with the core clock
+at 1.2 GHz. It is pin-compatible with ``kernite_rqt_8k``, so the chip's floorplan takes either
+block. It synthesizes the patched sources that ``kernite_rqt_8k_eco1`` builds (build/eco1/src)
+at ``SAMPLES_PER_CYCLE`` = 4; the RTL and the patch do not change, and the four released
+configurations rebuild to their released DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``kernite_rqt_8k`` (releases 1.1 and 1.2)
+     - ``kernite_rqt_8k_1200``
+   * - ``clk``, ``cfg_clk``
+     - 1,000 ps, 2,000 ps
+     - 833 ps, 1,666 ps, ``cfg_clk`` still divided by two, synchronous and with an even duty
+       cycle (waveform {0 833})
+   * - Shift mode
+     - both clocks at 10 ns
+     - unchanged
+   * - Uncertainty, OCV, corners
+     - 30 ps setup, 8 ps hold, 50 and 28 ps on crossings, 5% OCV, SS for setup, FF for hold
+     - unchanged
+   * - Port budgets
+     - 450 ps into and 500 ps out of the streams, 800 ps on AXI4-Lite, 450 ps on the resets
+     - the same figures in ps, so a ``clk`` port path keeps 167 ps less inside the block and
+       a ``cfg_clk`` port path 334 ps less (866 ps for AXI4-Lite); the ``error_ctu`` capture
+       cone from ``cfg_rst_n``, a ``cfg_clk`` to ``clk`` crossing, keeps 833 - 450 - 50 = 333 ps
+   * - Synthesis
+     - at 1,000 ps
+     - at 1,000 ps: at 833 ps the netlist fills 56.54% of the core at the floorplan, against
+       the floorplan check's 53.5% (runs/grade_synthesis.rst), so the grade keeps the
+       structure of the 1,000 ps netlist and buys its slack after the floorplan
+   * - Outline and pins
+     - 232.416 x 116.370 um, pins from the band edges
+     - the same outline; every pin on the layer and at the place that the derivative's
+       signed-off DEF gives it, read by query into a committed table
+       (flow/config/kernite_rqt_8k_1200_pins.txt) and fixed; the bands keep the derivative's
+       edges, so the macros and the M9 supply pins stay where they are
+   * - SLVT
+     - at most 25% of cells (0% used)
+     - at most 25% of cells; the flow takes SLVT only in a counted swap on the cones under
+       each stage's margin, up to 16% of the cells at placement, 20% at the clock tree and
+       22% at global routing
+   * - Clock gates
+     - as synthesized, one per enable (20)
+     - each split after global placement into copies of at most 64 registers placed at
+       their registers' centre (92), so the gated branches' clocks arrive with the ungated
+       ones and the enable paths keep their time
+   * - ``error_ctu`` capture registers
+     - on the tree's leaves
+     - on the tree's leaves too: they take a port, so their clock stays within the sign-off
+       window of 5% of the period around the clock's mean, and the 333 ps crossing is closed by
+       repair and SLVT
+   * - Stage margins, RC table
+     - 80, 30 and 30 ps of setup, 15 ps of hold; own table; global routes scaled by 0.918
+     - the same margins and scale, measured again on the grade's layout (the placement and
+       tree margins do not cover their stages there, an open item); its own RC table
+       (flow/layer_rc_fitted_8k_1200.tcl), the mean of the fits of four of its layouts
+   * - Macro power for the drop
+     - 4 mW per 256x64, 3 mW per 64x64
+     - 4.8 and 3.6 mW, scaled with the clock
+   * - Throughput, latency
+     - 3,200 cycles per CTU, 25 cycles of 4x4 latency
+     - the same limits in cycles (3,100 cycles is 2.58 us per CTU at 1.2 GHz)
+   * - Cell name in the views
+     - ``kernite_rqt_8k``
+     - ``kernite_rqt_8k_1200`` in every view; the abstract's size and pins equal
+       ``kernite_rqt_8k``'s
+   * - Settings and sign-off
+     - flow/config/kernite_rqt_8k.mk and .tcl, signoff/kernite_rqt_8k.toml
+     - flow/config/kernite_rqt_8k_1200.mk and .tcl, signoff/kernite_rqt_8k_1200.toml with
+       its own build folder, views and record rows
+
+The constraints are shared: constraints/func.sdc takes the core period from the Tcl variable
+``core_period``, else the environment's ``CORE_PERIOD``, else 1,000 ps, and ``cfg_clk`` takes
+twice that with its falling edge at half. The grade's flow settings set 833, and its sign-off
+configuration sets it under each mode's ``vars``. The sign-off check ``frozen`` starts from the
+derivative's signed-off DEF and keeps ports, pins, pin order and outline, and CI compares the
+placed pins with the derivative's (``make ci-pins``), since the early check does not run
+``frozen``.
+
+Clocks. Before the split, the placer put each clock gate beside its enable logic, often a band
+away from its registers, and the tree below a gate of up to 829 registers was deep: the gate's
+clock pin saw the clock 60 to 159 ps before its registers did, and the enable paths from
+``rst_n`` lost that (worst -35.8 ps after the tree, runs/grade_layout.rst). The tree builder
+itself balances the registers: the gated ones arrive within 1.3 to 2.2 ps of the ungated ones on
+average, with or without the split, so no skew between gated and ungated branches is left at
+the registers. With the split each gate's clock pin comes 62 to 114 ps before its registers',
+the gate and the buffers below it, and the enable checks are timed against it once the tree is
+built. Placement times them with ideal clocks, so its slack at the gates' enables is up to
+131 ps above sign-off's; the placement margin (80 ps) does not cover that, and the item is open
+(signoff/pending). Both trees reach their registers within 0.4 ps of each other by the tree's
+estimate; after routing ``clk`` reads about 25 ps faster than that estimate, and ``cfg_clk`` not.
+
+Vt. The swap takes the logic cells on the setup paths under the stage's margin, the worst
+paths' cells first, to their SLVT twins, and stops at the stage's budget. Registers, clock
+gates and clock buffers keep their Vt. The repair itself never picks SLVT, so the count of
+the swap is the count of the layout, and ``make check-slvt`` holds the placed and finished
+layouts to 25%.
+
 Flow
 ----
 

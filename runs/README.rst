@@ -384,6 +384,138 @@ standard-cell area without taps or macros.
      - 0 / 0 / 0 / 0
      - 9,314 / 10,652 / 9,354 / 10,690
      - release_1.2.rst: SIGNOFF PASS for all four with the release bars, 6, 7, 5 and 6 fault tests, record 16 of 16 each, views built
+   * - grade-synth-833
+     - bd2e24b, variant
+     - 4
+     - floorplan
+     - -
+     - -
+     - -
+     -
+     -
+     - 10,706 (scan-twin size)
+     - grade_synthesis.rst: 56.54% at the floorplan against 53.5%; the grade synthesizes at 1,000 ps (53.13%)
+   * - grade-P2
+     - e39df11, working tree
+     - 4
+     - clock tree
+     - -61.8
+     -
+     -
+     -
+     -
+     -
+     - grade_layout.rst: clock gates' enables from rst_n miss by the gates' early clocks (56 to 164 ps against about 218)
+   * - grade-C2
+     - e39df11, working tree
+     - 4
+     - clock tree
+     - -31.8
+     -
+     -
+     -
+     -
+     -
+     - grade_layout.rst: gates at their registers' centre
+   * - grade-C3
+     - e39df11, working tree
+     - 4
+     - clock tree
+     - -32.0
+     -
+     -
+     -
+     -
+     -
+     - grade_layout.rst: gates split to 64 registers; 107 endpoints fail, 32 of them error_ctu
+   * - grade-L1
+     - 6427849
+     - 4
+     - routed
+     - +12.3
+     - 0
+     - +12.9
+     - 1
+     - 0
+     - 10,612
+     - grade_layout.rst: SLVT budgets by stage, late error_ctu clocks; pins from the bands, not pin-compatible
+   * - grade-L2
+     - cab9142
+     - 4
+     - routed
+     - -5.5
+     - -23.7
+     - +6.2
+     - 23
+     - 0
+     - 10,835
+     - grade_layout.rst, grade_pins.rst: pins from the derivative's DEF; supply pins differ
+   * - grade-L3
+     - bd2e24b
+     - 4
+     - routed
+     - +8.0
+     - 0
+     - +13.3
+     - 1
+     - 0
+     - 10,710
+     - grade_layout.rst: the derivative's band edges; all 330 pins match; check-rc fails on clock R (+5.4%)
+   * - grade-L3 sign-off
+     - bd2e24b
+     - 4
+     - sign-off
+     - +13.1
+     - 0
+     - +13.1
+     -
+     - 0
+     - 10,710
+     - grade_layout.rst: SIGNOFF FAIL on clocks (late error_ctu clocks, port skew 67.2 ps against 41.65), faults (SLVT fault builder) and record (no rows yet)
+   * - grade-B
+     - bd2e24b, variant
+     - 4
+     - routed
+     - -20.0
+     - -350.7
+     - +14.4
+     - 7
+     -
+     - 10,944
+     - grade_layout.rst: L3 without the gate split and late clocks, the skew before
+   * - grade-L4
+     - 92292b7, working tree
+     - 4
+     - routed
+     - +10.3
+     - 0
+     - +13.4
+     - 1
+     -
+     - 10,799
+     - grade_layout.rst: own RC table from three fits; check-rc fails on M6 (-5.7%)
+   * - grade-L5
+     - 5cc6baf
+     - 4
+     - routed, sign-off timing
+     - +2.8
+     - 0
+     - +6.9
+     - 11
+     - 0
+     - 10,819
+     - grade_layout.rst: RC table from four fits, no late clocks; sign-off slack, electrical and clocks pass; placement and tree margins not covered
+   * - grade-L6
+     - 5cc6baf, working tree
+     - 4
+     - routed, sign-off timing
+     - -3.5
+     -
+     - +12.4
+     -
+     -
+     - 11,095
+     - grade_layout.rst: margins of 140 and 85 ps; fails sign-off setup; dropped
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
@@ -421,7 +553,10 @@ Overflow in the derivative's rows and in signoff-5 is the global router's final 
 the stage's log, which detailed routing then clears (for release 1.0's layout this count is
 6, where the earlier rows give 0). WNS and hold of the derivative's layouts L2 to L4 come
 from the flow's own extraction at the final stage. Those marked "sign-off timing" are from a timing-only sign-off
-(``--only slack``, functional mode).
+(``--only slack``, functional mode). The speed grade's rows (``grade-``) are at 833 ps: their
+WNS, TNS and hold are the flow's own after routing, or the sign-off command's where the stage
+says sign-off; the clock-tree rows give the flow's WNS after the tree; P2, C2 and C3 ran on an
+uncommitted working tree whose reports are not kept (runs/grade_layout.rst).
 
 Not every layout appears here: the flow reaches GDS in about 2.5 minutes, and the layouts
 of the grid and RC experiments in closure.rst are summarized there.
