@@ -543,3 +543,97 @@ layout as above:
 .. include:: kernite_rqt_eco1/clock_insertion.inc
 
 .. include:: kernite_rqt_8k_eco1/clock_insertion.inc
+
+Speed grade at 1.2 GHz (release 1.3)
+------------------------------------
+
+``kernite_rqt_8k_1200`` is ``kernite_rqt_8k`` with ECO 1, the function of
+``kernite_rqt_8k_eco1``, closed with ``clk`` at 1.2 GHz (833 ps) and ``cfg_clk`` at 600 MHz
+(1,666 ps, still divided by two from the same source and in step with every second ``clk``
+edge). Everything in the Derivative and ECO 1 sections holds for it except what this section
+gives. Its figures come from the sign-off run signoff-7, a whole ``make signoff`` of commit
+c444bcb (runs/signoff_7.rst), and from the ``make views`` and ``make check-views`` of its
+layout, whose DEF has a SHA-256 beginning 0c8664806173.
+
+Footprint and pins. The outline is the derivative's, 232.416 x 116.370 um, and every pin, the
+M9 supply straps included, has the layer, rectangle, place and order of the derivative's
+signed-off DEF (sign-off ``frozen`` against that DEF; ``make check-pins``), so the pin table of
+the Derivative section holds unchanged and the chip's floorplan takes either block. The
+abstract has the derivative's size and all 330 of its pins (``make CONFIG=kernite_rqt_8k_1200
+check-views``).
+
+Clocks. The chip must deliver ``clk`` at 833 ps and ``cfg_clk`` at 1,666 ps with a 50% duty
+cycle, within 20 ps of each other at the pins, as before. The port budgets are the same figures
+in ps as the derivative's (450 ps into and 500 ps out of the streams, 800 ps on AXI4-Lite,
+450 ps on the resets), so the chip has the same time outside the block and the block 167 ps
+less of each ``clk`` port path and 334 ps less of each ``cfg_clk`` one. The clock insertion
+delays after routing, from the timer on the final layout as above:
+
+.. include:: kernite_rqt_8k_1200/clock_insertion.inc
+
+The ``cfg_clk`` delay chain again has five BUFx4 cells, and the clock tree stage put both
+trees' mean latency at 222.4 and 222.0 ps at SS by its estimate. After routing, ``cfg_clk``
+reaches its registers 21.2 ps after ``clk`` at SS and 7.1 ps after it at FF (table above); the
+clocks check of signoff-7 measured a mean arrival at the port registers of 197.5 ps for
+``clk`` and 204.3 ps for ``cfg_clk`` at SS, with a port skew of 8.9 ps and 1.2 ps. The crossings
+are signed off with both trees propagated, so the chip's task is again only the 20 ps of skew
+at the pins. The block has 2.8 ps of setup slack at SS and 6.9 ps of hold slack at FF, both
+modes, so the chip's clock skew at the pins must stay within the 20 ps that the constraints
+already hold.
+
+The timing models against the block's own timing, as ``make CONFIG=kernite_rqt_8k_1200
+check-views VIEWS_TABLES=doc/kernite_rqt_8k_1200`` writes them:
+
+.. include:: kernite_rqt_8k_1200/model_against_block.inc
+
+Power and drop. On the bench's workload run the grade draws 126.3 mW at TT (signoff-7, power
+check), 1.22 times the derivative's: 73.5 mW in the SRAMs (with 4.8 and 3.6 mW per macro in
+the sign-off configuration, scaled with the clock), 30.9 mW in combinational cells, 15.8 mW in
+flip-flops and 6.1 mW in the clock tree, of which 1.2 mW is leakage. Its static drop, measured
+as for ``kernite_rqt``, leaves the chip this share of the 2%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rail
+     - Drop inside the block
+     - Left for the chip, up to the M9 straps
+   * - VDD
+     - 1.68% (11.7 mV), at ``u_transpose_buffer.u_bank3``
+     - 0.32% (2.3 mV)
+   * - VSS
+     - 1.62% (11.3 mV), at ``u_transpose_buffer.u_bank1``
+     - 0.38% (2.7 mV)
+
+The chip's grid therefore has less than half of the derivative's share: it must bring VDD to
+the block's M9 straps within 2.3 mV of its supply. The power and the drop rest on the
+SRAMs' typical-only views and are estimates.
+
+Scan. The chains are those of ``kernite_rqt_8k_eco1``: chains 0 to 14 hold 654 or 655 ``clk``
+flops and chain 15 the 246 ``cfg_clk`` flops, so a load takes 655 cycles (6.55 us at 100 MHz).
+Shift runs at 10 ns as before, with 5.75 ns of setup slack at SS (signoff-7); the shift
+constraints are unchanged.
+
+Views. ``make CONFIG=kernite_rqt_8k_1200 views`` builds them into
+``build/flow_8k_1200/views/``, with ``kernite_rqt_8k_1200`` in every file name and cell name,
+so the grade sits in one library beside ``kernite_rqt_8k``. Against the derivative's views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - View
+     - Against ``kernite_rqt_8k``
+   * - abstract (``.lef``)
+     - the same size, pins, supply straps and obstructions; only the cell name differs
+   * - layout (``.gds``), netlist (``.v``), DEF, parasitics (``.spef``)
+     - a new layout: synthesized and laid out again, 92 clock gates where the derivative has
+       20, SLVT on 18.9% of the cells
+   * - timing models (``.lib``)
+     - new arcs at 833 and 1,666 ps, from the grade's own layout
+   * - constraints (``_func.sdc``, ``_shift.sdc``)
+     - periods of 833 and 1,666 ps in the functional mode, the same budgets in ps, shift
+       unchanged, and the grade's own reference registers
+   * - technology set-up (``tech/``)
+     - the grade's RC table (``tech/rc.tcl``)

@@ -516,6 +516,28 @@ standard-cell area without taps or macros.
      -
      - 11,095
      - grade_layout.rst: margins of 140 and 85 ps; fails sign-off setup; dropped
+   * - signoff-7a
+     - 4c06ecb
+     - 2 and 4
+     - sign-off, five configurations
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_7.rst: stopped; the sign-off run of kernite_rqt_eco1 ran out of memory beside a CI run
+   * - signoff-7
+     - c444bcb
+     - 2 and 4
+     - sign-off, five configurations
+     - +44.0 / +67.0 / +44.0 / +58.9 / +2.8
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3 / +6.9
+     - 6 / 3 / - / - / 11
+     - 0 / 0 / 0 / 0 / 0
+     - 9,314 / 10,652 / 9,354 / 10,690 / 10,818
+     - signoff_7.rst: SIGNOFF PASS for all five; the grade's rows added to signoff.csv, the others unchanged; every own check passes, the grade's placement and tree margins OPEN as listed
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

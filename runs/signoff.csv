@@ -27,6 +27,20 @@ kernite_rqt_8k,setup_slack_ns,0.066988
 kernite_rqt_8k,synth_cells,62916
 kernite_rqt_8k,timed_endpoints,42088
 kernite_rqt_8k,wire_length_um,410733
+kernite_rqt_8k_1200,bench_ctu_cycles,3100
+kernite_rqt_8k_1200,bench_tu4_latency_cycles,23
+kernite_rqt_8k_1200,cell_area_um2,10818.5
+kernite_rqt_8k_1200,core_area_um2,25558.2
+kernite_rqt_8k_1200,die_area_um2,27046.2
+kernite_rqt_8k_1200,excepted_endpoints,0
+kernite_rqt_8k_1200,exceptions,2
+kernite_rqt_8k_1200,hold_slack_ns,0.006903
+kernite_rqt_8k_1200,period_ns,0.833
+kernite_rqt_8k_1200,power_mw,126.35
+kernite_rqt_8k_1200,setup_slack_ns,0.002762
+kernite_rqt_8k_1200,synth_cells,64017
+kernite_rqt_8k_1200,timed_endpoints,42488
+kernite_rqt_8k_1200,wire_length_um,413903
 kernite_rqt_8k_eco1,bench_ctu_cycles,3100
 kernite_rqt_8k_eco1,bench_tu4_latency_cycles,23
 kernite_rqt_8k_eco1,cell_area_um2,10689.7

@@ -8,9 +8,71 @@ its west and east edges and an AXI4-Lite slave at 500 MHz. It comes in two confi
 of one RTL: `kernite_rqt`, release 1.0, at two samples per cycle, and `kernite_rqt_8k`, the
 derivative at four samples per cycle for 8K at 30 frames/s. Release 1.2 adds a register,
 ERROR_CTU, to both as a functional ECO on their signed-off layouts (`kernite_rqt_eco1` and
-`kernite_rqt_8k_eco1`).
+`kernite_rqt_8k_eco1`). Release 1.3 adds a speed grade, `kernite_rqt_8k_1200`: the derivative
+with ECO 1 laid out again from synthesis and closed with the core clock at 1.2 GHz, in the
+derivative's outline and on its pins.
 
 ![Final layout of kernite_rqt](runs/kernite_rqt.png)
+
+## Release 1.3
+
+Release 1.3 is release 1.2 and the speed grade `kernite_rqt_8k_1200`. The grade synthesizes the
+patched sources that `kernite_rqt_8k_eco1` builds, at four samples per cycle, so its function,
+bench, coverage and mutants are those of `kernite_rqt_8k_eco1`, which CI runs once for both. No
+RTL, patch or released layout changes: the four released configurations rebuild to the DEFs of
+release 1.2 (SHA-256 beginning ef383c3f19c1, 019b02468efe, 685b7fedfdb7 and 9b5647e1263a).
+The grade has its own build folder (build/flow_8k_1200), design description, settings
+(flow/config/kernite_rqt_8k_1200.mk and .tcl), RC table, views named `kernite_rqt_8k_1200`,
+record rows and sign-off configuration, which includes its locked limits and a frozen table
+whose start is the derivative's signed-off DEF (ports, pins, pin order and outline kept).
+
+All five configurations are signed off by one `make signoff RECORD=1` of commit c444bcb from a
+clean checkout with an empty build folder (run signoff-7, runs/signoff_7.rst, 124 minutes): the
+sign-off command ends in SIGNOFF PASS for each, the four released DEFs are those above, their
+record rows are unchanged, and the grade's rows were added to runs/signoff.csv. Every own check
+passes on all five layouts, but for the grade's placement and clock-tree margins, which
+`make check-slack` prints OPEN as signoff/pending lists them. The grade's figures below come from
+that run; its DEF has a SHA-256 beginning 0c8664806173.
+
+![Final layout of kernite_rqt_8k_1200](runs/kernite_rqt_8k_1200.png)
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock | 1.2 GHz (833 ps), `cfg_clk` 1,666 ps with an even duty cycle | setup slack +2.8 ps at SS, hold slack +6.9 ps at FF, both modes | sign-off `slack`, `sdc` |
+| Shift mode | both clocks at 10 ns | setup slack 5.75 ns at SS | sign-off `slack` |
+| 64x64 4:4:4 CTU of 32x32 TUs | 3,200 cycles | 3,100 cycles (2.58 us at 1.2 GHz) | bench `workload` |
+| 4x4 TU latency | 25 cycles | 23 cycles | bench `latency` |
+| Pin compatibility with `kernite_rqt_8k` | ports, pins, pin order and outline of its signed-off DEF | all kept; 330 of 330 pins equal and FIXED | sign-off `frozen`, `make check-pins` |
+| Abstract | the derivative's size and pins, its own name | 232.416 x 116.370 um, 330 pins equal | `make check-views` |
+| Die area | at most 27,047 um2 | 27,046 um2 | sign-off `goals`, `make check-floorplan` |
+| Starting utilization | 53% (at most 53.5% at the floorplan) | 53.29% at the floorplan, 57.3% after routing | `make check-floorplan`, flow report |
+| SLVT share | at most 25% (the flow's own budget 22%) | 16.00% placed, 18.92% finished | `make check-slvt` |
+| Static IR drop, macros at 4.8 and 3.6 mW | at most 2% per rail | VDD 1.68%, VSS 1.62% (estimates: typical-only SRAM views) | sign-off `ir` |
+| Supply and signal layers | M8 and M9; M1 to M7 | as the derivative | `make check-floorplan`, sign-off `routing` |
+| Layer R and C before routing, M2 to M7 | within 5% of extraction | within 1.2% (M5), clock wires 1.7%, with its own table | `make check-rc` |
+| Global-route slack, 500 worst endpoints | within 25 ps of sign-off | largest -18.2 ps, mean -3.3 ps | `make check-slack` |
+| Stage margins | cover each stage's optimism | placement 80 ps against 130.9 (open), clock tree 30 against 76.0 (open), global route 30 against 8.3; hold 15 against 13.0 and 9.4 | `make check-slack` |
+| Placed cells | about 50,000 | 72,856 (64,017 synthesized) | sign-off `placement`, `size` |
+| Equivalence with the patched RTL at four samples per cycle | proved | proved, the placed netlist in CI and the finished one at sign-off | `make equivalence`, `make check-equivalence`, sign-off `equiv` |
+| Power on the workload | | 126.3 mW at TT (estimate), 1.22 times the derivative's | sign-off `power` |
+| Cell name in every hand-off view | `kernite_rqt_8k_1200` | in the LEF, Liberty, netlist, GDS, DEF and SPEF | `make check-views` |
+| Coverage and mutants | those of `kernite_rqt_8k_eco1` | 100% lines, 99.6% branches; 30 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
+
+How it was reached: runs/grade_synthesis.rst (the synthesis at 833 ps fills 56.54% of the core,
+so the grade keeps the structure of a synthesis at 1,000 ps), runs/grade_pins.rst (every pin
+from the derivative's signed-off DEF), and runs/grade_layout.rst (clock gates split to 64
+registers beside them, SLVT only by a counted swap, the grade's own RC table, and the layouts
+that failed on the way). The grade's specification is in doc/plan.rst (Speed grade at 1.2 GHz),
+and what the chip gets with it in doc/integration.rst (Speed grade at 1.2 GHz).
+
+Open on the grade, listed in signoff/pending:
+
+- The placement and clock-tree margins do not cover their stages' optimism: `make check-slack`
+  prints them OPEN (80 ps against 130.9 ps and 30 ps against 76.0 ps on the closing layout).
+  The placement's is at the clock gates' enables, timed with ideal clocks at placement while
+  each gate's clock pin comes 62 to 114 ps before its registers after the tree. Margins of 140
+  and 85 ps lost sign-off setup and were dropped (runs/grade_layout.rst, L6). Two attempts, not
+  three, were made.
 
 ## Release 1.2
 
@@ -156,6 +218,13 @@ by the project's own proof against the RTL, and each ECO layout meets setup and 
 modes at every corner with no cell of its base moved. The ECO's placement, repair and routing
 are in runs/eco1_layout.rst, and what changes for the chip is in doc/integration.rst (ECO 1).
 
+Closed for the speed grade `kernite_rqt_8k_1200`, in run signoff-7: SIGNOFF PASS at 833 ps
+with the derivative's footprint and pins, its finished netlist proved equal to the patched RTL
+at four samples per cycle, and every own check passing except the placement and clock-tree
+margins of `make check-slack`, which it prints OPEN as listed in signoff/pending (Release 1.3).
+Its bench, coverage and mutants are those of `kernite_rqt_8k_eco1`, since it synthesizes the same
+patched RTL at the same sample count, so CI runs them once, in the `kernite_rqt_8k_eco1` part.
+
 Limits of what was checked:
 
 - DRC runs on a sample of the die's windows, as the sign-off command draws them (56 of
@@ -178,6 +247,15 @@ Limits of what was checked:
 - Timing, power and drop that involve the SRAMs rest on their typical-only views.
 - The port-register arrival window is judged by the sign-off command's clocks check, so
   the project has no script of its own for it.
+- The speed grade's timing is thin: setup +2.8 ps at SS (the `error_ctu` capture cone from
+  `cfg_rst_n`, every cell on it SLVT already) and hold +6.9 ps at FF (`coef_kind[2]` into
+  `u_input_stage`). The flow's own extraction reads the same layout 2.5 ps short of setup.
+- The speed grade's placement and clock-tree margins do not cover their stages (open, above),
+  so its placement and tree-stage slack overstate sign-off's by up to 130.9 and 76.0 ps at the
+  500 worst endpoints; global routing is within 18.2 ps.
+- The speed grade's clock-gate copies are folded back into their gates before the project's
+  proof (scripts/merge_gate_copies.py), after an SMT proof that each copy's inputs compute the
+  original's; the proof of the netlist with copies in place did not end.
 - The derivative's RC table is within 4.4% on its closing layout's M6, near the 5% limit,
   and one of the six layouts routed with it missed by 0.3% (runs/rc_fit_8k.rst). Its
   global-route estimate is scaled by a factor measured on one layout (0.918), and its
@@ -189,20 +267,23 @@ Limits of what was checked:
 | Command | What it does |
 |---|---|
 | `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then six parts side by side: for each of the four configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, and for both bases the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (7.4 minutes on a clean clone with an empty HOME, at commit f1ec98f, before `make bench-wrap` joined it) |
-| `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/; `CONFIG=kernite_rqt_eco1` or `kernite_rqt_8k_eco1`: the base's layout, then the ECO on it, in build/flow_eco1/ or build/flow_8k_eco1/) |
+| `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/; `CONFIG=kernite_rqt_eco1` or `kernite_rqt_8k_eco1`: the base's layout, then the ECO on it, in build/flow_eco1/ or build/flow_8k_eco1/; `CONFIG=kernite_rqt_8k_1200`: the speed grade from the patched sources, in build/flow_8k_1200/) |
 | `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
-| `make signoff` | for all four configurations: rebuilds the bases to GDS, then signs off all four side by side, each after building its layout and views, with the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
+| `make signoff` | for all five configurations: builds the bases and the speed grade to GDS, then signs off all five, at most three at a time (`SIGNOFF_JOBS`), each after building its layout and views, with the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the twelve bench runs in each of the two simulators (`DESIGN=designs/kernite_rqt_8k.json` for the derivative, `designs/kernite_rqt_eco1.json` or `designs/kernite_rqt_8k_eco1.json` for ECO 1 after `make CONFIG=kernite_rqt_eco1 eco-source`) |
 | `make CONFIG=kernite_rqt_eco1 check-eco-cases` | writes the ECO 1 cases again from the patched model and fails on any difference from tests/cases |
 | `tests/faults/error_ctu.sh designs/kernite_rqt_eco1.json` | runs the patched bench on five faults of ERROR_CTU's capture rule and fails unless each fails the named run |
 | `make bench-wrap` | the CTU_COUNT wrap run `ctu_wrap` at two and four samples per cycle in both simulators, on its own patch of the ECO 1 bench and model in build/eco1/wrap (about 40 s) |
 | `tests/faults/ctu_wrap.sh designs/kernite_rqt_eco1.json` | runs `ctu_wrap` on two faults of ERROR_CTU's bit 31 and fails unless each fails it |
-| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default); an ECO configuration runs `check-equivalence` in place of `check-slack` |
+| `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | the project's own checks, of the configuration that `CONFIG` names (release 1.0 by default); an ECO configuration runs `check-equivalence` in place of `check-slack`, and the speed grade runs both and `check-pins` |
+| `make CONFIG=kernite_rqt_8k_1200 check-pins`, `make ci-pins` | the grade's placed pins against the derivative's signed-off DEF (or, in CI, its placed DEF), each pin's layer, rectangle, place, order and FIXED status, with the pin check's fault cases |
+| `make CONFIG=kernite_rqt_8k_1200 clock-skew SKEW_STAGE=cts` | insertion delay of each tree and gate branch, and launch against capture on the 100 worst setup paths (build/flow_8k_1200/reports/clock_skew_cts.txt) |
 | `make rc-study RC_LAYOUTS="a.odb b.odb"` | RC fits of several routed layouts, apart and together |
 
 The project needs the sign-off command `signoff` (its verdict SIGNOFF PASS is the only
 sign-off), the synthesis, layout, simulation and equivalence tools listed with their
-versions in tools/README.rst, OpenROAD, Yosys, Verilator, KLayout, Python 3 with NumPy,
+versions in tools/README.rst, OpenROAD, Yosys, Verilator, KLayout, the SMT solver z3 (the
+speed grade's gate-copy proof), Python 3 with NumPy,
 and the ASAP7 platform of OpenROAD-flow-scripts (`FLOW_HOME`). Make `build/` a link to a
 folder with room for the layouts; every result is rebuilt from the committed files.
 
