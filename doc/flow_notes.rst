@@ -322,17 +322,24 @@ Changed, each with its cause:
   (runs/grade_synthesis.rst).
 
 Not covered on the grade: the placement and clock-tree margins. On L5 the placement's
-optimism is 130.9 ps against 80 ps, at the clock gates' enables, which placement times with
-ideal clocks while after the tree each gate's clock pin comes 62 to 114 ps before its
-registers'. The clock tree's is 76.0 ps against 30 ps, at ``read_error_ctu`` from ``rst_n``:
-after routing the ``clk`` tree reads about 25 ps faster than the tree's estimate while
-``cfg_clk`` does not, and the hold repair of the ``clk`` to ``cfg_clk`` crossing slows these
-paths after the tree. Margins of 140 and 85 ps (L6) made the repair size 2,607 more cells and
-lost sign-off setup by 3.5 ps, so they were dropped; the two items are open in signoff/pending.
-A next block with clock gates ahead of deep branches should give placement the gates' clock
-latency (a predicted insertion delay on the gates' clock pins) rather than a larger margin, and
-check the tree's estimate of its deep branches against an extraction before sizing the
-``cfg_clk`` chain by it.
+optimism is 130.9 ps against 80 ps and the clock tree's 76.0 ps against 30 ps. Two causes were
+traced on L5's paths (runs/grade_layout.rst, Later attempts at the placement and tree margins):
+
+- Placement times the clock gates' enables with ideal clocks, while after the tree each gate's
+  clock pin comes 62 to 114 ps before its registers'. Timing the gates' clock pins 80 ps ahead
+  at placement (``flow(gate_clock_lead)``, L7 and L8) took every gate enable under the margin.
+- The port paths into the other clock's registers (``rst_n`` into ``u_config_regs.read_*``,
+  ``cfg_rst_n`` into ``u_tree_walker``) need hold buffers, from the crossings' 28 ps of hold
+  uncertainty, the ports' hold budgets of 0 and the tree's skew, and the hold repair puts them
+  on the D input or the port's trunk, which the setup path shares. The tree stage adds some and
+  global routing more (up to 183 ps on one path), so placement and the tree overstate these
+  paths. Repairing hold ahead of setup (L7) or at placement under ideal clocks (L8) did not
+  remove this: each ended global routing 8 to 12 ps further from closure than L5.
+
+Margins of 140 and 85 ps (L6) made the repair size 2,607 more cells and lost sign-off setup by
+3.5 ps. With L6 to L8 missed, the two items are open in signoff/pending. A next block with such
+crossings should give placement the skew that its port and crossing paths will see, and put
+hold delay on the branch that only the hold path uses, before it relies on a margin.
 
 Other findings
 --------------

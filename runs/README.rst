@@ -516,6 +516,28 @@ standard-cell area without taps or macros.
      -
      - 11,095
      - grade_layout.rst: margins of 140 and 85 ps; fails sign-off setup; dropped
+   * - grade-L7
+     - 1f1bbfb, runs/patches/grade_L7.patch
+     - 4
+     - global route
+     - -9.5
+     - -129.0
+     - +15.0
+     - 10
+     -
+     - 10,823
+     - grade_layout.rst: gate clocks 80 ps ahead at placement, hold before setup at the tree and global routing; no gate enable over the placement margin, the port paths still are; not routed
+   * - grade-L8
+     - 1f1bbfb, runs/patches/grade_L8.patch
+     - 4
+     - global route
+     - -13.0
+     - -255.4
+     - +15.0
+     - 1
+     -
+     - 10,714
+     - grade_layout.rst: gate clocks 80 ps ahead and hold repair at placement; the tree still adds 1,806 hold buffers, placement optimism 158.6 ps; not routed
    * - signoff-7a
      - 4c06ecb
      - 2 and 4

@@ -117,6 +117,27 @@ session, each to the same figures).
      - 17.1% at global routing
      - fails sign-off setup at ``error_ctu`` from ``cfg_rst_n``; 2,607 more cells than L5;
        dropped
+   * - L7
+     - 1f1bbfb with runs/patches/grade_L7.patch
+     - L5 with each clock gate's clock pin timed 80 ps ahead at placement
+       (``flow(gate_clock_lead)``), and hold repaired ahead of setup at the tree and global
+       routing (``flow(hold_first)``)
+     - -12.7 / -311.1
+     - -9.5 / -129.0
+     - -
+     - 17.4% at global routing
+     - not routed: global routing 8.4 ps worse than L5; placement and tree margins still
+       missed (below)
+   * - L8
+     - 1f1bbfb with runs/patches/grade_L8.patch
+     - L5 with the same gate lead, and hold repaired at placement under ideal clocks ahead of
+       its setup repair (``flow(place_hold)``)
+     - -19.0 / -529.0
+     - -13.0 / -255.4
+     - -
+     - 18.4% at global routing
+     - not routed: global routing 11.9 ps worse than L5; placement and tree margins still
+       missed (below)
 
 What each change fixed
 ----------------------
@@ -454,5 +475,82 @@ L6 took the margins that L5 asked for (140 and 85 ps). Placement then missed by 
 its SLVT swap, the tree stage ended at -16.5 ps with 692.7 ps of TNS and hold at 11.2 ps, the
 repair sized 2,607 more cells, and sign-off setup fell to -3.5 ps at ``error_ctu`` from
 ``cfg_rst_n``. It was dropped, and the placement and tree margins stay open
-(signoff/pending). The ways that are left are to give placement the gates' clock latency and to
-correct the tree's estimate of its deep ``clk`` branches (doc/flow_notes.rst, The speed grade).
+(signoff/pending). The two ways then left, to give placement the gates' clock latency and to
+look again at the tree's estimate, were taken up in L7 and L8 (below); tracing L5's paths there
+showed that the tree's optimism comes from global routing's hold buffers, not from the tree's
+estimate of its deep ``clk`` branches.
+
+Later attempts at the placement and tree margins (L7, L8)
+---------------------------------------------------------
+
+L7 and L8 were each run from L5's synthesis and floorplan (``make CONFIG=kernite_rqt_8k_1200
+grt`` with the patch applied to commit 1f1bbfb) and judged at global routing; neither was
+routed, because each ended global routing further from closure than L5. Their optimism is
+read against global routing, not sign-off: ``flow/stage_slack.tcl`` wrote each stage's endpoint
+slack, and ``scripts/stage_optimism.py`` compares the placement and tree stages with the 500
+worst endpoints of global routing. On L5 that reading gives 132.7 ps at placement and 79.0 ps
+at the tree, against 130.9 and 76.0 ps by ``make check-slack`` against sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Figure
+     - L5
+     - L7
+     - L8
+   * - placement optimism, largest (ps)
+     - 132.7, ``u_tree_walker.depth_inter[0]`` from ``cfg_rst_n``
+     - 137.1, ``u_config_regs.read_error_ctu[7]`` from ``rst_n``
+     - 158.6, ``u_config_regs.read_ctu_count[31]`` from ``rst_n``
+   * - endpoints over the 80 ps placement margin
+     - 75: ``u_config_regs`` 45, clock-gate enables 18, ``u_tree_walker`` 8,
+       ``u_output_stage`` 4
+     - 54: ``u_config_regs`` 51, one each in three other units, no clock-gate enable
+     - 56: ``u_config_regs`` 43, ``u_tree_walker`` 8, ``u_output_stage`` 5
+   * - clock-gate enables among the 500: placement optimism (ps)
+     - 23, 63.5 to 129.8
+     - 63, 15.5 to 63.9
+     - 34, 2.4 to 41.6
+   * - tree optimism, largest (ps)
+     - 79.0, ``u_config_regs.read_error_ctu[3]``
+     - 91.9, ``u_config_regs.read_error_ctu[13]``
+     - 59.0, ``u_tree_walker.bit_depth_chroma[3]``
+   * - endpoints over the 30 ps tree margin
+     - 60
+     - 85
+     - 30
+   * - hold buffers of the main hold repair, tree / global routing
+     - 1,865 / 676
+     - 1,792 / 500 and 30
+     - 1,806 / 606 (and 143 at placement)
+
+The gate lead does what it was for: with the gates' clock pins timed 80 ps ahead, no clock-gate
+enable is left over the placement margin (largest 63.9 ps in L7, 41.6 ps in L8, against 129.8 ps
+in L5). The rest of the placement optimism is at the port paths into ``cfg_clk`` registers
+(``rst_n`` to ``u_config_regs.read_*``) and from ``cfg_rst_n`` into ``clk`` registers
+(``u_tree_walker``), and it is hold buffers. On L5, ``rst_n`` to
+``u_config_regs.read_error_ctu[15]`` has 142.3 ps at placement, 90.4 ps after the tree, where
+one hold buffer (34.2 ps at SS) already sits between its last gate and D and the port budget's
+reference register is clocked 30.6 ps after the capture register, and 11.5 ps after global
+routing, whose hold repair added a buffer on the ``rst_n`` trunk (50.7 ps), a second one before
+D (30.2 ps) and sized the first up (45.4 ps): hold from ``error_ctu`` (``clk``) into
+``read_error_ctu`` (``cfg_clk``, 28 ps of crossing hold uncertainty) and from ``rst_n`` itself,
+whose hold budget is 0. On L8, ``read_ctu_count[31]`` from ``rst_n`` carries five hold buffers
+after global routing (183 ps at SS), against none at placement. ``cfg_rst_n`` to
+``u_tree_walker.depth_inter[0]`` on L5: 140.7 ps at placement, 50.8 ps after the tree with two
+hold buffers (73 ps), 7.9 ps after global routing with two more.
+
+Hold ahead of setup (L7) gave the tree's and global routing's setup repair the hold buffers to
+see, but the few-cell repair and the SLVT budget could not win the time back on these paths:
+the tree ended at -12.7 ps with 311.1 ps of TNS and global routing at -9.5 ps (L5: -1.1 ps),
+while global routing's hold repair still added 530 buffers, so the tree's optimism grew to
+91.9 ps. Hold at placement under ideal clocks (L8) put 143 buffers in at placement, but the
+tree's skew, which decides most of the hold that these paths need, is not there yet: the tree
+stage still added 1,806, placement's optimism on ``u_config_regs`` rose to 158.6 ps, and global
+routing ended at -13.0 ps. Neither way was kept. What is left is to time placement with the
+skew that the port and crossing paths will see (the port budgets' reference against each
+capture register), and to put hold delay on the branch that only the hold path uses (in
+``read_error_ctu``, the ``error_ctu`` input of the gate before D) rather than on the D input
+that the ``rst_n`` setup path shares; both need a new layout and a new record run.
+

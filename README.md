@@ -71,10 +71,14 @@ Open on the grade, listed in signoff/pending:
 
 - The placement and clock-tree margins do not cover their stages' optimism: `make check-slack`
   prints them OPEN (80 ps against 130.9 ps and 30 ps against 76.0 ps on the closing layout).
-  The placement's is at the clock gates' enables, timed with ideal clocks at placement while
-  each gate's clock pin comes 62 to 114 ps before its registers after the tree. Margins of 140
-  and 85 ps lost sign-off setup and were dropped (runs/grade_layout.rst, L6). Two attempts, not
-  three, were made.
+  The causes are the clock gates' enables, timed with ideal clocks at placement while each
+  gate's clock pin comes 62 to 114 ps before its registers after the tree, and the hold
+  buffers that the tree and global routing put on the port paths into the other clock's
+  registers, on inputs that the setup paths share. Three attempts missed, each judged on its
+  own layout (runs/grade_layout.rst): margins of 140 and 85 ps (L6) lost sign-off setup; the
+  gates' clocks timed 80 ps ahead at placement with hold repaired before setup (L7), or with
+  hold repaired at placement (L8), took every gate enable under the margin but left the port
+  paths over it and ended global routing 8 to 12 ps worse than L5, so neither was routed.
 
 ## Release 1.2
 
