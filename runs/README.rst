@@ -516,28 +516,6 @@ standard-cell area without taps or macros.
      -
      - 11,095
      - grade_layout.rst: margins of 140 and 85 ps; fails sign-off setup; dropped
-   * - grade-L7
-     - 1f1bbfb, runs/patches/grade_L7.patch
-     - 4
-     - global route
-     - -9.5
-     - -129.0
-     - +15.0
-     - 10
-     -
-     - 10,823
-     - grade_layout.rst: gate clocks 80 ps ahead at placement, hold before setup at the tree and global routing; no gate enable over the placement margin, the port paths still are; not routed
-   * - grade-L8
-     - 1f1bbfb, runs/patches/grade_L8.patch
-     - 4
-     - global route
-     - -13.0
-     - -255.4
-     - +15.0
-     - 1
-     -
-     - 10,714
-     - grade_layout.rst: gate clocks 80 ps ahead and hold repair at placement; the tree still adds 1,806 hold buffers, placement optimism 158.6 ps; not routed
    * - signoff-7a
      - 4c06ecb
      - 2 and 4
@@ -560,6 +538,39 @@ standard-cell area without taps or macros.
      - 0 / 0 / 0 / 0 / 0
      - 9,314 / 10,652 / 9,354 / 10,690 / 10,818
      - signoff_7.rst: SIGNOFF PASS for all five; the grade's rows added to signoff.csv, the others unchanged; every own check passes, the grade's placement and tree margins OPEN as listed
+   * - release-1.3
+     - 1f1bbfb
+     - 2 and 4
+     - release sign-off, five configurations
+     - +44.0 / +67.0 / +44.0 / +58.9 / +2.8
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3 / +6.9
+     - 6 / 3 / - / - / 11
+     - 0 / 0 / 0 / 0 / 0
+     - 9,314 / 10,652 / 9,354 / 10,690 / 10,818
+     - release_1.3.rst: SIGNOFF PASS for all five with the release bars, 6, 7, 5, 6 and 8 fault tests, record 16 of 16 each, lock passes, views built; the same five DEFs as signoff-7
+   * - grade-L7
+     - 1f1bbfb, runs/patches/grade_L7.patch
+     - 4
+     - global route
+     - -9.5
+     - -129.0
+     - +15.0
+     - 10
+     -
+     - 10,823
+     - grade_layout.rst: gate clocks 80 ps ahead at placement, hold before setup at the tree and global routing; no gate enable over the placement margin, the port paths still are; not routed
+   * - grade-L8
+     - 1f1bbfb, runs/patches/grade_L8.patch
+     - 4
+     - global route
+     - -13.0
+     - -255.4
+     - +15.0
+     - 1
+     -
+     - 10,714
+     - grade_layout.rst: gate clocks 80 ps ahead and hold repair at placement; the tree still adds 1,806 hold buffers, placement optimism 158.6 ps; not routed
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

@@ -32,9 +32,11 @@ sign-off command ends in SIGNOFF PASS for each, the four released DEFs are those
 record rows are unchanged, and the grade's rows were added to runs/signoff.csv. Every own check
 passes on all five layouts, but for the grade's placement and clock-tree margins, which
 `make check-slack` prints OPEN as signoff/pending lists them. The grade's figures below come from
-that run; its DEF has a SHA-256 beginning 0c8664806173. The release run of commit 73e729b, which holds signoff-7's
-record rows (`make signoff RELEASE=1`, from a clean checkout, with the release bars and the fault
-tests of all five configurations), is not recorded yet.
+that run; its DEF has a SHA-256 beginning 0c8664806173. The release run of commit 1f1bbfb, which
+holds signoff-7's record rows (`make signoff RELEASE=1` from a clean checkout, run release-1.3,
+runs/release_1.3.rst, 104 minutes), also ends in SIGNOFF PASS for all five, with the release bars,
+every fault test caught (6, 7, 5, 6 and 8), the lock and record checks passing, the same five DEFs
+and every configuration's hand-off views built.
 
 ![Final layout of kernite_rqt_8k_1200](runs/kernite_rqt_8k_1200.png)
 
