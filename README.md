@@ -274,7 +274,7 @@ Limits of what was checked:
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then six parts side by side: for each of the four configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, and for both bases the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (7.4 minutes on a clean clone with an empty HOME, at commit f1ec98f, before `make bench-wrap` joined it) |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then seven parts side by side: for each of the four released configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, for both bases and the speed grade the flow through placement, reset and placed-design checks, equivalence (for the grade with its gate copies folded back), early sign-off, floorplan and SLVT checks (the grade's also its lock and design), and last the grade's pins against the derivative's with the pin check's fault cases (9.1 minutes, 543 s, on a clean clone of commit 7537de3 with an empty HOME, nothing else running) |
 | `make final` | synthesis to GDS in build/flow/final/ (`CONFIG=kernite_rqt_8k`: the derivative, in build/flow_8k/; `CONFIG=kernite_rqt_eco1` or `kernite_rqt_8k_eco1`: the base's layout, then the ECO on it, in build/flow_eco1/ or build/flow_8k_eco1/; `CONFIG=kernite_rqt_8k_1200`: the speed grade from the patched sources, in build/flow_8k_1200/) |
 | `make views` | hand-off views in build/flow/views/ (or build/flow_8k/views/), each named after its configuration's cell: GDS, LEF, DEF, Liberty and SPEF at SS, TT and FF, netlist, the constraints of each mode, the technology set-up |
 | `make signoff` | for all five configurations: builds the bases and the speed grade to GDS, then signs off all five, at most three at a time (`SIGNOFF_JOBS`), each after building its layout and views, with the sign-off command whole and then the own checks (`RECORD=1` renews runs/signoff.csv, `RELEASE=1` adds the release bars); `make CONFIG=... signoff-config` does one |
