@@ -10,7 +10,7 @@ include tools/tools.mk
 # or the speed grade at 1.2 GHz (kernite_rqt_8k_1200), laid out from the patched sources
 BASE_CONFIGS := kernite_rqt kernite_rqt_8k
 ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1
-GRADE_CONFIGS := kernite_rqt_8k_1200
+GRADE_CONFIGS := kernite_rqt_8k_1200 kernite_rqt_8k_spares
 CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS) $(GRADE_CONFIGS)
 CONFIG ?= kernite_rqt
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
@@ -149,7 +149,7 @@ $(BUILD_DIR)/powergrid.hash: FORCE | $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/scan_swap.hash: FORCE | $(BUILD_DIR)/powergrid.odb
 	$(call hash_inputs,flow/scan_swap.tcl $(FLOW_COMMON) $(BUILD_DIR)/powergrid.hash)
 $(BUILD_DIR)/place.hash: FORCE | $(BUILD_DIR)/scan_swap.odb
-	$(call hash_inputs,flow/place.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/scan_swap.hash)
+	$(call hash_inputs,flow/place.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/scan_swap.hash)
 $(BUILD_DIR)/placed.hash: FORCE | $(BUILD_DIR)/place.odb
 	$(call hash_inputs,flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/place.hash)
 

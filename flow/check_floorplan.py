@@ -7,6 +7,7 @@ import re
 import sys
 
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "rd_out", "rdata_out"}
+SPARE_NAME = re.compile(r"spare_\d+_")
 
 
 def read_settings(paths):
@@ -227,12 +228,24 @@ def main():
             macro_area += area
         else:
             cell_area += area
+    # spare cells are placed after global placement, so they are read from the placed design and
+    # count as if they had been there from the floorplan
+    spare_area = 0.0
+    spare_count = 0
+    for name, (master, _) in placed["components"].items():
+        if not SPARE_NAME.match(name) or name in swapped["components"]:
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        spare_area += sizes[master][0] * sizes[master][1]
+        spare_count += 1
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = (cell_area + macro_area) / core_area
+    utilization = (cell_area + spare_area + macro_area) / core_area
     wanted = float(settings["utilization"])
     checks.report(not unknown and utilization <= wanted + 0.005, "utilization at floorplan",
-                  f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
-                  f"core {core_area:.0f} um2) against at most {100 * wanted:.0f}% plus 0.5"
+                  f"{100 * utilization:.2f}% ({cell_area:.0f} um2 cells, {spare_area:.1f} um2 of {spare_count} spare cells, "
+                  f"{macro_area:.0f} um2 macros, core {core_area:.0f} um2) against at most {100 * wanted:.0f}% plus 0.5"
                   + (f"; no size for {sorted(unknown)[:3]}" if unknown else ""))
 
     # pin sides

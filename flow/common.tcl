@@ -189,6 +189,29 @@ proc master_area {master} {
     expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
+# Spare cells are dont_touch, which also bars connecting their pins, so the scan stitch and the
+# tree lift it on the spare flip-flops while they connect them.
+proc hold_spare_flops {held} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} { $inst setDoNotTouch $held }
+    }
+}
+
+# cell area as the floorplan check counts it: flops at their scan twins' size, no macros or taps
+proc scan_cell_area {} {
+    global tech
+    set db [ord::get_db]
+    set twins [dict create {*}$tech(scan_twins)]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $tech(tap_cell)} continue
+        if {[dict exists $twins [$master getName]]} { set master [$db findMaster [dict get $twins [$master getName]]] }
+        set area [expr {$area + [master_area $master]}]
+    }
+    return $area
+}
+
 proc band_of {name} {
     global flow
     foreach band $flow(bands) {

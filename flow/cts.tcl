@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $held] macro clock pins held back"
 
 # register trees
+hold_spare_flops 0
 build_clock_trees $tech(cts_root_buffer) $flow(cts_buffer) $flow(cts_max_skew)
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the input of the nearest
@@ -92,6 +93,7 @@ foreach net [$block getNets] {
     puts "cts: buffer on [$net getName], $sinks registers behind [expr {$driver eq "" ? "a port" : $driver}]"
     incr index
 }
+hold_spare_flops 1
 detailed_placement
 
 # port budgets follow the tree

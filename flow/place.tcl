@@ -6,6 +6,9 @@ set_layers
 # the scan enable tree is built after placement, so placement and repair leave its net alone
 set_dont_touch [get_nets scan_en]
 
+# the cells as the floorplan check counts them, before placement adds any, for the spares' area
+set floorplan_cell_area [scan_cell_area]
+
 # global placement
 remove_buffers
 global_placement -timing_driven -routability_driven -density $flow(place_density)
@@ -73,6 +76,11 @@ if {$flow(gate_registers) > 0} {
         }
         puts [format "place: %s split into %d gates for its %d registers" [$gate getName] [llength $groups] [llength $sinks]]
     }
+}
+
+# spare clusters, where the configuration asks for them
+if {[info exists flow(spare_mix)]} {
+    source [file join [file dirname [info script]] spares.tcl]
 }
 
 # repair on the placement

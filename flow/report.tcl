@@ -51,6 +51,7 @@ set worst [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -scenes slow] {
     set pin [get_full_name [$path pin]]
     set unit [expr {[string first / $pin] < 0 ? "output ports" : [lindex [split $pin ./] 0]}]
+    if {[string match spare_* $unit]} { set unit "spare cells" }
     if {[dict exists $worst $unit]} continue
     dict set worst $unit [list [sta::time_sta_ui [$path slack]] $pin]
 }

@@ -59,6 +59,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set chains($flow(config_chain)) [chain_order $flops(config)]
 
 # scan_in to the first SI, each QN to the next SI, the last QN to scan_out
+hold_spare_flops 0
 set order [open $build/scan_chains.txt w]
 puts $order "# chain clock scan_in scan_out length, then one flop a line in shift order from scan_in"
 puts $order "# every flop is inverting, QN holds the complement of what SI took"
@@ -146,6 +147,8 @@ while {1} {
     puts "scan_stitch: scan_en level $level, $index buffers"
     incr level
 }
+
+hold_spare_flops 1
 
 # repairs leave the tree as built
 foreach {buffer net} $tree {

@@ -571,6 +571,17 @@ standard-cell area without taps or macros.
      -
      - 10,714
      - grade_layout.rst: gate clocks 80 ps ahead and hold repair at placement; the tree still adds 1,806 hold buffers, placement optimism 158.6 ps; not routed
+   * - spares-1
+     - this commit
+     - 4
+     - final, flow's timing
+     - +57.2
+     - 0
+     - +12.0
+     - 3
+     - 0
+     - 10,845
+     - spares_layout.rst: the production base with 62 spare clusters (67.8 um2, floorplan at 53.40%), spares on ungated leaves and on the chains by clock
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 
