@@ -28,6 +28,26 @@ gate_libs=$(python3 -c "import json; t = json.load(open('$build/tech/tech.json')
 python3 "$root/scripts/merge_gate_copies.py" "$work/in/netlist.v" "$work/in/merged.v" --liberty $gate_libs
 mv "$work/in/merged.v" "$work/in/netlist.v"
 
+# A metal-only change holds its new registers in spare flip-flops, which keep their spare names in
+# the layout. The checker pairs registers by name, so its copy of the netlist names each used spare
+# after the register that it holds (ECO_REGISTERS: spare and register, one pair a line).
+if [ -n "${ECO_REGISTERS:-}" ]; then
+    python3 - "$work/in/netlist.v" "$ECO_REGISTERS" <<'PY'
+import re, sys
+path, pairs = sys.argv[1], sys.argv[2]
+text = open(path).read()
+for line in open(pairs):
+    if not line.strip():
+        continue
+    spare, register = line.split()
+    text, count = re.subn(rf"(\n\s*\w+\s+){re.escape(spare)}(\s*\()", lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+    if count != 1:
+        sys.exit(f"equivalence: spare {spare} found {count} times in {path}")
+    print(f"equivalence: {spare} named {register}")
+open(path, "w").write(text)
+PY
+fi
+
 cp -r "$build/synth/stages" "$work/in/stages"
 
 # reference from the RTL, in the file list's order

@@ -1,6 +1,9 @@
 # synthesis script and its arguments
 SYNTH_RUN = gatesyn tools/synth.tcl
 
+# a small patch mapped onto the spare cells' masters alone
+MAP_RUN = gatesyn tools/map_spares.tcl
+
 # one layout stage, a Tcl script of OpenROAD commands
 PNR_RUN = laypnr -exit
 
