@@ -7,16 +7,19 @@ include tools/tools.mk
 # the configuration: release 1.0 (kernite_rqt), the derivative at four samples per cycle (kernite_rqt_8k),
 # or ECO 1 on either (kernite_rqt_eco1, kernite_rqt_8k_eco1); each has its build folder, design
 # description, defines, view name and sign-off configuration
-# or the speed grade at 1.2 GHz (kernite_rqt_8k_1200), laid out from the patched sources
+# or the speed grade at 1.2 GHz (kernite_rqt_8k_1200) and the production base with spare cells
+# (kernite_rqt_8k_spares), laid out from the patched sources, or ECO 2 on the metal masks of that
+# base (kernite_rqt_8k_eco2)
 BASE_CONFIGS := kernite_rqt kernite_rqt_8k
-ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1
-GRADE_CONFIGS := kernite_rqt_8k_1200 kernite_rqt_8k_spares
-CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS) $(GRADE_CONFIGS)
+ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1 kernite_rqt_8k_eco2
+PATCHED_CONFIGS := kernite_rqt_8k_1200 kernite_rqt_8k_spares
+CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS) $(PATCHED_CONFIGS)
 CONFIG ?= kernite_rqt
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
 $(error CONFIG is $(CONFIG); it must be one of $(CONFIGS))
 endif
 ECO_BASE :=
+ECO_FLOW :=
 PATCHED :=
 CORE_PERIOD :=
 SYNTH_PERIOD :=
@@ -33,12 +36,15 @@ GATE_COPIES := $(filter-out 0,$(shell sed -n 's/^set flow(gate_registers) *//p' 
 # configurations synthesize from there
 ECO_SRC := build/eco1/src
 ECO_PATCH := eco/error_ctu.patch
+# ECO 2 changes a copy of the ECO 1 sources: the RTL and model by its patch, then the bench by its own
+ECO2_SRC := build/eco2/src
+ECO2_PATCHES := eco/scale_error.patch eco/scale_error_bench.patch
 SYNTH_LIKE :=
 ifneq ($(ECO_BASE),)
-FILE_LIST := $(ECO_SRC)/rtl/files.f
+FILE_LIST := $(if $(filter eco2,$(ECO_FLOW)),$(ECO2_SRC),$(ECO_SRC))/rtl/files.f
 SYNTH_LIKE := $(BASE_BUILD_DIR)/synth/synth_choices.txt
 endif
-# the speed grade lays out the patched sources from synthesis, as a base does
+# the speed grade and the spare base lay out the patched sources from synthesis, as a base does
 ifneq ($(PATCHED),)
 FILE_LIST := $(ECO_SRC)/rtl/files.f
 endif
@@ -108,6 +114,18 @@ $(ECO_SRC)/rtl/files.f: build/eco1/src.hash
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' rtl/files.f > $@
 eco-source: $(ECO_SRC)/rtl/files.f
 
+# the ECO 2 copy, from the ECO 1 copy
+build/eco2/src.hash: FORCE
+	$(call hash_inputs,$(ECO2_PATCHES) build/eco1/src.hash)
+$(ECO2_SRC)/rtl/files.f: build/eco2/src.hash $(ECO_SRC)/rtl/files.f
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -rp $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's@^rtl/@$(ECO2_SRC)/rtl/@' rtl/files.f > $@
+.PHONY: eco2-source
+eco2-source: $(ECO2_SRC)/rtl/files.f
+
 # the ECO 1 cases, written again from the patched model, must match the committed ones
 ECO_CASES_DIR := build/eco1/cases
 .PHONY: check-eco-cases
@@ -119,6 +137,22 @@ check-eco-cases: $(ECO_SRC)/rtl/files.f
 		diff -u tests/cases/$$name $(ECO_CASES_DIR)/$$name > $(ECO_CASES_DIR)/$$name.diff 2>&1 \
 			|| { echo "FAIL eco cases: tests/cases/$$name differs from the generator's"; head -n 12 $(ECO_CASES_DIR)/$$name.diff; exit 1; }; \
 	done; echo "PASS eco cases: $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) files as generated"
+
+# the ECO 2 cases, written again from its patched model, must match the committed ones
+ECO2_CASES_DIR := build/eco2/cases
+.PHONY: check-eco2-cases faults-eco2
+check-eco2-cases: $(ECO2_SRC)/rtl/files.f
+	rm -rf $(ECO2_CASES_DIR)
+	python3 tests/cases/generate_eco2.py --out $(ECO2_CASES_DIR)
+	@names=$$(cd $(ECO2_CASES_DIR) && ls eco2_*; cd $(CURDIR)/tests/cases && ls eco2_*.in eco2_*.out); \
+	for name in $$(echo $$names | tr ' ' '\n' | sort -u); do \
+		diff -u tests/cases/$$name $(ECO2_CASES_DIR)/$$name > $(ECO2_CASES_DIR)/$$name.diff 2>&1 \
+			|| { echo "FAIL eco2 cases: tests/cases/$$name differs from the generator's"; head -n 12 $(ECO2_CASES_DIR)/$$name.diff; exit 1; }; \
+	done; echo "PASS eco2 cases: $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) files as generated"
+
+# faults of ERROR bit 3, each of which must fail the bench
+faults-eco2: $(ECO2_SRC)/rtl/files.f
+	tests/faults/scale_error.sh designs/kernite_rqt_8k_eco2.json
 
 # The CTU_COUNT wrap run has its own patch of the bench and model on top of the ECO 1 copy. It
 # deposits the count into the RTL's counter, so it needs the RTL and never joins a design's runs.
@@ -200,8 +234,11 @@ else
 # ECO 1: a script on the base's signed-off database, which it reads and never writes. The edit
 # stage takes the changed registers' cones from the patched netlist and places them; the route
 # stage routes the touched nets and saves eco.odb, which the final stage fills as in the flow.
+# ECO 2 is made on the metal masks alone: the patch stage finds the changed registers and maps the
+# new functions onto the spares' masters, the edit stage binds them to spare cells and the route
+# stage routes the changed nets.
 BASE_FINAL := $(BASE_BUILD_DIR)/final/kernite_rqt
-ECO_SETTINGS := flow/eco1/settings.tcl
+ECO_SETTINGS := flow/$(ECO_FLOW)/settings.tcl
 
 $(BASE_FINAL).odb: FORCE
 	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) final
@@ -209,6 +246,32 @@ $(BASE_FINAL).odb: FORCE
 # the patched text is synthesized after its base, whose choices it follows
 $(BUILD_DIR)/synth.hash: $(BASE_FINAL).odb
 
+ifeq ($(ECO_FLOW),eco2)
+ECO_PATCH_DIR := $(BUILD_DIR)/eco_patch
+SPARE_MASTERS = $(shell sed -n '/^set flow(spare_mix)/,/^}/p' flow/config/$(ECO_BASE).tcl | awk 'NF == 2 && $$1 !~ /^(TIE|SDF|DFF)/ {print $$1}')
+$(BUILD_DIR)/eco_patch.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
+	$(call hash_inputs,flow/eco2/patch.py flow/eco2/timing.tcl flow/eco2/settings.tcl tools/map_spares.tcl tools/tools.mk flow/config/$(ECO_BASE).tcl $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
+$(ECO_PATCH_DIR)/mapped.v: $(BUILD_DIR)/eco_patch.hash
+	@mkdir -p $(ECO_PATCH_DIR) $(LOG_DIR)
+	python3 flow/eco2/patch.py --base $(BASE_FINAL).v --reference $(NETLIST) --tech $(TECH_DIR)/tech.json \
+		--out $(ECO_PATCH_DIR) --clock clk --clock cfg_clk --constant scan_en=0 2>&1 | tee $(LOG_DIR)/eco_patch.log
+	BASE_DB=$(BASE_FINAL).odb ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/timing.tcl 2>&1 | tee -a $(LOG_DIR)/eco_patch.log
+	$(MAP_RUN) $(TECH_DIR)/tech.tcl $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/patch.sdc "$(SPARE_MASTERS)" $@.new \
+		2>&1 | tee -a $(LOG_DIR)/eco_patch.log
+	python3 flow/eco2/patch.py --mapped $@.new --out $(ECO_PATCH_DIR) 2>&1 | tee -a $(LOG_DIR)/eco_patch.log
+	mv $@.new $@
+eco_patch: $(ECO_PATCH_DIR)/mapped.v
+
+$(BUILD_DIR)/eco_edit.hash: FORCE | $(ECO_PATCH_DIR)/mapped.v
+	$(call hash_inputs,flow/eco2/edit.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_patch.hash)
+$(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
+	$(call hash_inputs,flow/eco2/route.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_edit.hash)
+
+$(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/eco_edit.hash
+	BASE_DB=$(BASE_FINAL).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
+	$(PNR_RUN) flow/eco2/route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
+else
 $(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
 	$(call hash_inputs,flow/eco1/edit.tcl flow/eco1/cones.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
 $(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
@@ -219,6 +282,13 @@ $(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/eco_edit.hash
 	BASE_DB=$(BASE_FINAL).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
+endif
+
+# the GDS layers that differ between the base and the ECO, for the chip's mask order
+.PHONY: mask-layers
+mask-layers: $(FINAL_DIR)/kernite_rqt.gds
+	klayout -zz -r scripts/gds_layers.py -rd tech_json=$(TECH_DIR)/tech.json -rd base=$(BASE_FINAL).gds \
+		-rd eco=$< 2>&1 | tee $(BUILD_DIR)/reports/mask_layers.txt
 
 eco_edit: $(BUILD_DIR)/eco_edit.odb
 eco: $(BUILD_DIR)/eco.odb
@@ -310,11 +380,12 @@ ifeq ($(ECO_BASE),)
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views \
 	$(if $(PIN_TABLE),check-pins) $(if $(PATCHED),check-equivalence)
 else
-OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-equivalence check-views
+OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-equivalence check-views \
+	$(if $(PIN_TABLE),check-pins)
 endif
 # make signoff runs every configuration, bases first (scripts/signoff_all.sh)
 signoff:
-	BASE_CONFIGS="$(BASE_CONFIGS)" ECO_CONFIGS="$(ECO_CONFIGS)" GRADE_CONFIGS="$(GRADE_CONFIGS)" scripts/signoff_all.sh
+	BASE_CONFIGS="$(BASE_CONFIGS)" ECO_CONFIGS="$(ECO_CONFIGS)" PATCHED_CONFIGS="$(PATCHED_CONFIGS)" scripts/signoff_all.sh
 signoff-config: final views
 	status=0; $(if $(RELEASE),$(RELEASE_FIRST)) \
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
@@ -331,15 +402,18 @@ bench-four-state:
 
 # every part writes its own log, printed whole once the part ends, so no two parts interleave; an ECO
 # configuration has a bench part only, since its layout starts from a base's finished one, and the
-# speed grade a layout part only, since it shares its RTL and bench with kernite_rqt_8k_eco1
+# speed grade and the spare base a layout part only, since they share their RTL and bench with
+# kernite_rqt_8k_eco1
 CI_LOG_DIR := build/ci
 CI_JOBS := $(foreach config,$(BASE_CONFIGS),$(config):bench $(config):flow) $(foreach config,$(ECO_CONFIGS),$(config):bench) \
-	$(foreach config,$(GRADE_CONFIGS),$(config):flow)
+	$(foreach config,$(PATCHED_CONFIGS),$(config):flow)
 
 ci: check-tools
 	python3 model/test_model.py
 	$(MAKE) --no-print-directory CONFIG=kernite_rqt_eco1 eco-source check-eco-cases
 	python3 $(ECO_SRC)/model/test_model.py
+	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_eco2 eco2-source check-eco2-cases
+	python3 $(ECO2_SRC)/model/test_model.py
 	$(MAKE) --no-print-directory bench-wrap
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
@@ -356,7 +430,7 @@ ci: check-tools
 		cat $$log; \
 		echo "==== $$config $$part: $$verdict"; \
 	done; \
-	echo; echo "==== speed grade pins against the derivative's"; \
+	echo; echo "==== pins of the speed grade and the spare base against the derivative's"; \
 	$(MAKE) --no-print-directory ci-pins || failed[pins]=" check-pins"; \
 	echo; for config in $(CONFIGS) pins; do \
 		if [ -n "$${failed[$$config]}" ]; then echo "FAIL ci $$config:$${failed[$$config]}"; else echo "PASS ci $$config"; fi; \
@@ -367,7 +441,7 @@ ci: check-tools
 comma := ,
 ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
-ci-bench: $(if $(ECO_BASE)$(PATCHED),$(ECO_SRC)/rtl/files.f)
+ci-bench: $(if $(ECO_BASE)$(PATCHED),$(FILE_LIST))
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
@@ -432,17 +506,22 @@ pin-table: $(TECH_DIR)/tech.tcl
 	PINS_SOURCE=$(PINS_REFERENCE) PIN_TABLE=$(PIN_TABLE) $(PNR_RUN) scripts/pin_table.tcl 2>&1 | tee $(LOG_DIR)/pin_table.log
 	python3 scripts/check_pins.py --table $(PIN_TABLE) --reference $(PINS_REFERENCE)
 
+# an ECO layout has no placed stage, so its finished layout is held to the reference
+PINS_DEF = $(if $(ECO_BASE),$(FINAL_DIR)/kernite_rqt.def,$(BUILD_DIR)/placed.def)
 check-pins:
 	@test -n "$(PIN_TABLE)" || { echo "FAIL inputs: $(CONFIG) sets no pin table"; exit 1; }
-	python3 scripts/check_pins.py $(BUILD_DIR)/placed.def --reference $(PINS_REFERENCE) --fixed
+	python3 scripts/check_pins.py $(PINS_DEF) --reference $(PINS_REFERENCE) --fixed
 	python3 scripts/check_pins.py --table $(PIN_TABLE) --reference $(PINS_REFERENCE)
-	python3 tests/cases/pins_bad.py $(BUILD_DIR)/placed.def $(PIN_TABLE) $(PINS_REFERENCE) $(BUILD_DIR)/pins_bad
+	python3 tests/cases/pins_bad.py $(PINS_DEF) $(PIN_TABLE) $(PINS_REFERENCE) $(BUILD_DIR)/pins_bad
 	PNR_RUN="$(PNR_RUN)" python3 tests/cases/pin_table_bad.py $(PIN_TABLE) $(BUILD_DIR)/pin_table_bad
 
-# the grade's pins against the derivative's placed layout, once CI has built both; no stage after
-# the derivative's floorplan moves a pin, so its placed DEF holds the pins of its signed-off one
+# the pins of the configurations laid out from the patched sources against the derivative's placed
+# layout, once CI has built them; no stage after the derivative's floorplan moves a pin, so its placed
+# DEF holds the pins of its signed-off one
 ci-pins:
-	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_1200 check-pins PINS_REFERENCE=build/flow_8k/placed.def
+	@for config in $(PATCHED_CONFIGS); do \
+		$(MAKE) --no-print-directory CONFIG=$$config check-pins PINS_REFERENCE=build/flow_8k/placed.def || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/*.hash $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.guide \
@@ -461,7 +540,7 @@ check-scan:
 # the finished netlist against the RTL of its configuration (an ECO layout's and the grade's: the patched RTL)
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
-	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v \
+	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v $(if $(filter eco2,$(ECO_FLOW)),ECO_REGISTERS=$(BUILD_DIR)/eco_registers.txt) \
 		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
 	$(if $(GATE_COPIES),python3 tests/cases/merge_gates_bad.py $(FINAL_DIR)/kernite_rqt.v $(BUILD_DIR)/merge_gates_bad $(TECH_DIR)/tech.json)
 

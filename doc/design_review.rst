@@ -328,3 +328,53 @@ of what release 1.2 contains gave H1 and H2, and a reading of the plan's speed g
      - The waveform follows the period: {0 P} for a ``cfg_clk`` of 2P, {0 833} in the grade.
      - sign-off ``sdc`` and ``slack`` (pulse width) of the grade; the grade's hand-off
        constraints (doc/integration.rst, Speed grade at 1.2 GHz)
+   * - I1
+     - The README had grown with each release to 25.6 KB, five layout pictures and nine
+       tables, so an integrator looking for the current block's figures read three releases'
+       tables first.
+     - low
+     - The README opens with the design, one picture and one table of targets against
+       measured figures for the current release, then what is closed and open with the
+       commit of its figures; each release's tables and pictures are in doc/releases.rst.
+     - reading of the README and doc/releases.rst
+   * - J1
+     - ECO 2 was called a short control path, but ERROR_CTU's capture condition takes the
+       clear from the write decode and ``cfg_rst_n`` across the ``cfg_clk`` to ``clk``
+       crossing, the worst path of ``kernite_rqt_8k_eco1``. A metal-only change cannot size,
+       move or add a cell, and copying the 32 ``error_ctu`` cones again would need far more
+       than twenty spares.
+     - high
+     - ECO 2 changes the capture enable once, at the AND of the set bits that feeds it, and
+       copies no ``error_ctu`` cone. The mapping onto the spares is timed from the base's
+       routed arrival and required times, which put the late write decode one OAI22 from the
+       enable. The base's record gives the sign-off slack of the control cones (the
+       ``error_ctu`` enable +84.6 ps, the walker's ``error_set`` +151.7 ps).
+     - sign-off ``slack`` and ``frozen`` of ``kernite_rqt_8k_eco2``; the timing before
+       routing in runs/eco2_layout.rst; runs/spares_layout.rst
+   * - J2
+     - The spares' area was not counted: the floorplan check read utilization before
+       placement and the spares are created after global placement, so the 53.5% bound
+       passed at any spare count.
+     - medium
+     - 62 clusters (67.8 um2), sized from the base's own synthesis with 10 um2 kept for the
+       repair; the floorplan check reads the spares from the placed design and counts them.
+     - ``make check-floorplan`` on the base (53.40%) and its bad case with every spare gate
+       placed six times more, which fails at 54.46% (runs/spares_layout.rst)
+   * - J3
+     - If the ECO's synthesis onto the spares' masters alone were also the equivalence
+       reference, every operator of both engines would be mapped differently from the ECO
+       netlist.
+     - medium
+     - The patched sources are synthesized as the base was, with its operator choices, and
+       that netlist is the reference; only the new functions, over base nets, are mapped onto
+       the spares' masters.
+     - sign-off ``equiv`` and ``make check-equivalence`` on ``kernite_rqt_8k_eco2``
+   * - J4
+     - "Every input tied, every output open" would leave each spare scan flip-flop with its
+       scan input and enable tied and its output open, a scan flop that no chain reaches.
+     - low
+     - The gates' inputs and the flip-flops' D inputs are tied; a spare flip-flop's clock joins
+       its tree, its scan enable takes ``scan_en``, and its scan input and output are on a
+       chain of its clock.
+     - ``make check-scan`` and ``make check-floorplan`` on the base and on ECO 2 (16 chains,
+       10,127 scan flops stitched)

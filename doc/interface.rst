@@ -345,7 +345,9 @@ core domain and read across. ``s_axil_wstrb`` selects the bytes written. A read 
 unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR.
 Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from release
 1.2 on (ECO 1). In releases 1.0 and 1.1 offset 0x1C is unmapped, so a read there returns
-0 with SLVERR and a write there is dropped with SLVERR.
+0 with SLVERR and a write there is dropped with SLVERR. ERROR bit 3 is present only in the
+configuration ``kernite_rqt_8k_eco2`` (ECO 2). Every other configuration, releases 1.0 to 1.3
+included, reads it as 0 and ignores a write of 1 to it.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +387,8 @@ Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from r
      - ERROR
      - W1C
      - 0
-     - bit 0 unexpected record; 1 block closed by a record; 2 quad outside its block
+     - bit 0 unexpected record; 1 block closed by a record; 2 quad outside its block; 3
+       SCALE record with ``log2_res_scale_abs_plus1`` above 4 (``kernite_rqt_8k_eco2``)
    * - 0x14
      - TU_COUNT
      - RO
@@ -440,13 +443,18 @@ stops the block:
 * A QUAD whose position lies outside its block (``coef_x`` of N or more, or ``4*coef_y``
   of N or more, for an N x N block) sets bit 2 and is dropped. Its ``coef_last`` still
   closes the block.
+* A SCALE record whose ``log2_res_scale_abs_plus1`` is above 4 (5, 6 or 7) is taken as if
+  the field were 4, so its residuals are those of 4. In ``kernite_rqt_8k_eco2`` it also
+  sets bit 3, with the same delay from the walker taking it as bit 0 has from an unexpected
+  record. Only a SCALE record that the walker takes can set bit 3. An unexpected one sets
+  bit 0 alone, and one dropped after an unexpected record sets no bit.
 
 A block that is closed early keeps the quads it received and leaves as a TU like any
 other. The walker checks neither CU positions nor CU sizes against the CTB: a CU record
 is taken wherever a CU may start, and an intra CU with ``rqt_root_cbf`` 0 has no tree. A
 SCALE record is taken wherever one may stand (4:4:4, cross-component prediction enabled,
 ``cbf_luma`` 1, ahead of a chroma component's blocks), without checking the chroma mode
-condition of ``cross_comp_pred()``. A ``log2_res_scale_abs_plus1`` above 4 is taken as 4.
+condition of ``cross_comp_pred()``.
 
 Requests that meet
 ------------------
@@ -468,7 +476,8 @@ Requests that meet
        captures
      - the value before the capture; a read whose address is taken at a later edge
        returns the new value
-   * - ERROR write of 1 at the edge at which the core sets the same bit
+   * - ERROR write of 1 at the edge at which the core sets the same bit (any of bits 0 to
+       3, bit 3 in ``kernite_rqt_8k_eco2``)
      - the bit stays set
    * - ERROR write of 1 that clears every set bit, at an edge at which the core sets
        a bit (the same one or another)

@@ -517,6 +517,77 @@ gates and clock buffers keep their Vt. The repair itself never picks SLVT, so th
 the swap is the count of the layout, and ``make check-slvt`` holds the placed and finished
 layouts to 25%.
 
+Spare cells and ECO 2
+---------------------
+
+Release 1.4 adds ``kernite_rqt_8k_spares``, a production base of the derivative with spare
+cells, so that a late change can be made on the metal masks alone, and proves it with ECO 2,
+ERROR bit 3 (doc/interface.rst, Registers), made on that base as ``kernite_rqt_8k_eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - ``kernite_rqt_8k_spares``
+     - ``kernite_rqt_8k_eco2``
+   * - Function
+     - the patched sources of ECO 1 at four samples per cycle
+     - those sources with eco/scale_error.patch (RTL and model) and
+       eco/scale_error_bench.patch (bench)
+   * - Start
+     - synthesis at 1,000 ps, layout from the floorplan
+     - the base's finished, signed-off database
+   * - Limits
+     - the derivative's locked limits
+     - the same
+   * - Outline and pins
+     - the derivative's, every pin from its signed-off DEF through the speed grade's pin table
+     - the base's
+   * - Cell name in the views
+     - ``kernite_rqt_8k_spares``
+     - ``kernite_rqt_8k_eco2``
+
+Spare mix. Each cluster holds one scan flip-flop (SDFHx1), one tie cell (TIELOx1) and eight
+gates: two INVx1 and one each of BUFx2, NOR2x1, AND2x2, OR2x2, OAI22x1 and AO32x1, 1.094 um2
+in all. The gates are the masters that ECO 1's edit used most on the derivative. The buffer
+and the inverters are also the only timing fixes that a metal-only change has.
+
+Places. The clusters are placed after global placement, on a grid of 20 um pitch over the
+standard-cell area with no point within 3 um of a macro or the core edge, and on a grid of
+10 um wherever the walker, the configuration registers and the input and output stages hold
+more than 35% of the cells around a point. Detailed placement legalizes them where they
+stand.
+
+Clocks and scan. A spare flip-flop clocks from the ungated net of its clock before the tree
+is built, so the tree makes it a sink of a leaf with no clock gate above it. Clusters within
+20 um of the configuration registers' centre take ``cfg_clk``, all others ``clk``. The spare
+flip-flops take ``scan_en`` and are stitched into the chains by clock, the ``cfg_clk`` ones on
+chain 15, with the core chains within 10% of each other. A used spare keeps its chain.
+
+Ties. The gates' inputs and the flip-flops' D inputs take the cluster's tie cell, and the
+gates' outputs are open. Every spare is dont_touch, so repair, the tree and fill leave it.
+
+Area. The derivative's core of 25,558 um2 holds at most 9,928 um2 of cells within the
+floorplan check's 53.5%. The base's synthesis takes 9,835 um2 at scan-twin size, so the
+spares may take up to 83.7 um2 once 10 um2 is kept for the repair, which is 76 clusters. The
+grids give 62 clusters (8 on ``cfg_clk``), 67.8 um2. The floorplan check reads the spares from
+the placed design and counts them in its bound.
+
+Metal-only change. The patched sources are synthesized as the base was, with its operator
+choices, and that netlist is the reference of the equivalence checks. flow/eco2/patch.py
+simulates the base's finished netlist and the reference on shared random states, finds the
+new registers and the registers whose next state changed, and confirms each function with an
+SMT solver. Each new register takes a spare flip-flop. Each group of changed registers takes
+one base net whose loads move to a new function of base nets, so the capture enable of the 32
+ERROR_CTU registers is changed once, at the AND of the set bits, and no ERROR_CTU cone is
+copied. The new functions are mapped onto the spares' masters alone, timed by the base's
+routed arrival and required times at their nets, and each gate is bound to the nearest free
+spare of its master. The used spares lose their ties and their dont_touch, only the changed
+nets are routed, on M1 to M7, and M8, V8 and M9 are left as they are. Sign-off's ``frozen``
+check holds the ports, pins, outline, placement, base layers, clock tree and the M8, V8 and M9
+layers to the base, with no cell added, removed, moved or resized.
+
 Flow
 ----
 

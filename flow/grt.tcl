@@ -13,7 +13,15 @@ report_stage grt_unrepaired
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+if {[llength $flow(grt_repair_dont_use)]} {
+    set_dont_use [get_lib_cells $flow(grt_repair_dont_use)]
+    repair_design
+    unset_dont_use [get_lib_cells $flow(grt_repair_dont_use)]
+    set_dont_use $tech(dont_use)
+    set_dont_use [get_lib_cells $tech(slvt)]
+} else {
+    repair_design
+}
 repair_setup $tech(margin_grt) grt
 repair_timing -hold -hold_margin $tech(hold_margin_ps)
 detailed_placement

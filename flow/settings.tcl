@@ -51,6 +51,9 @@ set flow(clock_delay_step) 27.0
 set flow(clock_delay_limit) 20
 # registers whose clock is delayed after the tree, as pattern and count of delay buffers
 set flow(late_registers) {}
+# cells that the design repair on the global routes may not use, where its buffers come after the
+# setup repair of the stage before
+set flow(grt_repair_dont_use) {}
 
 # setup repair; with shares by stage in flow(slvt_budget), SLVT is taken only by a counted swap
 # that stops at the stage's share

@@ -572,16 +572,82 @@ standard-cell area without taps or macros.
      - 10,714
      - grade_layout.rst: gate clocks 80 ps ahead and hold repair at placement; the tree still adds 1,806 hold buffers, placement optimism 158.6 ps; not routed
    * - spares-1
-     - this commit
+     - be03a67
      - 4
-     - final, flow's timing
-     - +57.2
+     - sign-off, all but record
+     - +75.3
      - 0
-     - +12.0
+     - +12.5
      - 3
      - 0
      - 10,845
-     - spares_layout.rst: the production base with 62 spare clusters (67.8 um2, floorplan at 53.40%), spares on ungated leaves and on the chains by clock
+     - spares_layout.rst: the production base with 62 spare clusters (67.8 um2, floorplan at 53.40%); stage checks failed: placement optimism 245.8 ps and global route 27.2 ps off sign-off at the row engine's gate enables, tree optimism 56.4 ps
+   * - spares-2
+     - working tree
+     - 4
+     - sign-off timing
+     - -
+     - -
+     - -
+     - 
+     - 
+     - 
+     - spares_layout.rst: clock gates split into copies of at most 64 registers; placement 54.3 ps and global route 22.5 ps pass, tree optimism 38.5 ps against 30
+   * - spares-3
+     - working tree
+     - 4
+     - sign-off timing
+     - +76.4
+     - 0
+     - +11.0
+     - 6
+     - 0
+     - 10,777
+     - spares_layout.rst: the global-route repair takes buffers of four or more drive; every stage check passes (placement 33.4, tree 12.7, global route 9.9 ps)
+   * - eco2-1
+     - working tree
+     - 4
+     - edit, before routing
+     - -51.8
+     - 
+     - +10.4
+     - 
+     - 
+     - 10,845
+     - eco2_layout.rst: ECO 2 on spares-1, patch mapped for area; the write decode runs through four spare gates into the capture enable
+   * - eco2-2
+     - working tree
+     - 4
+     - sign-off, all but record
+     - +22.3
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 10,845
+     - eco2_layout.rst: ECO 2 on spares-1, mapping timed by the base's routes; frozen 10 of 10, 0 cells added, removed, moved or resized
+   * - eco2-3
+     - working tree
+     - 4
+     - route, flow's timing
+     - -2.0
+     - -5.9
+     - +4.5
+     - 
+     - 0
+     - 10,777
+     - eco2_layout.rst: ECO 2 on spares-3; the capture enable's OAI22 on a spare 10 um away
+   * - eco2-4
+     - working tree
+     - 4
+     - route, flow's timing
+     - +10.1
+     - 0
+     - +11.8
+     - 
+     - 0
+     - 10,777
+     - eco2_layout.rst: ECO 2 on spares-3, gates bound by the slack of the net they replace, two spare buffers for hold; proved equal to the ECO 2 RTL
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

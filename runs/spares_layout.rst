@@ -1,5 +1,5 @@
-Spare base layout (spares-1)
-============================
+Spare base layout (spares-1 to spares-3)
+========================================
 
 ``kernite_rqt_8k_spares`` is the derivative's production base: the patched sources of ECO 1 at
 four samples per cycle, synthesized at 1,000 ps and laid out from the floorplan with spare
@@ -121,8 +121,56 @@ says (RSZ-9918).
 Timing
 ------
 
-The base keeps the derivative's margins (placement 80 ps, global routing 30 ps, hold 15 ps),
-its RC table and its stage checks. The flow's own figures, setup at SS and hold at FF:
+The base keeps the derivative's margins (placement 80 ps, clock tree and global routing 30 ps,
+hold 15 ps), its RC table and its stage checks. Sign-off timing of spares-1 passed with +75.3 ps
+of setup, but ``make check-slack`` failed three items against that timing:
+
+.. code-block:: text
+
+   FAIL grt setup slack: 500 worst endpoints, 3 beyond 25 ps, largest -27.2 ps at u_row_engine.u_two_gate.u_cell/ENA, mean -8.2 ps
+   FAIL place setup margin: 80 ps against an optimism of +245.8 ps over 500 endpoints (needs 250 ps), largest at u_row_engine.u_odd_gate.u_cell/ENA
+   FAIL cts setup margin: 30 ps against an optimism of +56.4 ps over 500 endpoints (needs 60 ps), largest at u_post_process.post_data[15]$_DFFE_PP_/D
+
+The first two came from the row engine's three large clock gates. Placement times their enables
+under ideal clocks, and after the tree each gate's clock pin saw the clock up to 250 ps ahead
+of its registers. spares-2 splits every clock gate into copies of at most 64 registers beside
+them, as the speed grade does (20 gates became copies), which passed both. The third came from
+the global-route stage's slew repair, which put one BUFx2 on a net of 66 loads in the
+post-process unit. The buffer cost 60 to 80 ps on paths that still had more slack than the
+setup repair's margin, so the repair let them be, while the tree stage had timed them without
+it. spares-3 lets that repair take only buffers of four or more drive. The stage checks on the
+sign-off timing of each layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - spares-1
+     - spares-2
+     - spares-3
+   * - global route against sign-off (within 25 ps)
+     - -27.2 ps, 3 beyond
+     - -22.5 ps
+     - -23.3 ps
+   * - placement optimism (margin 80 ps)
+     - +245.8 ps
+     - +54.3 ps
+     - +33.4 ps
+   * - tree optimism (margin 30 ps)
+     - +56.4 ps
+     - +38.5 ps
+     - +12.7 ps
+   * - global-route optimism (margin 30 ps)
+     - +5.5 ps
+     - +9.6 ps
+     - +9.9 ps
+   * - sign-off setup at SS, hold at FF
+     - +75.3, +12.5 ps
+     - not kept
+     - +76.4, +11.0 ps
+
+Figures of spares-3 by the flow's own timing, setup at SS and hold at FF:
 
 .. list-table::
    :header-rows: 1
@@ -134,25 +182,67 @@ its RC table and its stage checks. The flow's own figures, setup at SS and hold 
      - Cells
      - Area (um2)
    * - place, scan stitched
-     - +97.6
+     - +98.2
      - (ideal clocks)
-     - 68,854
-     - 10,493
+     - 69,219
+     - 10,524
    * - cts
-     - +65.1
+     - +65.8
      - +15.0
-     - 71,474
-     - 10,753
+     - 71,235
+     - 10,734
    * - grt
-     - +51.5
+     - +65.8
      - +15.0
-     - 72,522
-     - 10,845
+     - 71,699
+     - 10,777
    * - route, final
-     - +57.2
-     - +12.0
-     - 72,522
-     - 10,845
+     - +67.2
+     - +11.8
+     - 71,699
+     - 10,777
 
-Global routing ends with 3 tracks of overflow, which detailed routing clears, and the router
-reports no marker on the finished layout.
+Global routing ends with 6 tracks of overflow, which detailed routing clears, and the router
+reports no marker on the finished layout. The spare clusters, the chains and the floorplan
+figures above are the same in all three layouts.
+
+Control cones
+-------------
+
+A metal-only change has the slack of the paths it joins. The sign-off slack at SS of spares-3
+(``make signoff-timing``) on the control cones that such a change reaches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Cone (endpoints)
+     - Setup (ps)
+     - Worst start
+   * - ERROR_CTU capture enable (``error_ctu``)
+     - +82.1
+     - ``cfg_rst_n``, through the write decode
+   * - walker's error flags (``error_set``)
+     - +194.5
+     - ``rst_n``
+   * - ERROR flags (``error``), with the W1C clear
+     - +200.5
+     - ``cfg_rst_n``, through the write decode
+   * - ERROR's read copy (``read_error``)
+     - +236.7
+     - ``rst_n``
+   * - ERROR_CTU's read copy (``read_error_ctu``)
+     - +228.9
+     - ``rst_n``
+   * - writable registers (``tools``, ``sequence_fields_q``)
+     - +1,098.6
+     - ``cfg_rst_n``, through the write decode
+
+Sign-off
+--------
+
+``make CONFIG=kernite_rqt_8k_spares signoff-config`` on spares-1 passed every check of the
+sign-off command but ``record``, which had no rows for the configuration yet, among them
+``frozen`` against the derivative's signed-off DEF (ports, pins, pin order, outline) and
+``equiv``. spares-3 was judged by ``signoff-timing`` and the stage checks above; its whole
+sign-off is in the record run.

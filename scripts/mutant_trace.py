@@ -10,6 +10,7 @@ import sys
 
 CONFIGURATIONS = ["design.json", "designs/kernite_rqt_8k.json"]
 ECO1_CONFIGURATIONS = ["designs/kernite_rqt_eco1.json", "designs/kernite_rqt_8k_eco1.json"]
+ECO2_CONFIGURATIONS = ["designs/kernite_rqt_8k_eco2.json"]
 
 # the mutation check's two survivors, as its report names them
 SURVIVORS = [
@@ -64,6 +65,56 @@ ECO1_MUTANTS = [
     ("take_b7_0", ERROR_CTU, 234, "<= ctu_count", "<= {ctu_count[31:8], 1'b0, ctu_count[6:0]}"),
     ("take_b31_1", ERROR_CTU, 234, "<= ctu_count", "<= {1'b1, ctu_count[30:0]}"),
     ("take_b31_0", ERROR_CTU, 234, "<= ctu_count", "<= {1'b0, ctu_count[30:0]}"),
+]
+
+# ECO 2's new logic in its patched copy: the SCALE field's flag in the walker, its register and port,
+# and bit 3 of ERROR's update, clear, reset, capture term, read copy and read mux
+WALKER = "rtl/tree_walker.sv"
+TOP = "rtl/kernite_rqt.sv"
+ECO2_MUTANTS = [
+    ("flag_1", WALKER, 444, "take_scale && beat_data[2:0] > 3'd4", "1'b1"),
+    ("flag_0", WALKER, 444, "take_scale && beat_data[2:0] > 3'd4", "1'b0"),
+    ("take_1", WALKER, 444, "take_scale &&", "1'b1 &&"),
+    ("take_decoded", WALKER, 444, "take_scale &&", "is_scale &&"),
+    ("take_or", WALKER, 444, "take_scale &&", "take_scale ||"),
+    ("above_ge", WALKER, 444, "> 3'd4", ">= 3'd4"),
+    ("above_lt", WALKER, 444, "> 3'd4", "< 3'd4"),
+    ("limit_b0", WALKER, 444, "3'd4", "3'd5"),
+    ("limit_b1", WALKER, 444, "3'd4", "3'd6"),
+    ("limit_b2", WALKER, 444, "3'd4", "3'd0"),
+    ("field_b0_0", WALKER, 444, "beat_data[2:0]", "{beat_data[2:1], 1'b0}"),
+    ("field_b0_1", WALKER, 444, "beat_data[2:0]", "{beat_data[2:1], 1'b1}"),
+    ("field_b1_0", WALKER, 444, "beat_data[2:0]", "{beat_data[2], 1'b0, beat_data[0]}"),
+    ("field_b1_1", WALKER, 444, "beat_data[2:0]", "{beat_data[2], 1'b1, beat_data[0]}"),
+    ("field_b2_0", WALKER, 444, "beat_data[2:0]", "{1'b0, beat_data[1:0]}"),
+    ("field_b2_1", WALKER, 444, "beat_data[2:0]", "{1'b1, beat_data[1:0]}"),
+    ("field_sign", WALKER, 444, "beat_data[2:0]", "beat_data[3:0]"),
+    ("set_reset_b3", WALKER, 491, "4'd0", "4'd8"),
+    ("set_b3_0", WALKER, 494, "{scale_clamped,", "{1'b0,"),
+    ("set_b3_1", WALKER, 494, "{scale_clamped,", "{1'b1,"),
+    ("port_old", TOP, 82, "logic [3:0]  error_set", "logic [2:0]  error_set"),
+    ("update_set_b3_0", ERROR_CTU, 229, "| error_set", "| {1'b0, error_set[2:0]}"),
+    ("update_set_b3_1", ERROR_CTU, 229, "| error_set", "| {1'b1, error_set[2:0]}"),
+    ("update_hold_b3_0", ERROR_CTU, 229, "(error &", "({1'b0, error[2:0]} &"),
+    ("update_clear_b3_0", ERROR_CTU, 229, "~error_clear", "~{1'b0, error_clear[2:0]}"),
+    ("update_clear_b3_1", ERROR_CTU, 229, "~error_clear", "~{1'b1, error_clear[2:0]}"),
+    ("clear_b3_0", ERROR_CTU, 213, "? w_data[3:0]", "? {1'b0, w_data[2:0]}"),
+    ("clear_b3_1", ERROR_CTU, 213, "? w_data[3:0]", "? {1'b1, w_data[2:0]}"),
+    ("clear_b3_from_b2", ERROR_CTU, 213, "? w_data[3:0]", "? {w_data[2], w_data[2:0]}"),
+    ("clear_idle_b3", ERROR_CTU, 213, ": 4'd0", ": 4'd8"),
+    ("reset_b3", ERROR_CTU, 222, "error        <= 4'd0;", "error        <= 4'd8;"),
+    ("reset_b3_lost", ERROR_CTU, 222, "error        <= 4'd0;", "error[2:0]   <= 3'd0;"),
+    ("capture_set_b3_0", ERROR_CTU, 233, "error_set != 4'd0", "{1'b0, error_set[2:0]} != 4'd0"),
+    ("capture_error_b3_0", ERROR_CTU, 233, "(error &", "({1'b0, error[2:0]} &"),
+    ("capture_clear_b3_0", ERROR_CTU, 233, "~error_clear) ==", "~{1'b0, error_clear[2:0]}) =="),
+    ("capture_clear_b3_1", ERROR_CTU, 233, "~error_clear) ==", "~{1'b1, error_clear[2:0]}) =="),
+    ("copy_rst_b3", ERROR_CTU, 184, "rst_n ? error : 4'd0", "{error[3], rst_n ? error[2:0] : 3'd0}"),
+    ("copy_zero_b3", ERROR_CTU, 184, "4'd0", "4'd8"),
+    ("copy_b3_inv", ERROR_CTU, 184, "? error :", "? error ^ 4'd8 :"),
+    ("mux_b3_0", ERROR_CTU, 163, "{28'd0, read_error}", "{28'd0, 1'b0, read_error[2:0]}"),
+    ("mux_b3_1", ERROR_CTU, 163, "{28'd0, read_error}", "{28'd0, 1'b1, read_error[2:0]}"),
+    ("mux_b4_1", ERROR_CTU, 163, "{28'd0, read_error}", "{27'd0, 1'b1, read_error}"),
+    ("mux_old", ERROR_CTU, 163, "{28'd0, read_error}", "{29'd0, read_error[2:0]}"),
 ]
 
 MODELS = [
@@ -223,7 +274,9 @@ def main():
     parser.add_argument("--eco1", action="store_true",
                         help="ECO 1's mutants on both ECO configurations; fails on one that the bench misses and "
                              "that changes a port")
-    parser.add_argument("--only", nargs="+", metavar="NAME", help="these of ECO 1's mutants alone")
+    parser.add_argument("--eco2", action="store_true",
+                        help="ECO 2's mutants on its configuration, judged as --eco1 judges")
+    parser.add_argument("--only", nargs="+", metavar="NAME", help="these of the ECO's mutants alone")
     parser.add_argument("--bench", help="the testbench in place of the description's (build/eco1/wrap/tb/kernite_rqt_tb.sv)")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
                         help="a run beside the description's (+test=ctu_wrap)")
@@ -234,14 +287,21 @@ def main():
     root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
     if arguments.mutant:
         mutants = [(m[0], m[1], int(m[2]), m[3], m[4]) for m in arguments.mutant]
-    elif arguments.eco1:
-        mutants = [m for m in ECO1_MUTANTS if not arguments.only or m[0] in arguments.only]
-        unknown = set(arguments.only or []) - {m[0] for m in ECO1_MUTANTS}
+    elif arguments.eco1 or arguments.eco2:
+        listed = ECO1_MUTANTS if arguments.eco1 else ECO2_MUTANTS
+        mutants = [m for m in listed if not arguments.only or m[0] in arguments.only]
+        unknown = set(arguments.only or []) - {m[0] for m in listed}
         if unknown:
-            sys.exit(f"no ECO 1 mutant named {', '.join(sorted(unknown))}")
+            sys.exit(f"no ECO mutant named {', '.join(sorted(unknown))}")
     else:
         mutants = SURVIVORS
-    configurations = arguments.design or (ECO1_CONFIGURATIONS if arguments.eco1 else CONFIGURATIONS)
+    eco = arguments.eco1 or arguments.eco2
+    if arguments.eco1:
+        configurations = arguments.design or ECO1_CONFIGURATIONS
+    elif arguments.eco2:
+        configurations = arguments.design or ECO2_CONFIGURATIONS
+    else:
+        configurations = arguments.design or CONFIGURATIONS
     out = os.path.abspath(os.path.join(root, arguments.out))
     ports = output_ports(os.path.join(root, "rtl/kernite_rqt.sv"))
     monitor = monitor_source(ports)
@@ -299,18 +359,18 @@ def main():
                     catches.append(f"{plusarg}: {failure}")
             rows.append((name, samples, len(plusargs), differences, catches))
             # a mutant that the bench misses must leave every port as it was
-            failed |= bool(differences) and (not arguments.eco1 or not catches)
+            failed |= bool(differences) and (not eco or not catches)
 
     print()
     print(f"{'mutant':8} {'samples':8} result")
     for name, samples, count, differences, catches in rows:
-        if arguments.eco1 and catches:
+        if eco and catches:
             print(f"{name:8} {samples:8} caught in {len(catches)} of {count} runs, first {catches[0]}")
         elif differences:
             print(f"{name:8} {samples:8} {len(differences)} of {count} runs differ, first {differences[0]}")
         else:
             print(f"{name:8} {samples:8} identical in all {count} runs")
-    if arguments.eco1:
+    if eco:
         caught = sum(1 for row in rows if row[4])
         print(f"{caught} of {len(rows)} caught")
     return 1 if failed else 0

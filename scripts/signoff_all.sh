@@ -1,7 +1,7 @@
 #!/bin/bash
-# Signs off every configuration from one checkout. The bases' layouts are built first, because the
-# ECO layouts start from them, and the ECO layouts are then built while the bases are signed off.
-# The speed grade's layout starts from synthesis beside the bases' and is signed off once built.
+# Signs off every configuration from one checkout. The bases' layouts and those laid out from the
+# patched sources (the speed grade and the spare base) are built first and side by side. Each ECO
+# layout starts once its base's layout is built, while the bases are signed off.
 # At most SIGNOFF_JOBS sign-off runs share the machine, because each holds about 8 GB. Each step
 # writes its own log, printed whole once it ends.
 set -u -o pipefail
@@ -36,15 +36,18 @@ has_failed() {
     return 1
 }
 
-# patched sources, once for the ECO configurations and the speed grade
-$run_make eco-source || exit 1
+# patched sources, once for the ECO configurations and those laid out from them
+$run_make eco-source eco2-source || exit 1
 
 for config in $BASE_CONFIGS; do start "$config" layout final; done
-for config in ${GRADE_CONFIGS:-}; do start "$config" layout final views; done
-for config in $BASE_CONFIGS; do finish "$config" layout; done_layout[$config]=1; done
+for config in ${PATCHED_CONFIGS:-}; do start "$config" layout final views; done
 
 for config in $ECO_CONFIGS; do
     base=$(sed -n 's/^ECO_BASE := //p' "flow/config/$config.mk")
+    if [ -z "${done_layout[$base]:-}" ]; then
+        finish "$base" layout
+        done_layout[$base]=1
+    fi
     if has_failed "$base"; then
         failed="$failed $config"
         echo "NOT RUN $config: its base $base did not build"
@@ -56,7 +59,7 @@ done
 # sign-offs in order, each once its layout is built and a slot is free
 limit=${SIGNOFF_JOBS:-3}
 queue=""
-for config in $BASE_CONFIGS $ECO_CONFIGS ${GRADE_CONFIGS:-}; do has_failed "$config" || queue="$queue $config"; done
+for config in $BASE_CONFIGS $ECO_CONFIGS ${PATCHED_CONFIGS:-}; do has_failed "$config" || queue="$queue $config"; done
 running=""
 while [ -n "$queue$running" ]; do
     for config in $running; do
@@ -83,7 +86,7 @@ while [ -n "$queue$running" ]; do
 done
 
 echo
-for config in $BASE_CONFIGS $ECO_CONFIGS ${GRADE_CONFIGS:-}; do
+for config in $BASE_CONFIGS $ECO_CONFIGS ${PATCHED_CONFIGS:-}; do
     if has_failed "$config"; then echo "FAIL signoff $config"; else echo "PASS signoff $config"; fi
 done
 [ -z "$failed" ]

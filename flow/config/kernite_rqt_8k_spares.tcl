@@ -5,6 +5,18 @@ source [file join [file dirname [info script]] kernite_rqt_8k.tcl]
 # the derivative's pins, each where its signed-off layout has it, by the speed grade's table
 set flow(pin_table) flow/config/kernite_rqt_8k_1200_pins.txt
 
+# Clock gates of at most 64 registers each, beside them, as the speed grade has them. With the
+# derivative's single gates, the row engine's three large gates saw the clock up to 250 ps ahead
+# of their registers after the tree, which placement under ideal clocks could not see (layout
+# spares-1, runs/spares_layout.rst).
+set flow(gate_registers) 64
+
+# On layout spares-2 the global-route stage's slew repair put a BUFx2 on one net of 66 loads in
+# the post-process unit, 60 to 80 ps on paths that still had more slack than the repair's margin,
+# so the tree stage's slack there stood 38.5 ps above sign-off's. That repair takes buffers of
+# four or more drive.
+set flow(grt_repair_dont_use) {BUFx2_* BUFx3_*}
+
 # the derivative's band edges, so the macros and the supply straps stay where the derivative has them
 set flow(band_edges) {2.160 46.475 98.392 131.312 195.087 230.256}
 

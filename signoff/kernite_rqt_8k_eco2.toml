@@ -1,0 +1,180 @@
+include = "signoff/kernite_rqt_8k.limits.toml"
+design = "designs/kernite_rqt_8k_eco2.json"
+patience = 3
+related_clocks = [["clk", "cfg_clk"]]
+
+[files]
+synth = "build/flow_8k_eco2/synth/kernite_rqt.v"
+def = "build/flow_8k_eco2/final/kernite_rqt.def"
+gds = "build/flow_8k_eco2/final/kernite_rqt.gds"
+
+# ECO 2 is made on the metal masks alone: against the base's signed-off layout every cell, its
+# place, the clock tree, the pins and outline and the supply layers are unchanged
+[frozen]
+start = "build/flow_8k_spares/final/kernite_rqt.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "V8", "M9"]
+
+# the ECO's own targets: no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL holds the scan ports only"
+
+# budgets of the ports that the specification's limits leave to the implementation
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.500]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "cfg_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# own checks on the ECO, each seen to fail on a bad input
+[[fault]]
+name = "reset_bvalid"
+build = "patch -s -d build/eco2/src -p1 < tests/faults/reset_bvalid.patch"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-reset"
+says = "FAIL rtl"
+needs = ["build/eco2/src/rtl/kernite_pkg.sv", "build/eco2/src/rtl/clock_gate.sv",
+    "build/eco2/src/rtl/sram_single_port_256x64.sv", "build/eco2/src/rtl/sram_two_port_64x64.sv",
+    "build/eco2/src/rtl/config_regs.sv", "build/eco2/src/rtl/input_stage.sv",
+    "build/eco2/src/rtl/tree_walker.sv", "build/eco2/src/rtl/coef_buffer.sv",
+    "build/eco2/src/rtl/transform_engine.sv", "build/eco2/src/rtl/transpose_buffer.sv",
+    "build/eco2/src/rtl/post_process.sv", "build/eco2/src/rtl/cross_component.sv",
+    "build/eco2/src/rtl/output_stage.sv", "build/eco2/src/rtl/kernite_rqt.sv",
+    "build/flow_8k_eco2/synth/kernite_rqt.v"]
+
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/scan_swap_inputs.py build/flow_8k_eco2/final/kernite_rqt.v"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-scan"
+says = "FAIL final chain 3"
+needs = ["build/flow_8k_eco2/final/kernite_rqt.v", "build/flow_8k_eco2/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_def.py build/flow_8k_eco2/final/kernite_rqt.def"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-slvt"
+says = "30.00% against 25%"
+needs = ["build/flow_8k_eco2/final/kernite_rqt.def"]
+
+[[fault]]
+name = "views_late_model"
+build = "python3 tests/faults/views_late_model.py build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.lib"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-views"
+says = "FAIL fast late coef_ready"
+needs = ["build/flow_8k_eco2/final/kernite_rqt.odb", "build/flow_8k_eco2/final/kernite_rqt.def", "build/flow_8k_eco2/tech/tech.tcl",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.lef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.v", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.def",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.gds", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.lib",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.spef",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_func.sdc", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_shift.sdc"]
+
+[[fault]]
+name = "views_old_name"
+build = "python3 tests/faults/views_old_name.py build/flow_8k_eco2/views/kernite_rqt_8k_eco2.lef kernite_rqt_8k_eco2 kernite_rqt_8k_spares"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-views"
+says = "FAIL LEF cell name kernite_rqt_8k_eco2: MACRO kernite_rqt_8k_spares, END kernite_rqt_8k_spares"
+needs = ["build/flow_8k_eco2/final/kernite_rqt.odb", "build/flow_8k_eco2/final/kernite_rqt.def", "build/flow_8k_eco2/tech/tech.tcl",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.lef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.v", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.def",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.gds", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.lib",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.spef",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_func.sdc", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_shift.sdc"]
+
+[[fault]]
+name = "views_moved_pin"
+build = "python3 tests/faults/views_moved_pin.py build/flow_8k_eco2/views/kernite_rqt_8k_eco2.lef coef_valid"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-views"
+says = "FAIL pin coef_valid: differs from kernite_rqt_8k_spares.lef"
+needs = ["build/flow_8k_eco2/final/kernite_rqt.odb", "build/flow_8k_eco2/final/kernite_rqt.def", "build/flow_8k_eco2/tech/tech.tcl",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.lef", "build/flow_8k_spares/views/kernite_rqt_8k_spares.lef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.v", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.def",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2.gds", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.lib",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.lib", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_slow.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_typical.spef",
+    "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_fast.spef", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_func.sdc", "build/flow_8k_eco2/views/kernite_rqt_8k_eco2_shift.sdc"]
+
+# these two need a routed layout and the fitted RC table in use, and the second the timing that
+# make signoff RELEASE=1 keeps in build/checks_8k_eco2/slack/timing
+[[fault]]
+name = "rc_table_off"
+build = "python3 tests/faults/rc_table_off.py build/flow_8k_eco2/tech/rc.tcl"
+command = "make CONFIG=kernite_rqt_8k_eco2 check-rc"
+says = "FAIL M4"
+needs = ["build/flow_8k_eco2/eco.odb", "build/flow_8k_eco2/tech/rc.tcl"]
+release = true
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word selects nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[15]", "s_axil_wdata[19]", "s_axil_wdata[23]", "s_axil_wdata[27]", "s_axil_wdata[31]"]
+reason = "no register has a writable bit at these positions (doc/interface.rst, Registers)"
