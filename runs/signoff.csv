@@ -55,6 +55,34 @@ kernite_rqt_8k_eco1,setup_slack_ns,0.058945
 kernite_rqt_8k_eco1,synth_cells,63157
 kernite_rqt_8k_eco1,timed_endpoints,42344
 kernite_rqt_8k_eco1,wire_length_um,413254
+kernite_rqt_8k_eco2,bench_ctu_cycles,3100
+kernite_rqt_8k_eco2,bench_tu4_latency_cycles,23
+kernite_rqt_8k_eco2,cell_area_um2,10777
+kernite_rqt_8k_eco2,core_area_um2,25558.2
+kernite_rqt_8k_eco2,die_area_um2,27046.2
+kernite_rqt_8k_eco2,excepted_endpoints,0
+kernite_rqt_8k_eco2,exceptions,2
+kernite_rqt_8k_eco2,hold_slack_ns,0.008618
+kernite_rqt_8k_eco2,period_ns,1
+kernite_rqt_8k_eco2,power_mw,104.213
+kernite_rqt_8k_eco2,setup_slack_ns,0.011147
+kernite_rqt_8k_eco2,synth_cells,64119
+kernite_rqt_8k_eco2,timed_endpoints,42618
+kernite_rqt_8k_eco2,wire_length_um,411902
+kernite_rqt_8k_spares,bench_ctu_cycles,3100
+kernite_rqt_8k_spares,bench_tu4_latency_cycles,23
+kernite_rqt_8k_spares,cell_area_um2,10777
+kernite_rqt_8k_spares,core_area_um2,25558.2
+kernite_rqt_8k_spares,die_area_um2,27046.2
+kernite_rqt_8k_spares,excepted_endpoints,0
+kernite_rqt_8k_spares,exceptions,2
+kernite_rqt_8k_spares,hold_slack_ns,0.011016
+kernite_rqt_8k_spares,period_ns,1
+kernite_rqt_8k_spares,power_mw,104.212
+kernite_rqt_8k_spares,setup_slack_ns,0.076373
+kernite_rqt_8k_spares,synth_cells,63260
+kernite_rqt_8k_spares,timed_endpoints,42612
+kernite_rqt_8k_spares,wire_length_um,411495
 kernite_rqt_eco1,bench_ctu_cycles,6144
 kernite_rqt_eco1,bench_tu4_latency_cycles,23
 kernite_rqt_eco1,cell_area_um2,9353.61
