@@ -341,6 +341,43 @@ Margins of 140 and 85 ps (L6) made the repair size 2,607 more cells and lost sig
 crossings should give placement the skew that its port and crossing paths will see, and put
 hold delay on the branch that only the hold path uses, before it relies on a margin.
 
+Spare cells and a metal-only change
+-----------------------------------
+
+The spare base ``kernite_rqt_8k_spares`` is the fourth block through the flow and the first with
+spare cells, and ECO 2 the first change made on its metal masks alone (runs/spares_layout.rst,
+runs/eco2_layout.rst). A next block takes both as follows.
+
+Spares. Set ``flow(spare_mix)``, ``flow(spare_pitch)``, ``flow(spare_dense_units)`` and
+``flow(spare_dense_share)`` in its configuration. Take the mix from the masters that its own
+last functional ECO used, with a scan flip-flop, a tie cell, a buffer and inverters. Size the
+count from its own synthesis: flow/spares.tcl prints the area left under the floorplan check's
+bound after ``flow(spare_margin)`` and drops the grid points with the fewest control cells past
+it. The floorplan check counts the spares, so the bound holds them. Spare cells are dont_touch,
+which also bars connecting their pins, so any stage that connects them (the scan stitch, the
+tree) lifts the flag on them while it does, as ``hold_spare_flops`` does.
+
+Stage checks. The base's first layout passed sign-off with 75 ps of setup and still failed the
+placement and tree margins and the global-route correlation, at slack that no path needed. Two
+settings from it carry over to any block with large clock gates or high-fanout nets:
+``flow(gate_registers)`` 64, so no gate's clock runs far ahead of its registers under placement's
+ideal clocks, and ``flow(grt_repair_dont_use)``, so the design repair on the global routes does
+not hang a weak buffer on a net after the setup repair that would have seen it.
+
+Metal-only change. Keep the base's database, GDS and netlist. Write the change as a patch on a
+copy of the sources, synthesize it as the base was (its operator choices), and run the ECO
+configuration with ``ECO_FLOW := eco2``; nothing in flow/eco2 names ECO 2's logic. Read the
+patch log: each new register takes a spare flip-flop of its clock, and each group of changed
+registers one base net, whose function the solver confirms, so a change whose enable reaches
+many registers changes only that enable. Spare choice decides timing: map by the base's routed
+timing, bind the gates of the tightest net first and near its loads, and keep a reset tree's
+nets out of the places, as ``eco(...)`` in flow/eco2/settings.tcl sets them. A new register on
+a crossing from a port or the other clock may need spare buffers for hold before routing. The
+equivalence checker pairs registers by name, so its copy of the netlist names each used spare
+after the register it holds. ``make mask-layers`` lists the masks to order. The base's record
+should give the slack of the control cones, since a spare gate costs 25 to 50 ps there: ECO 2
+left 11.1 ps of the capture enable's 82.1 ps (signoff-8).
+
 Other findings
 --------------
 

@@ -637,3 +637,61 @@ so the grade sits in one library beside ``kernite_rqt_8k``. Against the derivati
        unchanged, and the grade's own reference registers
    * - technology set-up (``tech/``)
      - the grade's RC table (``tech/rc.tcl``)
+
+Spare base and ECO 2 (release 1.4)
+----------------------------------
+
+``kernite_rqt_8k_spares`` is a production base of the derivative with ECO 1's function, laid
+out again with 62 spare clusters so that a late change can be made on the metal masks alone.
+``kernite_rqt_8k_eco2`` is the first such change, ERROR bit 3 (Kernite-RQT interface,
+Registers), made on that base's signed-off layout. Everything in the Derivative and ECO 1
+sections holds for both except what this section gives.
+
+Footprint and pins. Both keep the derivative's outline, 232.416 x 116.370 um, and every pin, the
+M9 supply straps included, with the layer, rectangle, place and order of the derivative's
+signed-off DEF, so the chip's floorplan takes ``kernite_rqt_8k``, ``kernite_rqt_8k_eco1``,
+``kernite_rqt_8k_1200``, ``kernite_rqt_8k_spares`` or ``kernite_rqt_8k_eco2`` in the same place.
+The abstracts equal the derivative's apart from the cell name (``make check-views``).
+
+Spares. Each cluster holds a scan flip-flop, a tie cell and eight gates (two INVx1, BUFx2,
+NOR2x1, AND2x2, OR2x2, OAI22x1, AO32x1), tied off and dont_touch, with the gates' outputs open.
+The 54 ``clk`` flip-flops and the 8 ``cfg_clk`` ones, beside the configuration registers, are
+sinks of ungated leaves of their trees and sit on the scan chains of their clock, so the chains
+and the shift constraints are those of the spare base: chains 0 to 14 hold 658 or 659 flops and
+chain 15 holds 254, and a load takes 659 cycles. build/flow_8k_spares/spares.txt lists every
+cluster with its place and clock.
+
+A metal-only change. The change is a patch on the patched sources (eco/), synthesized as the base
+was. The ECO configuration reads the base's finished database and never writes it: flow/eco2
+binds the change to spare cells and routes only the changed nets on M1 to M7. Sign-off's
+``frozen`` check holds the ports, pins, pin order, outline, placement, base layers, clock tree
+and the M8, V8 and M9 layers to the base's signed-off DEF, and the ECO's goals hold its cells
+added, removed, moved and resized at 0. ``make CONFIG=kernite_rqt_8k_eco2 mask-layers`` compares
+the two GDS files; for ECO 2 the masks to order again are M1 to M7 and V1 to V6, and V7, M8, V8,
+M9 and every layer inside the cells are unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - GDS
+     - ECO 2 against the spare base
+   * - M1 to M7
+     - 19, 20, 30, 40, 50, 60, 70
+     - changed (the rerouted nets and their pin access)
+   * - V1 to V6
+     - 21, 25, 35, 45, 55, 65
+     - changed
+   * - V7, M8, V8, M9
+     - 75, 80, 85, 90
+     - unchanged
+   * - the cells' own layers (active, gate, V0 and the cells' M1)
+     - 
+     - unchanged: every cell keeps its master and place
+
+Views. ``make CONFIG=kernite_rqt_8k_spares views`` and ``make CONFIG=kernite_rqt_8k_eco2 views``
+build them into ``build/flow_8k_spares/views/`` and ``build/flow_8k_eco2/views/`` with the
+cell names ``kernite_rqt_8k_spares`` and ``kernite_rqt_8k_eco2``. ECO 2's abstract equals the
+base's apart from its name; its layout, netlist, parasitics and timing models are new, since 41
+nets and 21 spare cells changed.

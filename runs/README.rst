@@ -648,6 +648,28 @@ standard-cell area without taps or macros.
      - 0
      - 10,777
      - eco2_layout.rst: ECO 2 on spares-3, gates bound by the slack of the net they replace, two spare buffers for hold; proved equal to the ECO 2 RTL
+   * - signoff-8
+     - de51131
+     - 2 and 4
+     - sign-off, seven configurations
+     - +44.0 / +67.0 / +44.0 / +58.9 / +2.8 / +76.4 / +11.1
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3 / +6.9 / +11.0 / +8.6
+     - 
+     - 0
+     - 
+     - signoff_8.rst: SIGNOFF PASS for all seven, the five released DEFs unchanged; check-rc fails on the spare base and ECO 2, one fault case of the base's equivalence check cannot be built
+   * - spares-4
+     - working tree
+     - 4
+     - sign-off timing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spares_layout.rst: the base's own RC table; check-rc passes, the global-route correlation and both hold margins fail; not used
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

@@ -246,3 +246,16 @@ sign-off command but ``record``, which had no rows for the configuration yet, am
 ``frozen`` against the derivative's signed-off DEF (ports, pins, pin order, outline) and
 ``equiv``. spares-3 was judged by ``signoff-timing`` and the stage checks above; its whole
 sign-off is in the record run.
+
+RC table
+--------
+
+In the record run signoff-8, ``make check-rc`` failed on spares-3: the derivative's table reads
+the clock wires' resistance 7.1% above the extraction (0.02223 against 0.02075 kohm/um), while
+every layer passes. The split clock gates changed the clock wires. The mean of the fits of
+spares-1 to spares-3 (``make rc-study``) reads spares-3 within 1.6% on every layer. Layout
+spares-4 with that table passes ``check-rc`` (clock wires -0.5%), but the table also changes
+synthesis (64 spare clusters, 9,825 um2 of cells), and its stage checks fail: the global routes
+lie up to 27.8 ps from sign-off at 17 endpoints, and hold optimism is 17.5 ps at the tree and
+16.2 ps at global routing against 15 ps. spares-3 stays the base and the item is open in
+signoff/pending.

@@ -25,6 +25,22 @@ checkout, which gives SIGNOFF PASS for all five. The four released layouts are t
 
 ## Status
 
+Release 1.4 is in progress and not signed off. It adds `kernite_rqt_8k_spares`, the derivative
+with ECO 1's function laid out again with 62 spare clusters, and `kernite_rqt_8k_eco2`, ERROR
+bit 3 made on that base's metal masks alone with 21 spare cells and no cell added, removed,
+moved or resized (doc/plan.rst, Spare cells and ECO 2). In run signoff-8 (a `make signoff
+RECORD=1` of commit de51131) the sign-off command gave SIGNOFF PASS for all seven
+configurations, with the five released DEFs unchanged: the spare base +76.4 ps of setup and
++11.0 ps of hold, ECO 2 +11.1 ps and +8.6 ps. Open for release 1.4 (signoff/pending):
+
+- `make check-rc` fails on both new layouts: the RC table's clock-wire resistance is 7.1% above
+  the extraction. A table fitted to the base's layouts passes, but its layout fails the stage
+  checks, so it is not in use (runs/spares_layout.rst).
+- One fault case of the spare base's equivalence check cannot be built from its netlist; the
+  proof itself passes.
+- The release run and this README's table of targets for release 1.4 are not done.
+
+Release 1.3:
 Closed on all five in signoff-7, and again in the release run of commit 1f1bbfb with the
 release bars and every fault test caught:
 
@@ -64,7 +80,7 @@ Limits of what was checked, with details in [Releases](doc/releases.rst):
 |---|---|
 | `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then seven parts side by side: for each of the four released configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, for both bases and the speed grade the flow through placement, reset and placed-design checks, equivalence (for the grade with its gate copies folded back), early sign-off, floorplan and SLVT checks (the grade's also its lock and design), and last the grade's pins against the derivative's with the pin check's fault cases (9.1 minutes, 543 s, on a clean clone of commit 7537de3 with an empty HOME, nothing else running) |
 | `make CONFIG=NAME final`, `make views` | synthesis to GDS, and the hand-off views |
-| `make signoff` | all five, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
+| `make signoff` | all seven, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the bench in each simulator (`DESIGN=designs/NAME.json`, for ECO 1 after `make CONFIG=NAME eco-source`) |
 | `make bench-wrap` | the CTU_COUNT wrap run `ctu_wrap` (about 40 s) |
 | `make check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views` | own checks of `CONFIG`, with `check-equivalence` for ECO 1 and `check-pins` for the grade |
