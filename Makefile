@@ -159,6 +159,8 @@ faults-eco2: $(ECO2_SRC)/rtl/files.f
 WRAP_SRC := build/eco1/wrap
 WRAP_PATCH := eco/ctu_wrap.patch
 WRAP_CASES := ctu_wrap.in ctu_wrap.out
+# the ECO 1 configurations, whose bench the wrap patch changes
+WRAP_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1
 .PHONY: wrap-source bench-wrap
 $(WRAP_SRC)/tb/kernite_rqt_tb.sv: $(ECO_SRC)/rtl/files.f $(WRAP_PATCH)
 	rm -rf $(WRAP_SRC)
@@ -172,7 +174,7 @@ bench-wrap: wrap-source
 	python3 tests/cases/generate_wrap.py --out $(WRAP_SRC)/cases
 	@for name in $(WRAP_CASES); do cmp -s tests/cases/$$name $(WRAP_SRC)/cases/$$name \
 		|| { echo "FAIL wrap cases: tests/cases/$$name differs from the generator's"; exit 1; }; done
-	tb/run_wrap.sh $(foreach config,$(ECO_CONFIGS),designs/$(config).json)
+	tb/run_wrap.sh $(foreach config,$(WRAP_CONFIGS),designs/$(config).json)
 
 ifeq ($(ECO_BASE),)
 # layout stages, each from the database of the one before
