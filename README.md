@@ -78,7 +78,7 @@ Limits of what was checked, with details in [Releases](doc/releases.rst):
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and patched), the ECO 1 cases against their generator, `make bench-wrap`, then seven parts side by side: for each of the four released configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants, for both bases and the speed grade the flow through placement, reset and placed-design checks, equivalence (for the grade with its gate copies folded back), early sign-off, floorplan and SLVT checks (the grade's also its lock and design), and last the grade's pins against the derivative's with the pin check's fault cases (9.1 minutes, 543 s, on a clean clone of commit 7537de3 with an empty HOME, nothing else running) |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then nine parts side by side: for each of the five ECO and released configurations the bench in the four-state simulator and sign-off of the bench, coverage and mutants (ECO 2's with its lock and design), for both bases, the speed grade and the spare base the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the grade's and the spare base's also their lock and design), and last the pins of the grade and the spare base against the derivative's with the pin check's fault cases (9.3 minutes, 559 s, on a clean clone of commit 62b99f3 with an empty HOME, nothing else running) |
 | `make CONFIG=NAME final`, `make views` | synthesis to GDS, and the hand-off views |
 | `make signoff` | all seven, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the bench in each simulator (`DESIGN=designs/NAME.json`, for ECO 1 after `make CONFIG=NAME eco-source`) |
