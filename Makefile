@@ -530,7 +530,7 @@ clean-flow:
 		$(BUILD_DIR)/placed.v $(BUILD_DIR)/equivalence $(BUILD_DIR)/reports $(FINAL_DIR) $(VIEWS_DIR) $(VIEWS_WORK)
 
 # own checks of what sign-off does not measure
-.PHONY: check-reset check-scan check-equivalence check-slvt check-rc check-slack rc-extract rc-table rc-study
+.PHONY: check-reset check-scan check-equivalence check-slvt check-rc check-slack rc-extract rc-table rc-clock-table rc-study
 
 check-reset:
 	tools/reset_check.sh
@@ -566,6 +566,11 @@ check-rc: rc-extract
 
 rc-table: rc-extract
 	$(RC_FIT) --write $(RC_TABLE) --fit-only
+
+# the table in use with only the clock wires' resistance taken from this layout's extraction
+rc-clock-table: rc-extract
+	@test -n "$(RC_CLOCK_TABLE)" || { echo "FAIL inputs: RC_CLOCK_TABLE names no table to write"; exit 1; }
+	$(RC_FIT) --write $(RC_CLOCK_TABLE) --clock-resistance-only --table-name $(RC_TABLE)
 
 # one fit over the nets of several routed layouts, against their separate fits and the table in use
 RC_LAYOUTS ?=

@@ -259,3 +259,20 @@ synthesis (64 spare clusters, 9,825 um2 of cells), and its stage checks fail: th
 lie up to 27.8 ps from sign-off at 17 endpoints, and hold optimism is 17.5 ps at the tree and
 16.2 ps at global routing against 15 ps. spares-3 stays the base and the item is open in
 signoff/pending.
+
+Fault case of the gate-copy merge
+---------------------------------
+
+In signoff-8 the fault case of ``make check-equivalence`` that gives a gate copy the other
+polarity stopped before it ran: it takes a copy whose enable an inverter drives, and no copy of
+spares-3 has one. The case now adds an inverter between a copy's enable net and its ENA pin when
+the netlist has none, so that it can be built from any netlist with copies; on the speed grade
+it still takes the inverter in place. ``make CONFIG=kernite_rqt_8k_spares check-equivalence`` on
+spares-3, rebuilt to the same DEF (SHA-256 beginning 4c3305e3b961), proves the netlist
+EQUIVALENT and then sees all three cases refused by the merge:
+
+.. code-block:: text
+
+   merge_gates_bad: the enable from another gate's net fails the merge, as it must: FAIL merge: \u_column_engine.g_stage_four.u_stage_gate.u_cell_1/ENA (\u_column_engine._20911_) against \u_column_engine.g_stage_four.u_stage_gate.u_cell/ENA (net4794): the two differ for some value of the 97 start nets
+   merge_gates_bad: the enable through an added inverter fails the merge, as it must: FAIL merge: \u_row_engine.u_zero_low_gate.u_cell_1/ENA (merge_gates_bad_inverted) against \u_row_engine.u_zero_low_gate.u_cell/ENA (\u_row_engine.u_zero_low_gate._01_): the two differ for some value of the 10 start nets
+   merge_gates_bad: the missing solver fails the merge, as it must: FAIL merge: the solver no-such-solver did not run to its end: [Errno 2] No such file or directory: 'no-such-solver'

@@ -5,7 +5,8 @@ usage: merge_gates_bad.py NETLIST WORK_DIR TECH_JSON
 
 Two bad copies of the netlist, each of which the merge must refuse with FAIL and write nothing:
 one copy's enable taken from another gate's enable net, and one copy's enable taken one inverter
-earlier (the other polarity). A third run names a solver that is not installed, which must fail
+earlier (the other polarity), or, where no copy's enable comes from an inverter, through an inverter
+that the case adds. A third run names a solver that is not installed, which must fail
 too, since a proof that cannot run is no proof."""
 import json
 import os
@@ -46,9 +47,18 @@ cases.append(("enable from another gate's net", with_enable(copy, enable[other])
 drivers = dict((y.strip(), a.strip()) for a, y in re.findall(
     r"INV\w+ \S+\s*\(\.A\((\\\S+ |[^()\s]+)\),\s*\.Y\((\\\S+ |[^()\s]+)\)\)", text))
 inverted = next((name for name in copies if enable[name] in drivers), None)
-if inverted is None:
-    sys.exit("merge_gates_bad: no copy's enable comes from an inverter")
-cases.append(("enable one inverter earlier", with_enable(inverted, drivers[enable[inverted]]), f"{inverted}/ENA (", []))
+if inverted is not None:
+    cases.append(("enable one inverter earlier", with_enable(inverted, drivers[enable[inverted]]), f"{inverted}/ENA (", []))
+else:
+    # no copy's enable comes from an inverter in this netlist: the case adds one, between the copy's
+    # enable net and its ENA pin, which gives the copy the other polarity all the same
+    inverted = copies[-1]
+    spoiled = with_enable(inverted, "merge_gates_bad_inverted")
+    end = spoiled.rindex("endmodule")
+    net = enable[inverted] + (" " if enable[inverted].startswith("\\") else "")
+    added = (f"  wire merge_gates_bad_inverted;\n"
+             f"  INVx1_ASAP7_75t_R merge_gates_bad_inverter (.A({net}), .Y(merge_gates_bad_inverted));\n")
+    cases.append(("enable through an added inverter", spoiled[:end] + added + spoiled[end:], f"{inverted}/ENA (", []))
 cases.append(("missing solver", text, "did not run", ["--solver", "no-such-solver"]))
 
 missed = 0

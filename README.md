@@ -36,8 +36,9 @@ configurations, with the five released DEFs unchanged: the spare base +76.4 ps o
 - `make check-rc` fails on both new layouts: the RC table's clock-wire resistance is 7.1% above
   the extraction. A table fitted to the base's layouts passes, but its layout fails the stage
   checks, so it is not in use (runs/spares_layout.rst).
-- One fault case of the spare base's equivalence check cannot be built from its netlist; the
-  proof itself passes.
+- One fault case of the spare base's equivalence check could not be built from its netlist in
+  signoff-8. The case now adds the inverter it needs, and all three cases fail the merge on the
+  spare base as they must (runs/spares_layout.rst); the release run has not yet run it.
 - The release run and this README's table of targets for release 1.4 are not done.
 
 Release 1.3:
