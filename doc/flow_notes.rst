@@ -364,6 +364,14 @@ settings from it carry over to any block with large clock gates or high-fanout n
 ideal clocks, and ``flow(grt_repair_dont_use)``, so the design repair on the global routes does
 not hang a weak buffer on a net after the setup repair that would have seen it.
 
+RC table. Splitting the clock gates shortened the clock wires' mix of layers, and the
+derivative's table then read the clock wires' resistance 7.1% above the extraction while every
+layer passed. A whole new table fitted to the base's layouts changed synthesis and the layout,
+and failed the stage checks (spares-4). Taking only the failing value from the base's own
+extraction (``make rc-clock-table``) left the layout as it was and passed (spares-5). Change no
+more of a table that works than what the check finds off, and take that value from the mean of
+several layouts once there are several of the same tree.
+
 Metal-only change. Keep the base's database, GDS and netlist. Write the change as a patch on a
 copy of the sources, synthesize it as the base was (its operator choices), and run the ECO
 configuration with ``ECO_FLOW := eco2``; nothing in flow/eco2 names ECO 2's logic. Read the

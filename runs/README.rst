@@ -670,6 +670,17 @@ standard-cell area without taps or macros.
      - 
      - 
      - spares_layout.rst: the base's own RC table; check-rc passes, the global-route correlation and both hold margins fail; not used
+   * - spares-5
+     - 4ce46aa
+     - 8
+     - final, check-rc
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - spares_layout.rst: the derivative's RC table with the clock wires' resistance of spares-3; the same DEF as spares-3 (4c3305e3b961), check-rc passes (clock wires -0.0%)
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

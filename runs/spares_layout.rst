@@ -257,8 +257,28 @@ spares-1 to spares-3 (``make rc-study``) reads spares-3 within 1.6% on every lay
 spares-4 with that table passes ``check-rc`` (clock wires -0.5%), but the table also changes
 synthesis (64 spare clusters, 9,825 um2 of cells), and its stage checks fail: the global routes
 lie up to 27.8 ps from sign-off at 17 endpoints, and hold optimism is 17.5 ps at the tree and
-16.2 ps at global routing against 15 ps. spares-3 stays the base and the item is open in
+16.2 ps at global routing against 15 ps. spares-3 stays the base and the item was left open in
 signoff/pending.
+
+The second attempt, spares-5 (commit 4ce46aa), changes only what failed. Every layer and the
+signal wires pass with the derivative's table, so the base keeps it and takes only the clock
+wires' resistance from spares-3's own extraction: ``make rc-clock-table`` writes
+``flow/layer_rc_fitted_8k_spares.tcl``, the derivative's values with the clock wires at 0.02075
+kohm/um in place of 0.02223. Synthesis runs with ideal clocks, and the clock wires' estimate is
+read only between the tree and global routing, where it changed no choice of the repair: the
+layout rebuilds to the same DEF (SHA-256 beginning 4c3305e3b961) and its record rows stand. On
+that layout:
+
+.. code-block:: text
+
+   PASS wire signal: R 0.02174 against 0.02179 (-0.2%), C 0.16934 against 0.16979 (-0.3%)
+   PASS wire clock: R 0.02075 against 0.02075 (-0.0%), C 0.14594 against 0.14358 (+1.6%)
+
+Layers M2 to M7 read as with the derivative's table (M2 capacitance -4.5% the largest). The
+resistance is fitted on the same layout that the check then reads, so the clock wires' 0.0% says
+only that the value is in use; the next base with another tree should take it from the mean of
+several layouts, as the flow notes say for the layers. Both RC rows have left signoff/pending;
+the release run's own checks read the table on both new layouts.
 
 Fault case of the gate-copy merge
 ---------------------------------

@@ -33,9 +33,10 @@ RECORD=1` of commit de51131) the sign-off command gave SIGNOFF PASS for all seve
 configurations, with the five released DEFs unchanged: the spare base +76.4 ps of setup and
 +11.0 ps of hold, ECO 2 +11.1 ps and +8.6 ps. Open for release 1.4 (signoff/pending):
 
-- `make check-rc` fails on both new layouts: the RC table's clock-wire resistance is 7.1% above
-  the extraction. A table fitted to the base's layouts passes, but its layout fails the stage
-  checks, so it is not in use (runs/spares_layout.rst).
+- `make check-rc` failed on both new layouts in signoff-8: the RC table's clock-wire resistance
+  was 7.1% above the extraction. The spare base now takes that one value from its own layout,
+  which rebuilds to the same DEF, and the check passes on the base (runs/spares_layout.rst); the
+  release run has not yet run it on both.
 - One fault case of the spare base's equivalence check could not be built from its netlist in
   signoff-8. The case now adds the inverter it needs, and all three cases fail the merge on the
   spare base as they must (runs/spares_layout.rst); the release run has not yet run it.
