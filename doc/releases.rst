@@ -1,7 +1,7 @@
 Releases
 ========
 
-Kernite-RQT is released in five configurations of one RTL. Each release keeps the layouts of
+Kernite-RQT is released in seven configurations of one RTL. Each release keeps the layouts of
 the release before it, which the flow rebuilds to the same DEF, and adds its own
 configurations. ``make CONFIG=NAME final`` builds a configuration in its build folder
 (``kernite_rqt`` by default), and the bench takes its design description through
@@ -55,11 +55,125 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
        the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_1200.json``)
      - ``build/flow_8k_1200``
      - 0c8664806173
+   * - ``kernite_rqt_8k_spares``
+     - 1.4
+     - 4
+     - 1.0 GHz
+     - the patched sources of ``kernite_rqt_8k_eco1`` from synthesis with 62 spare clusters, in
+       the outline and on the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_spares.json``)
+     - ``build/flow_8k_spares``
+     - 4c3305e3b961
+   * - ``kernite_rqt_8k_eco2``
+     - 1.4
+     - 4
+     - 1.0 GHz
+     - ECO 2 on the metal masks of the signed-off layout of ``kernite_rqt_8k_spares``
+       (``designs/kernite_rqt_8k_eco2.json``)
+     - ``build/flow_8k_eco2``
+     - 9a9fd612e843
 
 An ECO configuration builds its base's layout first and then applies the ECO to it. The
 hand-off views of each configuration are built into ``views/`` of its build folder. The views
-of an ECO configuration keep its base's cell name, so they replace the released ones, and the
-other configurations name their own cell.
+of an ECO 1 configuration keep its base's cell name, so they replace the released ones, and the
+other configurations, ECO 2 among them, name their own cell.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with two configurations for a production base whose base layers can
+be frozen. ``kernite_rqt_8k_spares`` lays out the patched sources of ``kernite_rqt_8k_eco1``
+again at 1,000 ps with 62 spare clusters (a scan flip-flop, a tie cell and eight gates each,
+67.8 um2 in all), in the derivative's outline and on its pins. ``kernite_rqt_8k_eco2`` adds
+ERROR bit 3, set when the tree walker takes a SCALE record whose ``log2_res_scale_abs_plus1``
+is above 4 (Kernite-RQT interface, Registers), on that base's metal masks alone: 21 spare cells
+take the new logic, 41 nets are routed again on M1 to M7, and no cell is added, removed, moved
+or resized. No RTL, patch or released layout is changed, and the five released configurations
+rebuild to the DEFs of release 1.3. The plan is in the Kernite-RQT specification (Spare cells
+and ECO 2), the procedure in the integration notes (Spare base and ECO 2) and the layouts in
+the run records Layout of the spare base and Layout of ECO 2.
+
+All seven configurations are signed off by one ``make signoff RECORD=1`` of commit de51131
+from a clean checkout with an empty build folder, in run signoff-8 (Sign-off run signoff-8),
+which took 107 minutes. The sign-off command ends in SIGNOFF PASS for each, the five released
+DEFs are those of release 1.3 and their record rows are unchanged, and 28 rows were added for
+the two new configurations. ECO 2's ``frozen`` check holds the ports, pins, pin order, outline,
+placement, base layers, clock tree and the M8, V8 and M9 layers to the spare base's signed-off
+DEF, with 0 cells added, removed, moved and resized.
+
+Two own checks failed in signoff-8 and were fixed without a change to any layout: the RC table's
+clock-wire resistance was 7.1% above the extraction on both new layouts, and one fault case of
+the spare base's equivalence check could not be built from its netlist. The spare base now
+takes that one resistance from its own layout, which rebuilds to the same DEF, and the fault
+case adds the inverter it needs (Layout of the spare base, sections RC table and Fault case of
+the gate-copy merge).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff-8)
+     - ``kernite_rqt_8k_spares``
+     - ``kernite_rqt_8k_eco2``
+   * - Setup slack at SS, hold slack at FF, both modes
+     - +76.4 ps, +11.0 ps
+     - +11.1 ps, +8.6 ps
+   * - 64x64 4:4:4 CTU, 4x4 TU latency
+     - 3,100 cycles, 23 cycles
+     - 3,100 cycles, 23 cycles
+   * - Die area
+     - 27,046 um2
+     - 27,046 um2
+   * - Power on the workload at TT (estimate)
+     - 104.2 mW
+     - 104.2 mW
+   * - Cells synthesized, cell area placed
+     - 63,260, 10,777 um2
+     - the base's, with 21 spares in use
+   * - Spare clusters, floorplan utilization with the spares
+     - 62 (8 on ``cfg_clk``), 53.40%
+     - 62, of which 21 cells in use
+   * - Scan chains
+     - 0 to 14 of 658 or 659 flops, 15 of 254
+     - the base's
+
+.. figure:: ../runs/kernite_rqt_8k_spares.png
+   :alt: Final layout of kernite_rqt_8k_spares
+
+   Final layout of ``kernite_rqt_8k_spares``, run signoff-8.
+
+.. figure:: ../runs/kernite_rqt_8k_eco2.png
+   :alt: Final layout of kernite_rqt_8k_eco2
+
+   Final layout of ``kernite_rqt_8k_eco2``, run signoff-8.
+
+Closed in release 1.3 and kept in 1.4:
+
+- The RTL is frozen, and the only change since release 1.0 lets a define set the samples per
+  cycle. ECO 1 and ECO 2 are patches in eco/ on a copy of the sources.
+- The bench passes its twelve runs in both simulators at either count, on the frozen and the
+  patched RTL and on the ECO netlists, with 100% line and 99.6% branch coverage. Mutants are
+  caught 30 of 30 and 18 of 20, and the two survivors change no port in any run. All 43 mutants
+  of ECO 1's new logic, its five capture faults and its two wrap faults are caught, and so are
+  the 43 mutants and nine faults of ECO 2's new rule.
+- Every layout meets setup and hold in both modes at every corner, with no routing, LVS or
+  judged DRC fault, and its netlist is proved equal to its RTL. No base cell moved under ECO 1,
+  and none was added, removed, moved or resized under ECO 2.
+
+Limits of what was checked:
+
+- DRC runs on a sample of windows, and markers of rules that stock blocks break too are not judged.
+- The kit has no LVS deck and no antenna rules, so the GDS's metal is traced to the cells' pins.
+- The sign-off RTL comparison rests partly on random cycles. ECO netlists are also proved in full.
+- The CTU_COUNT wrap is simulated on the RTL only, since the bench cannot name the netlists'
+  counter flops for its deposit. The ECO netlists' wrap rests on their proof.
+- The two uncovered branches, the clamps of ``right_amount`` in the cross-component unit, need
+  a chroma bit depth more than four above or below the luma's, which no profile allows.
+- Timing, power and drop that involve the SRAMs rest on their typical-only views.
+- The port-register arrival window is judged by the sign-off command's clocks check alone.
+- The speed grade's timing is thin, its stage slack overstates sign-off's, and its gate copies
+  are folded back before the proof.
+- The derivative's RC table is 4.4% off on M6, and its global-route scale comes from one layout.
+  The spare base's clock-wire resistance is fitted on its own layout alone.
 
 Release 1.3
 -----------
