@@ -659,6 +659,17 @@ standard-cell area without taps or macros.
      - 0
      - 
      - signoff_8.rst: SIGNOFF PASS for all seven, the five released DEFs unchanged; check-rc fails on the spare base and ECO 2, one fault case of the base's equivalence check cannot be built
+   * - release-1.4
+     - 4ce46aa
+     - 2 and 4
+     - release sign-off, seven configurations
+     - +44.0 / +67.0 / +44.0 / +58.9 / +2.8 / +76.4 / +11.1
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3 / +6.9 / +11.0 / +8.6
+     - 
+     - 0
+     - 
+     - release_1.4.rst: SIGNOFF PASS with the release bars for six of the seven, every fault test caught, lock and record 16 of 16, the same seven DEFs as signoff-8; the spare base's verdict is given in the record
    * - spares-4
      - working tree
      - 4
