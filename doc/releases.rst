@@ -107,6 +107,13 @@ takes that one resistance from its own layout, which rebuilds to the same DEF, a
 case adds the inverter it needs (Layout of the spare base, sections RC table and Fault case of
 the gate-copy merge).
 
+The release run release-1.4 is ``make signoff RELEASE=1`` of commit 4ce46aa from a clean
+checkout (run record Release 1.4). It took 169 minutes and ends in SIGNOFF PASS for all seven
+configurations with the release bars. Every fault test is caught (6, 7, 5, 6, 8, 8 and 7), the
+lock and record checks pass, the seven DEFs are those of signoff-8, every own check passes but
+the speed grade's two listed margins, and the hand-off views of every configuration are built.
+Both new layouts drop 1.40% on VDD and 1.35% on VSS.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30

@@ -669,7 +669,7 @@ standard-cell area without taps or macros.
      - 
      - 0
      - 
-     - release_1.4.rst: SIGNOFF PASS with the release bars for six of the seven, every fault test caught, lock and record 16 of 16, the same seven DEFs as signoff-8; the spare base's verdict is given in the record
+     - release_1.4.rst: SIGNOFF PASS with the release bars for all seven, every fault test caught, lock and record 16 of 16, the same seven DEFs as signoff-8, every own check passing (the grade's two margins OPEN as listed); 169 minutes
    * - spares-4
      - working tree
      - 4

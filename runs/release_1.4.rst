@@ -57,7 +57,7 @@ signoff-8's rows in runs/signoff.csv.
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS kernite_rqt_8k_eco2: 31 passed; not applicable: antenna, rebuilt, levels
 
-The own checks passed on these six builds (``PASSED: 0 check(s) failed, 0 open`` for the
+The own checks passed on these six builds and the seventh below (``PASSED: 0 check(s) failed, 0 open`` for the
 floorplan, and every other check with exit 0). ``make check-rc`` on ECO 2 now passes with the
 spare base's table:
 
@@ -70,4 +70,20 @@ signoff/pending lists them (80 ps against 130.9 ps, 30 ps against 76.0 ps). ECO 
 is 1.40% on VDD (9.79 mV at ``u_transpose_buffer.u_bank2``) and 1.35% on VSS (9.45 mV at
 ``u_transpose_buffer.u_bank0``).
 
-The spare base's sign-off had not ended when this record was written.
+.. code-block:: text
+
+   kernite_rqt_8k_spares
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 274 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 116 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kernite_rqt_8k_spares: 31 passed; not applicable: antenna, rebuilt, levels
+
+The spare base's own checks all passed: ``check-rc`` with the clock wires at -0.0%, every
+stage margin of ``check-slack`` (placement 80 ps against an optimism of 33.4 ps, tree 30 against
+12.7, global routing 30 against 9.9, hold 15 against 8.8 and 6.1), and ``check-equivalence``
+with all three fault cases of the gate-copy merge failing as they must, the added-inverter case
+among them. Its static drop is 1.40% on VDD and 1.35% on VSS, as ECO 2's. The whole run ended
+with exit code 0 after 10,119 s (169 minutes); the hand-off views of every configuration were
+built. None of the views is committed.

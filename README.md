@@ -15,14 +15,14 @@ with eight SRAMs, a valid/ready stream on its west and east edges and an AXI4-Li
 | 64x64 4:4:4 CTU of 32x32 TUs | 6,400 cycles at two samples per cycle, 3,200 at four | 6,144 | 3,100 | 6,144 | 3,100 | 3,100 | 3,100 | 3,100 |
 | 4x4 TU latency | 25 cycles | 23 | 23 | 23 | 23 | 23 | 23 | 23 |
 | Die area (um2) | at most 24,966 or 27,047 | 24,965 | 27,046 | 24,965 | 27,046 | 27,046 | 27,046 | 27,046 |
-| Static IR drop, VDD and VSS | at most 2% per rail | 1.42%, 0.96% | 1.40%, 1.35% | 1.42%, 0.96% | 1.40%, 1.35% | 1.68%, 1.62% | passes | passes |
+| Static IR drop, VDD and VSS | at most 2% per rail | 1.42%, 0.96% | 1.40%, 1.35% | 1.42%, 0.96% | 1.40%, 1.35% | 1.68%, 1.62% | 1.40%, 1.35% | 1.40%, 1.35% |
 | SLVT share | at most 25% | 0% | 0% | 0% | 0% | 18.92% | 0% | 0% |
 | Spare cells, metal-only change | | none | none | none | none | none | 62 clusters | 21 spares used, 0 cells added, removed, moved or resized |
 | Power on the workload at TT (estimate) | | 92.5 mW | 103.9 mW | 92.6 mW | 104.0 mW | 126.3 mW | 104.2 mW | 104.2 mW |
 
 The figures are those of run signoff-8, a `make signoff RECORD=1` of commit de51131 from a clean
-checkout, which gives SIGNOFF PASS for all seven; the drop of the two new layouts passes the
-sign-off command's bound, and its figures are in the integration notes once read. The five
+checkout, which gives SIGNOFF PASS for all seven; the drop of the two new layouts was read in
+the release run of the same DEFs (runs/release_1.4.rst). The five
 layouts of release 1.3 rebuild to its DEFs, and the two new ones have DEFs whose SHA-256 begins
 4c3305e3b961 (`kernite_rqt_8k_spares`) and 9a9fd612e843 (`kernite_rqt_8k_eco2`).
 
@@ -34,12 +34,12 @@ alone (doc/plan.rst, Spare cells and ECO 2). Closed: SIGNOFF PASS for all seven 
 with ECO 2's `frozen` check holding placement, base layers, clock tree and M8, V8 and M9 to the
 base. The two own checks that failed there, the spare base's RC table for the clock wires and
 one fault case of its equivalence check, are fixed without a change to any layout
-(runs/spares_layout.rst).
+(runs/spares_layout.rst). The release run, `make signoff RELEASE=1` of commit 4ce46aa from a
+clean checkout, gives SIGNOFF PASS for all seven with the release bars, every fault test caught,
+the same seven DEFs and every own check passing (runs/release_1.4.rst); tag release-1.4.
 
 Open:
 
-- The release run of release 1.4 (`make signoff RELEASE=1` from a clean checkout) is not yet
-  recorded, and no release-1.4 tag is made.
 - The speed grade's placement and clock-tree margins (80 ps against an optimism of 130.9 ps,
   30 ps against 76.0 ps) stay in signoff/pending, and `make check-slack` prints them OPEN.
 - The limits of what was checked (sampled DRC, no LVS deck or antenna rules, a partly random
