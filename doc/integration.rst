@@ -695,3 +695,15 @@ build them into ``build/flow_8k_spares/views/`` and ``build/flow_8k_eco2/views/`
 cell names ``kernite_rqt_8k_spares`` and ``kernite_rqt_8k_eco2``. ECO 2's abstract equals the
 base's apart from its name; its layout, netlist, parasitics and timing models are new, since 41
 nets and 21 spare cells changed.
+
+The clock insertion delays and the timing models against the block, from ``make check-views``
+on each final layout in the release run release-1.4 (``make CONFIG=NAME check-views
+VIEWS_TABLES=doc/NAME`` writes these tables):
+
+.. include:: kernite_rqt_8k_spares/clock_insertion.inc
+
+.. include:: kernite_rqt_8k_spares/model_against_block.inc
+
+.. include:: kernite_rqt_8k_eco2/clock_insertion.inc
+
+.. include:: kernite_rqt_8k_eco2/model_against_block.inc
