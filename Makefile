@@ -9,10 +9,11 @@ include tools/tools.mk
 # description, defines, view name and sign-off configuration
 # or the speed grade at 1.2 GHz (kernite_rqt_8k_1200) and the production base with spare cells
 # (kernite_rqt_8k_spares), laid out from the patched sources, or ECO 2 on the metal masks of that
-# base (kernite_rqt_8k_eco2)
+# base (kernite_rqt_8k_eco2), or the low-power derivative (kernite_rqt_8k_lp), laid out from the
+# ECO 2 sources with the power changes
 BASE_CONFIGS := kernite_rqt kernite_rqt_8k
 ECO_CONFIGS := kernite_rqt_eco1 kernite_rqt_8k_eco1 kernite_rqt_8k_eco2
-PATCHED_CONFIGS := kernite_rqt_8k_1200 kernite_rqt_8k_spares
+PATCHED_CONFIGS := kernite_rqt_8k_1200 kernite_rqt_8k_spares kernite_rqt_8k_lp
 CONFIGS := $(BASE_CONFIGS) $(ECO_CONFIGS) $(PATCHED_CONFIGS)
 CONFIG ?= kernite_rqt
 ifeq ($(filter $(CONFIG),$(CONFIGS)),)
@@ -44,9 +45,12 @@ ifneq ($(ECO_BASE),)
 FILE_LIST := $(if $(filter eco2,$(ECO_FLOW)),$(ECO2_SRC),$(ECO_SRC))/rtl/files.f
 SYNTH_LIKE := $(BASE_BUILD_DIR)/synth/synth_choices.txt
 endif
-# the speed grade and the spare base lay out the patched sources from synthesis, as a base does
+# the speed grade and the spare base lay out the patched sources from synthesis, as a base does, and
+# the low-power derivative its own copy
+LP_SRC := build/lp/src
+LP_PATCH := eco/low_power.patch
 ifneq ($(PATCHED),)
-FILE_LIST := $(ECO_SRC)/rtl/files.f
+FILE_LIST := $(if $(filter lp,$(PATCHED)),$(LP_SRC),$(ECO_SRC))/rtl/files.f
 endif
 # the core period in ps, which the constraints read; 1,000 where the configuration gives none
 ifneq ($(CORE_PERIOD),)
@@ -125,6 +129,20 @@ $(ECO2_SRC)/rtl/files.f: build/eco2/src.hash $(ECO_SRC)/rtl/files.f
 	sed -e 's@^rtl/@$(ECO2_SRC)/rtl/@' rtl/files.f > $@
 .PHONY: eco2-source
 eco2-source: $(ECO2_SRC)/rtl/files.f
+
+# the low-power copy: the ECO 2 RTL with the power changes, in a patch of their own; its bench and
+# model are ECO 2's
+build/lp/src.hash: FORCE
+	$(call hash_inputs,$(LP_PATCH) build/eco2/src.hash)
+$(LP_SRC)/rtl/files.f: build/lp/src.hash $(ECO2_SRC)/rtl/files.f
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -rp $(ECO2_SRC)/rtl $(LP_SRC)/
+	rm -f $(LP_SRC)/rtl/files.f
+	patch -d $(LP_SRC) -p1 -s --no-backup-if-mismatch < $(LP_PATCH)
+	sed -e 's@^rtl/@$(LP_SRC)/rtl/@' rtl/files.f > $@
+.PHONY: lp-source
+lp-source: $(LP_SRC)/rtl/files.f
 
 # the ECO 1 cases, written again from the patched model, must match the committed ones
 ECO_CASES_DIR := build/eco1/cases
@@ -447,7 +465,7 @@ ci-bench: $(if $(ECO_BASE)$(PATCHED),$(FILE_LIST))
 	$(MAKE) bench-four-state
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
-ci-flow: $(if $(PATCHED),$(ECO_SRC)/rtl/files.f)
+ci-flow: $(if $(PATCHED),$(FILE_LIST))
 	$(if $(PATCHED),signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design -j $(THREADS) --out build/signoff_ci/$(CONFIG))
 	$(MAKE) scan_stitch
 	$(MAKE) check-reset

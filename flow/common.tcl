@@ -163,6 +163,17 @@ proc report_slvt {stage start before} {
     puts [exec cat $build/reports/slvt_$stage.txt]
 }
 
+# the clock gates' lead under ideal clocks (flow(gate_clock_lead)): each gate's clock pin gets that
+# much less latency, and its output none, so its registers keep the ideal clock
+proc set_gate_clock_lead {} {
+    global flow
+    if {$flow(gate_clock_lead) == 0} return
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set_clock_latency [expr {-$flow(gate_clock_lead)}] [get_pins -of_objects $gates -filter "name == CLK"]
+    set_clock_latency 0 [get_pins -of_objects $gates -filter "name == GCLK"]
+    puts [format "clock gates: %d timed %.0f ps ahead of their registers" [llength $gates] $flow(gate_clock_lead)]
+}
+
 proc open_stage {name sdc} {
     read_db $::build/$name.odb
     read_timing $sdc

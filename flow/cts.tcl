@@ -12,14 +12,29 @@ proc centre {object} {
 }
 
 # The tree builder would put the macros on a tree of their own, clocked well ahead of the
-# registers. Their clock pins are taken off until the register tree stands.
+# registers. Their clock pins are taken off until the register tree stands. A macro clock pin
+# behind its own clock gate keeps the gate, whose clock input is taken off instead.
 set held {}
+set held_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni $flow(macro_clock_pins)} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate_clock [[$driver getInst] findITerm CLK]
+            set root [$gate_clock getNet]
+            set flops {}
+            foreach sink [$root getITerms] {
+                if {[[$sink getInst] getMaster] eq "NULL"} continue
+                if {[[[$sink getInst] getMaster] getName] in $scan_masters} { lappend flops [$sink getInst] }
+            }
+            lappend held_gates [list $gate_clock $iterm $root $flops]
+            $gate_clock disconnect
+            continue
+        }
         set flops {}
         foreach sink [$net getITerms] {
             if {[[$sink getInst] getMaster] eq "NULL"} continue
@@ -29,7 +44,7 @@ foreach inst [$block getInsts] {
         $iterm disconnect
     }
 }
-puts "cts: [llength $held] macro clock pins held back"
+puts "cts: [llength $held] macro clock pins and [llength $held_gates] macro clock gates held back"
 
 # register trees
 hold_spare_flops 0
@@ -75,6 +90,31 @@ dict for {name entries} $macro_clocks {
     puts [format "cts: %s on %s from %s, %.1f um from the leaf buffer" $name [$leaf getName] [$feed getName] \
         [ord::dbu_to_microns $distance]]
     incr index
+}
+
+# each macro clock gate is fed from the input of the leaf buffer nearest its macro pin, among the
+# leaves of the registers on the gate's own clock, so the gate plays the leaf buffer's part
+foreach entry $held_gates {
+    lassign $entry gate_clock iterm root flops
+    lassign [centre $iterm] x y
+    set leaves [lsort -unique [lmap flop $flops { [[$flop findITerm CLK] getNet] getName }]]
+    set feed $root
+    set distance 1e18
+    foreach leaf_name $leaves {
+        set driver [[$block findNet $leaf_name] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set input [[[$driver getInst] findITerm A] getNet]
+        if {$input eq "NULL"} continue
+        lassign [centre [$driver getInst]] dx dy
+        set d [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$d < $distance} {
+            set distance $d
+            set feed $input
+        }
+    }
+    $gate_clock connect $feed
+    puts [format "cts: gate %s of %s/%s from %s, %.1f um from the leaf buffer" [[$gate_clock getInst] getName] \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$feed getName] [ord::dbu_to_microns $distance]]
 }
 
 # a gate or port that still drives registers directly gets a buffer, so every register sits on a tree

@@ -37,6 +37,12 @@ if {$flow(gate_registers) > 0} {
         foreach sink [$clock_net getITerms] {
             if {[$sink isOutputSignal]} continue
             lassign [[$sink getInst] getLocation] x y
+            # a macro's gate goes beside the clock pin
+            if {[[[$sink getInst] getMaster] isBlock]} {
+                set box [$sink getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
             lappend sinks [list $sink $x $y]
         }
         set groups [split_sinks $sinks $flow(gate_registers)]
@@ -84,6 +90,7 @@ if {[info exists flow(spare_mix)]} {
 }
 
 # repair on the placement
+set_gate_clock_lead
 estimate_parasitics -placement
 buffer_ports
 repair_design

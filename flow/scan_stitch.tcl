@@ -160,6 +160,7 @@ global_connect
 
 # legalise the new buffers, then repair what the scan wiring added
 detailed_placement
+set_gate_clock_lead
 estimate_parasitics -placement
 repair_design
 repair_setup $tech(margin_place) place

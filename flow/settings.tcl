@@ -43,6 +43,10 @@ set flow(pin_layer_vertical) M5
 # clock tree; with a count in flow(gate_registers), each clock gate is split after global placement
 # into copies of at most that many registers
 set flow(gate_registers) 0
+# with a lead in ps, placement times each clock gate's enable against a clock that many ps ahead of
+# the ideal one at its registers, since after the tree the gate's clock pin sees the clock before
+# the registers below it do
+set flow(gate_clock_lead) 0
 set flow(cts_buffer) BUFx12f_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(macro_clock_pins) {clk rclk wclk}

@@ -4,7 +4,7 @@ set stage $::env(SLACK_STAGE)
 if {$stage ne "place"} { set ::clock_tree_built 1 }
 read_db $::env(SLACK_DB)
 read_timing $::env(SDC)
-if {$stage ne "place"} { set_propagated_clock [all_clocks] }
+if {$stage ne "place"} { set_propagated_clock [all_clocks] } else { set_gate_clock_lead }
 
 # parasitics as the stage itself estimated them
 if {$stage eq "grt"} {

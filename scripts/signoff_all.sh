@@ -37,7 +37,7 @@ has_failed() {
 }
 
 # patched sources, once for the ECO configurations and those laid out from them
-$run_make eco-source eco2-source || exit 1
+$run_make eco-source eco2-source lp-source || exit 1
 
 for config in $BASE_CONFIGS; do start "$config" layout final; done
 for config in ${PATCHED_CONFIGS:-}; do start "$config" layout final views; done
