@@ -132,9 +132,9 @@ eco2-source: $(ECO2_SRC)/rtl/files.f
 
 # the low-power copy: the ECO 2 RTL with the power changes, in a patch of their own; its bench and
 # model are ECO 2's
-build/lp/src.hash: FORCE
+$(LP_SRC).hash: FORCE
 	$(call hash_inputs,$(LP_PATCH) build/eco2/src.hash)
-$(LP_SRC)/rtl/files.f: build/lp/src.hash $(ECO2_SRC)/rtl/files.f
+$(LP_SRC)/rtl/files.f: $(LP_SRC).hash $(ECO2_SRC)/rtl/files.f
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -rp $(ECO2_SRC)/rtl $(LP_SRC)/
@@ -171,6 +171,21 @@ check-eco2-cases: $(ECO2_SRC)/rtl/files.f
 # faults of ERROR bit 3, each of which must fail the bench
 faults-eco2: $(ECO2_SRC)/rtl/files.f
 	tests/faults/scale_error.sh designs/kernite_rqt_8k_eco2.json
+
+# faults of the power intent, each of which must fail the bench
+.PHONY: faults-lp power-report
+faults-lp: $(LP_SRC)/rtl/files.f
+	tests/faults/low_power.sh $(LP_SRC)
+
+# workload power by unit, macro and kind from a sign-off run's power check, against another run's
+# (POWER_BEFORE), and the report script's own fault cases
+POWER_DIR ?= build/signoff/$(CONFIG)
+POWER_BEFORE ?=
+power-report:
+	@mkdir -p $(CHECK_DIR)/power
+	python3 scripts/power_by_unit.py $(POWER_DIR) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+		--rst $(CHECK_DIR)/power/power.rst | tee $(CHECK_DIR)/power/power.txt
+	python3 tests/cases/power_bad.py $(POWER_DIR) $(CHECK_DIR)/power/bad
 
 # The CTU_COUNT wrap run has its own patch of the bench and model on top of the ECO 1 copy. It
 # deposits the count into the RTL's counter, so it needs the RTL and never joins a design's runs.
@@ -423,10 +438,10 @@ bench-four-state:
 # every part writes its own log, printed whole once the part ends, so no two parts interleave; an ECO
 # configuration has a bench part only, since its layout starts from a base's finished one, and the
 # speed grade and the spare base a layout part only, since they share their RTL and bench with
-# kernite_rqt_8k_eco1
+# kernite_rqt_8k_eco1; the low-power derivative has both, since its RTL is its own
 CI_LOG_DIR := build/ci
 CI_JOBS := $(foreach config,$(BASE_CONFIGS),$(config):bench $(config):flow) $(foreach config,$(ECO_CONFIGS),$(config):bench) \
-	$(foreach config,$(PATCHED_CONFIGS),$(config):flow)
+	$(foreach config,$(PATCHED_CONFIGS),$(config):flow) kernite_rqt_8k_lp:bench
 
 ci: check-tools
 	python3 model/test_model.py
@@ -434,6 +449,7 @@ ci: check-tools
 	python3 $(ECO_SRC)/model/test_model.py
 	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_eco2 eco2-source check-eco2-cases
 	python3 $(ECO2_SRC)/model/test_model.py
+	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_lp lp-source
 	$(MAKE) --no-print-directory bench-wrap
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
@@ -450,7 +466,7 @@ ci: check-tools
 		cat $$log; \
 		echo "==== $$config $$part: $$verdict"; \
 	done; \
-	echo; echo "==== pins of the speed grade and the spare base against the derivative's"; \
+	echo; echo "==== pins of the speed grade, the spare base and the low-power derivative against the derivative's"; \
 	$(MAKE) --no-print-directory ci-pins || failed[pins]=" check-pins"; \
 	echo; for config in $(CONFIGS) pins; do \
 		if [ -n "$${failed[$$config]}" ]; then echo "FAIL ci $$config:$${failed[$$config]}"; else echo "PASS ci $$config"; fi; \
@@ -463,6 +479,7 @@ ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
 ci-bench: $(if $(ECO_BASE)$(PATCHED),$(FILE_LIST))
 	$(MAKE) bench-four-state
+	$(if $(filter lp,$(PATCHED)),$(MAKE) faults-lp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
 ci-flow: $(if $(PATCHED),$(FILE_LIST))

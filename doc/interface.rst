@@ -346,8 +346,12 @@ unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR
 Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from release
 1.2 on (ECO 1). In releases 1.0 and 1.1 offset 0x1C is unmapped, so a read there returns
 0 with SLVERR and a write there is dropped with SLVERR. ERROR bit 3 is present only in the
-configuration ``kernite_rqt_8k_eco2`` (ECO 2). Every other configuration, releases 1.0 to 1.3
-included, reads it as 0 and ignores a write of 1 to it.
+configurations ``kernite_rqt_8k_eco2`` (ECO 2) and ``kernite_rqt_8k_lp``. Every other configuration,
+releases 1.0 to 1.3 included, reads it as 0 and ignores a write of 1 to it.
+
+The low-power derivative ``kernite_rqt_8k_lp`` (release 1.5) has the ports, beat formats,
+registers and outcomes of ``kernite_rqt_8k_eco2`` in every cycle. Its clock gates change no
+port, register read or residual.
 
 .. list-table::
    :header-rows: 1

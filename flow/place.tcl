@@ -46,6 +46,10 @@ if {$flow(gate_registers) > 0} {
             lappend sinks [list $sink $x $y]
         }
         set groups [split_sinks $sinks $flow(gate_registers)]
+        # an ICGx1 drives a macro clock pin with 0.385 ns of slew against the limit of 0.32
+        if {[llength $sinks] == 1 && [[[[lindex $sinks 0 0] getInst] getMaster] isBlock]} {
+            $gate swapMaster [[ord::get_db] findMaster $flow(macro_gate_cell)]
+        }
         set index 0
         foreach group $groups {
             set x 0

@@ -47,6 +47,8 @@ set flow(gate_registers) 0
 # the ideal one at its registers, since after the tree the gate's clock pin sees the clock before
 # the registers below it do
 set flow(gate_clock_lead) 0
+# the clock gate of a macro clock pin
+set flow(macro_gate_cell) ICGx3_ASAP7_75t_R
 set flow(cts_buffer) BUFx12f_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(macro_clock_pins) {clk rclk wclk}
