@@ -386,6 +386,41 @@ after the register it holds. ``make mask-layers`` lists the masks to order. The 
 should give the slack of the control cones, since a spare gate costs 25 to 50 ps there: ECO 2
 left 11.1 ps of the capture enable's 82.1 ps (signoff-8).
 
+Gated macro clocks
+------------------
+
+The low-power derivative ``kernite_rqt_8k_lp`` is the first block whose macro clock pins are
+gated (runs/lp_layout.rst). A next block gates its macro clocks as follows.
+
+Gate in the wrapper. Put one ``clock_gate`` on each macro clock pin inside the SRAM wrapper,
+enabled by that port's own access (chip enable, read enable or write enable) with ``scan_en``
+as the test enable, and drive a two-port macro's read and write clocks from separate gates. The
+read data register behind the macro takes a gate on ``read_pending``. A macro holds no reset
+state, so its gates are not forced on in reset.
+
+Place by the pin. The placement stage moves a gate whose only sink is a macro clock pin to that
+pin's position and swaps it to ``flow(macro_gate_cell)`` (ICGx3), since an ICGx1 driving the
+macro's clock pin reached 0.385 ns of slew against 0.32 at SS. Detailed placement legalizes it
+beside the macro.
+
+Feed from the leaf. The clock tree stage takes the gate's clock input, not the macro pin, off
+the net while the register tree is built, and then feeds the gate from the input of the leaf
+buffer nearest the pin among the leaves of the gate's own clock. The gate then stands in for
+the separate macro buffer that an ungated macro gets, and the macro keeps the latency of the
+registers around it.
+
+Enables at placement. Time every gate's enable with ``flow(gate_clock_lead)`` (80 ps) so that
+placement sees the gate's clock ahead of its registers. A macro's access enable that passes
+through another unit's ready or a stall needs a superset from registers, never a later access,
+since the 4x4 latency has two cycles of room. On this block every macro access enable met
+timing as it was, and the supersets were needed only for register groups whose load waits on a
+downstream ready.
+
+What the models charge. The macros' Liberty charges each clock edge about 2.69 mW per pin at
+1.0 GHz whether or not the macro is enabled, so the saving is the idle share of each pin times
+that figure. A compiled SRAM that draws less when disabled gives a smaller saving. Count each
+pin's edges on the workload (``make power-report``) before crediting a gate.
+
 Other findings
 --------------
 

@@ -109,9 +109,11 @@ The functional mode runs both clocks at speed with ``scan_en`` low. The scan shi
 holds ``scan_en`` high and runs both clock ports at 10 ns. Chain 15 holds only ``cfg_clk``
 flip-flops and chains 0 to 14 the core domain's, balanced within 10%, so no chain crosses a
 clock and no lockup latch is needed. Clock gates are the kit's ICG cells behind the
-``clock_gate`` wrapper, with the test enable tied to ``scan_en``. Every gate's enable is
-forced on while its domain's reset is asserted, because a synchronous reset must reach
-registers whose gate would otherwise stay closed.
+``clock_gate`` wrapper, with the test enable tied to ``scan_en``. The enable of every gate
+over registers with a synchronous reset is forced on while its domain's reset is asserted,
+because the reset must reach registers whose gate would otherwise stay closed. Gates over
+registers without a reset, and the macro clock gates of the low-power derivative, follow
+their load or access alone (section Low-power derivative).
 
 Memories
 --------
@@ -587,6 +589,119 @@ spare of its master. The used spares lose their ties and their dont_touch, only 
 nets are routed, on M1 to M7, and M8, V8 and M9 are left as they are. Sign-off's ``frozen``
 check holds the ports, pins, outline, placement, base layers, clock tree and the M8, V8 and M9
 layers to the base, with no cell added, removed, moved or resized.
+
+Low-power derivative
+--------------------
+
+Release 1.5 adds ``kernite_rqt_8k_lp``, the function of ``kernite_rqt_8k_eco2`` at the same
+speed, outline and pins with at least 10% less workload power (at most 93.7 mW at TT, against
+104.2 mW). Its sources are the ECO 2 copy with eco/low_power.patch, applied by make into
+build/lp/src. The released RTL and patches do not change, and the bench and model are ECO 2's.
+The settings are the spare base's (outline, band edges, pin table, spare plan, gate copies of
+at most 64 registers), and the RC table is the spare base's.
+
+Macro clocks. Each macro clock pin is driven by its own gate in the SRAM wrapper, so a macro is
+clocked only at the end of a cycle that accesses its port. The read register of each wrapper
+has a gate of its own as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - Wrapper
+     - Gate
+     - Pin
+     - Enable
+   * - ``sram_single_port_256x64``
+     - ``u_macro_gate``
+     - ``clk``
+     - ``enable`` (chip enable)
+   * - ``sram_two_port_64x64``
+     - ``u_macro_read_gate``
+     - ``rclk``
+     - ``read``
+   * - ``sram_two_port_64x64``
+     - ``u_macro_write_gate``
+     - ``wclk``
+     - ``write``
+   * - both
+     - ``u_read_gate``
+     - the 64 read data registers
+     - ``read_pending``
+
+A macro holds no reset state, so its gates are not forced on in reset. The layout puts each
+macro gate (ICGx3, because an ICGx1 exceeds the slew limit at the pin) beside its clock pin and
+feeds it from the input of the leaf buffer nearest that pin, so the macro sees the latency of
+the registers around it.
+
+Luma banks. A luma TU is written to the banks only when its descriptor has ``keep_luma`` set,
+which the walker sets for luma TUs of CTUs whose sampled configuration enables
+cross-component prediction in 4:4:4 (this holds in every release). With the macro gates the
+banks' clocks then stop as well for every other CTU.
+
+Register gates. Every group of at least 16 ``clk`` registers in the walker, the input and output
+stages, the coefficient and transpose buffers, the post-process and the cross-component unit
+that shares one load condition is clocked through a gate in place of its hold multiplexers:
+50 gates over 3,720 registers. The engines keep their own gates, and the ``cfg_clk`` registers
+keep their multiplexers. Where the load condition is a register or shallow logic of registers
+it is the enable. None of the gated registers has a reset, so these gates are not forced on in
+reset. The ``pending_desc`` gates of the coefficient buffer are closed while ``rst_n`` is low,
+because ECO 2 holds those descriptors through reset.
+
+A load condition that passes through another unit's ready or a stall settles too late for a
+gate, whose clock leads its registers by about 80 ps. Such a gate opens on a superset built from
+registers, never from an input pin and never by moving the load a cycle, and its registers keep
+their exact condition under the gated clock. The supersets are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Registers
+     - Exact load condition, late through
+     - Gate opens on
+   * - ``coef_buffer`` fifo entry 0
+     - pop or push, ``column_in_ready`` and ``column_enable``
+     - ``read_stage2.valid`` or a non-empty fifo
+   * - ``coef_buffer`` fifo entry 1
+     - the same
+     - a non-empty fifo
+   * - ``coef_buffer`` fifo entry 2
+     - push, the same
+     - ``read_stage2.valid`` with two or more entries held
+   * - ``transpose_buffer`` 4x4 array ``square``
+     - ``column_write`` of a 4x4 TU, ``column_enable``
+     - ``column_out_valid`` of a 4x4 TU
+   * - ``transpose_buffer`` fifo entry 0
+     - pop or push, the row engine's ready
+     - ``read_stage2.valid`` or a non-empty fifo
+   * - ``transpose_buffer`` fifo entries 1 and 2
+     - the same
+     - a non-empty fifo
+   * - ``transpose_buffer`` fifo entry 3
+     - push, the same
+     - ``read_stage2.valid`` with three or more entries held
+   * - ``output_stage`` east port register
+     - ``~res_valid | res_ready``
+     - ``res_valid``, ``cross_valid``, ``rst_n`` low, or ``rst_n`` low at either of the last two
+       edges (``reset_history``)
+
+The east port register loads in every cycle with ``res_valid`` low, which no condition of
+registers contains. In such a cycle it reloads the beat from the cross-component unit, which
+changes only with ``cross_valid`` high or at the two edges after a reset, so the gate above
+leaves the port's value unchanged in every cycle.
+
+Timing. The layout times every gate's enable at placement with the gate's clock 80 ps ahead of
+its registers (the lead that the speed grade measured after the tree), so placement is not
+optimistic about the enables. The 4x4 latency stays at 23 cycles and a CTU at 3,100 cycles.
+
+Power intent. The intent is asserted in the RTL, since no port shows it, and every bench run
+checks it in both simulators. In functional mode each macro clock pin rises at the end of every
+cycle with an access of its port and in no other cycle. Each register gate opens only in a cycle
+where its group loads, by the load condition of ECO 2's hold multiplexer ORed with ``rst_n`` low,
+and a superset gate only within its superset above, with a clock edge at every load. A gate's own
+enable never serves as its condition. Three faults fail the bench (tests/faults/low_power.sh): a
+macro gate's enable tied on and tied off, and a register gate's enable widened by the east stall.
 
 Flow
 ----
