@@ -1,5 +1,5 @@
 diff --git a/rtl/coef_buffer.sv b/rtl/coef_buffer.sv
-index 1f6fe91..db852a4 100644
+index 1f6fe91..5f049b7 100644
 --- a/rtl/coef_buffer.sv
 +++ b/rtl/coef_buffer.sv
 @@ -3,6 +3,7 @@ module coef_buffer
@@ -10,27 +10,7 @@ index 1f6fe91..db852a4 100644
  
    // coefficient writes
    input  logic        cbuf_write,
-@@ -58,7 +59,9 @@ module coef_buffer
- 
-   // issued TUs, one per bank
-   logic [1:0] pending;
-+  /* verilator lint_off MULTIDRIVEN */
-   tu_desc_t   pending_desc [2];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic       current_bank;
-   logic       started;
-   logic [4:0] column;
-@@ -73,7 +76,9 @@ module coef_buffer
- 
-   // read pipeline and skid fifo
-   column_read_t read_stage1, read_stage2;
-+  /* verilator lint_off MULTIDRIVEN */
-   column_quad_t fifo [FIFO_DEPTH];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [1:0]   fifo_count;
-   logic [1:0]   in_flight;
- 
-@@ -109,6 +114,7 @@ module coef_buffer
+@@ -109,6 +110,7 @@ module coef_buffer
  
    sram_single_port_256x64 u_bank0 (
      .clk        (clk),
@@ -38,7 +18,7 @@ index 1f6fe91..db852a4 100644
      .enable     (bank_write[0] | bank_read[0]),
      .write      (bank_write[0]),
      .address    (bank_write[0] ? cbuf_write_address : read_address),
-@@ -118,6 +124,7 @@ module coef_buffer
+@@ -118,6 +120,7 @@ module coef_buffer
  
    sram_single_port_256x64 u_bank1 (
      .clk        (clk),
@@ -46,7 +26,7 @@ index 1f6fe91..db852a4 100644
      .enable     (bank_write[1] | bank_read[1]),
      .write      (bank_write[1]),
      .address    (bank_write[1] ? cbuf_write_address : read_address),
-@@ -125,6 +132,21 @@ module coef_buffer
+@@ -125,6 +128,25 @@ module coef_buffer
      .read_data  (bank_data[1])
    );
  
@@ -61,8 +41,12 @@ index 1f6fe91..db852a4 100644
 +      .gated_clk   (pending_clk)
 +    );
 +
++    tu_desc_t desc_entry;
++
 +    always_ff @(posedge pending_clk)
-+      pending_desc[bank] <= tu_desc;
++      desc_entry <= tu_desc;
++
++    assign pending_desc[bank] = desc_entry;
 +  end
 +
    // column sequencing
@@ -81,7 +65,7 @@ index 1f6fe91..db852a4 100644
  
        if (read_go) begin
          started <= 1'b1;
-@@ -230,17 +250,46 @@ module coef_buffer
+@@ -230,18 +250,50 @@ module coef_buffer
    always_ff @(posedge clk) begin
      if (!rst_n)
        fifo_count <= '0;
@@ -103,6 +87,7 @@ index 1f6fe91..db852a4 100644
 +  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
 +    logic         fifo_clk;
 +    column_quad_t behind;
++    column_quad_t fifo_entry;
 +
 +    if (entry < FIFO_DEPTH - 1) begin : g_shift
 +      assign behind = fifo[entry + 1];
@@ -127,17 +112,20 @@ index 1f6fe91..db852a4 100644
 -        end else if (fifo_push && 2'(i) == fifo_count)
 -          fifo[i] <= arriving;
 +          if (fifo_push && 2'(entry) == fifo_count - 2'd1)
-+            fifo[entry] <= arriving;
++            fifo_entry <= arriving;
 +          else
-+            fifo[entry] <= behind;
++            fifo_entry <= behind;
 +        end else if (fifo_push && 2'(entry) == fifo_count)
-+          fifo[entry] <= arriving;
++          fifo_entry <= arriving;
        end
 -      fifo_count <= fifo_count + 2'(fifo_push) - 2'(fifo_pop);
      end
++
++    assign fifo[entry] = fifo_entry;
    end
  
-@@ -251,4 +300,31 @@ module coef_buffer
+   // checks
+@@ -251,4 +303,31 @@ module coef_buffer
    assert property (@(posedge clk) disable iff (!rst_n) !(cbuf_write && pending[cbuf_write_bank]));
    assert property (@(posedge clk) disable iff (!rst_n) fifo_count <= 2'(FIFO_DEPTH));
  
@@ -170,7 +158,7 @@ index 1f6fe91..db852a4 100644
 +
  endmodule
 diff --git a/rtl/cross_component.sv b/rtl/cross_component.sv
-index 9c55272..25f5557 100644
+index 9c55272..73e7b7c 100644
 --- a/rtl/cross_component.sv
 +++ b/rtl/cross_component.sv
 @@ -3,6 +3,7 @@ module cross_component
@@ -181,13 +169,9 @@ index 9c55272..25f5557 100644
  
    // hand-over from transpose_buffer
    input  logic        row_valid,
-@@ -96,11 +97,22 @@ module cross_component
-   assign bank_write = post_luma & ~post_in_store;
-   assign store_write = post_luma & post_in_store;
+@@ -98,9 +99,22 @@ module cross_component
  
-+  /* verilator lint_off MULTIDRIVEN */
    logic [63:0] luma_store [4];
-+  /* verilator lint_on MULTIDRIVEN */
  
 -  always_ff @(posedge clk) begin
 -    if (store_write)
@@ -202,12 +186,16 @@ index 9c55272..25f5557 100644
 +      .gated_clk   (store_clk)
 +    );
 +
++    logic [63:0] store_entry;
++
 +    always_ff @(posedge store_clk)
-+      luma_store[word] <= post_data;
++      store_entry <= post_data;
++
++    assign luma_store[word] = store_entry;
    end
  
    // chroma reads, issued at the hand-over edge
-@@ -120,6 +132,7 @@ module cross_component
+@@ -120,6 +134,7 @@ module cross_component
  
    sram_single_port_256x64 u_luma0 (
      .clk        (clk),
@@ -215,7 +203,7 @@ index 9c55272..25f5557 100644
      .enable     (bank_enable[0]),
      .write      (bank_write_select[0]),
      .address    (bank_address[0]),
-@@ -129,6 +142,7 @@ module cross_component
+@@ -129,6 +144,7 @@ module cross_component
  
    sram_single_port_256x64 u_luma1 (
      .clk        (clk),
@@ -223,7 +211,7 @@ index 9c55272..25f5557 100644
      .enable     (bank_enable[1]),
      .write      (bank_write_select[1]),
      .address    (bank_address[1]),
-@@ -215,4 +229,11 @@ module cross_component
+@@ -215,4 +231,11 @@ module cross_component
    assign cross_last  = post_last;
    assign cross_desc  = post_desc;
  
@@ -402,7 +390,7 @@ index 5d4acfe..bdd1e4d 100644
      .tail_ready    (tail_ready),
      .cross_valid   (cross_valid),
 diff --git a/rtl/output_stage.sv b/rtl/output_stage.sv
-index a312533..48c0ae5 100644
+index a312533..d937d5f 100644
 --- a/rtl/output_stage.sv
 +++ b/rtl/output_stage.sv
 @@ -3,6 +3,7 @@ module output_stage
@@ -413,17 +401,7 @@ index a312533..48c0ae5 100644
  
    // hand-over from transpose_buffer
    input  logic        row_valid,
-@@ -70,7 +71,9 @@ module output_stage
-   };
- 
-   // output register and skid buffer
-+  /* verilator lint_off MULTIDRIVEN */
-   beat_t      skid [SKID_DEPTH];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [1:0] skid_head;
-   logic [1:0] skid_tail;
-   logic [2:0] skid_count;
-@@ -101,11 +104,41 @@ module output_stage
+@@ -101,11 +102,44 @@ module output_stage
          skid_head <= skid_head + 2'd1;
        skid_count <= skid_count + 3'(push) - 3'(pop);
      end
@@ -431,7 +409,8 @@ index a312533..48c0ae5 100644
 +
 +  // the free entry at skid_tail takes every beat, so res_ready reaches only the pointers
 +  for (genvar entry = 0; entry < SKID_DEPTH; entry++) begin : g_skid
-+    logic skid_clk;
++    logic  skid_clk;
++    beat_t skid_entry;
 +
 +    clock_gate u_skid_gate (
 +      .clk         (clk),
@@ -441,7 +420,9 @@ index a312533..48c0ae5 100644
 +    );
 +
 +    always_ff @(posedge skid_clk)
-+      skid[entry] <= incoming;
++      skid_entry <= incoming;
++
++    assign skid[entry] = skid_entry;
 +  end
  
 -    // the free entry at skid_tail takes every beat, so res_ready reaches only the pointers
@@ -468,7 +449,7 @@ index a312533..48c0ae5 100644
      if (load) begin
        res_data      <= outgoing.data;
        res_x         <= outgoing.x;
-@@ -145,4 +178,15 @@ module output_stage
+@@ -145,4 +179,15 @@ module output_stage
      end
    end
  
@@ -485,7 +466,7 @@ index a312533..48c0ae5 100644
 +
  endmodule
 diff --git a/rtl/post_process.sv b/rtl/post_process.sv
-index 8587baa..ef846a9 100644
+index 8587baa..6e67a2c 100644
 --- a/rtl/post_process.sv
 +++ b/rtl/post_process.sv
 @@ -3,6 +3,7 @@ module post_process
@@ -572,17 +553,7 @@ index 8587baa..ef846a9 100644
    end
  
    // rdpcm
-@@ -107,7 +124,9 @@ module post_process
-   logic        horizontal;
-   logic        vertical;
-   logic [15:0] row_carry;
-+  /* verilator lint_off MULTIDRIVEN */
-   logic [63:0] column_sum [8];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [15:0] carry_in;
-   logic [63:0] above;
-   logic [63:0] row_sums;
-@@ -132,28 +151,72 @@ module post_process
+@@ -132,28 +149,76 @@ module post_process
  
    assign rdpcm_value = horizontal ? row_sums : vertical ? column_sums : scaled_data;
  
@@ -613,8 +584,12 @@ index 8587baa..ef846a9 100644
 +      .gated_clk   (column_clk)
 +    );
 +
++    logic [63:0] sum_entry;
++
 +    always_ff @(posedge column_clk)
-+      column_sum[quad] <= column_sums;
++      sum_entry <= column_sums;
++
++    assign column_sum[quad] = sum_entry;
    end
  
    // result
@@ -819,7 +794,7 @@ index 02b4013..1fe6546 100644
 +
  endmodule
 diff --git a/rtl/transpose_buffer.sv b/rtl/transpose_buffer.sv
-index 5e59154..8284ae0 100644
+index 5e59154..a019a00 100644
 --- a/rtl/transpose_buffer.sv
 +++ b/rtl/transpose_buffer.sv
 @@ -3,6 +3,7 @@ module transpose_buffer
@@ -830,28 +805,7 @@ index 5e59154..8284ae0 100644
  
    // issued TUs, of which only the size is read
    input  logic        tu_issue,
-@@ -76,8 +77,10 @@ module transpose_buffer
-   localparam int FIFO_DEPTH = 4;
- 
-   // descriptor queue
-+  /* verilator lint_off MULTIDRIVEN */
-   tu_desc_t         queue_desc [SLOTS];
-   logic [SLOTS-1:0] queue_place;
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [SLOTS-1:0] queue_written;
-   logic [3:0]       push_ptr;
-   logic [3:0]       write_ptr;
-@@ -160,7 +163,9 @@ module transpose_buffer
- 
-   // row reads and skid fifo
-   row_read_t  read_stage1, read_stage2;
-+  /* verilator lint_off MULTIDRIVEN */
-   row_quad_t  fifo [FIFO_DEPTH];
-+  /* verilator lint_on MULTIDRIVEN */
-   logic [2:0] fifo_count;
-   logic [2:0] in_flight;
-   logic       read_go;
-@@ -208,6 +213,7 @@ module transpose_buffer
+@@ -208,6 +209,7 @@ module transpose_buffer
  
    sram_two_port_64x64 u_bank0 (
      .clk           (clk),
@@ -859,7 +813,7 @@ index 5e59154..8284ae0 100644
      .read          (bank_read[0]),
      .read_address  (bank_read_address[0]),
      .read_data     (bank_data[0]),
-@@ -219,6 +225,7 @@ module transpose_buffer
+@@ -219,6 +221,7 @@ module transpose_buffer
  
    sram_two_port_64x64 u_bank1 (
      .clk           (clk),
@@ -867,7 +821,7 @@ index 5e59154..8284ae0 100644
      .read          (bank_read[1]),
      .read_address  (bank_read_address[1]),
      .read_data     (bank_data[1]),
-@@ -230,6 +237,7 @@ module transpose_buffer
+@@ -230,6 +233,7 @@ module transpose_buffer
  
    sram_two_port_64x64 u_bank2 (
      .clk           (clk),
@@ -875,7 +829,7 @@ index 5e59154..8284ae0 100644
      .read          (bank_read[2]),
      .read_address  (bank_read_address[2]),
      .read_data     (bank_data[2]),
-@@ -241,6 +249,7 @@ module transpose_buffer
+@@ -241,6 +245,7 @@ module transpose_buffer
  
    sram_two_port_64x64 u_bank3 (
      .clk           (clk),
@@ -883,7 +837,7 @@ index 5e59154..8284ae0 100644
      .read          (bank_read[3]),
      .read_address  (bank_read_address[3]),
      .read_data     (bank_data[3]),
-@@ -267,7 +276,18 @@ module transpose_buffer
+@@ -267,7 +272,18 @@ module transpose_buffer
        array_row[63:48] = column_out_data[15:0];
    end
  
@@ -903,7 +857,7 @@ index 5e59154..8284ae0 100644
      if (column_write && write_small)
        for (int j = 0; j < 4; j++) begin
          if (write_place)
-@@ -342,17 +362,46 @@ module transpose_buffer
+@@ -342,18 +358,50 @@ module transpose_buffer
          shift:     5'd20 - {1'b0, pass_bit_depth}
        };
        read_stage2 <= read_stage1;
@@ -914,16 +868,17 @@ index 5e59154..8284ae0 100644
 +  // a pop waits on the row engine's ready and the tail, too late for a gate, so each entry's
 +  // gate opens on the registers that any write of it needs and the entry keeps its own conditions
 +  logic [FIFO_DEPTH-1:0] fifo_active;
- 
--      for (int i = 0; i < FIFO_DEPTH; i++) begin
++
 +  assign fifo_active[0] = read_stage2.valid | from_fifo;
 +  assign fifo_active[1] = from_fifo;
 +  assign fifo_active[2] = from_fifo;
 +  assign fifo_active[3] = read_stage2.valid & (fifo_count >= 3'd3);
-+
+ 
+-      for (int i = 0; i < FIFO_DEPTH; i++) begin
 +  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
 +    logic      fifo_clk;
 +    row_quad_t behind;
++    row_quad_t fifo_entry;
 +
 +    if (entry < FIFO_DEPTH - 1) begin : g_shift
 +      assign behind = fifo[entry + 1];
@@ -948,17 +903,20 @@ index 5e59154..8284ae0 100644
 -        end else if (read_stage2.valid && 3'(i) == fifo_count)
 -          fifo[i] <= arriving;
 +          if (read_stage2.valid && 3'(entry) == fifo_count - 3'd1)
-+            fifo[entry] <= arriving;
++            fifo_entry <= arriving;
 +          else
-+            fifo[entry] <= behind;
++            fifo_entry <= behind;
 +        end else if (read_stage2.valid && 3'(entry) == fifo_count)
-+          fifo[entry] <= arriving;
++          fifo_entry <= arriving;
        end
 -      fifo_count <= fifo_count + 3'(read_stage2.valid) - 3'(fifo_pop);
      end
++
++    assign fifo[entry] = fifo_entry;
    end
  
-@@ -395,12 +444,24 @@ module transpose_buffer
+   // queue, writer and row pass state
+@@ -395,12 +443,30 @@ module transpose_buffer
        retire_desc_next = column_desc;
    end
  
@@ -977,17 +935,23 @@ index 5e59154..8284ae0 100644
 +      .gated_clk   (queue_clk)
 +    );
 +
++    tu_desc_t desc_entry;
++    logic     place_entry;
++
 +    always_ff @(posedge queue_clk) begin
-+      queue_desc[slot]  <= column_desc;
-+      queue_place[slot] <= start_place;
++      desc_entry  <= column_desc;
++      place_entry <= start_place;
      end
-+  end
  
++    assign queue_desc[slot]  = desc_entry;
++    assign queue_place[slot] = place_entry;
++  end
++
 +  always_ff @(posedge clk) begin
      write_log2_size <= write_desc_next.log2_size;
      write_place     <= write_place_next;
      pass_log2_size  <= pass_desc_next.log2_size;
-@@ -559,4 +620,39 @@ module transpose_buffer
+@@ -559,4 +625,39 @@ module transpose_buffer
      !row_out_valid || row_out_tag[7:5] == retire_ptr[2:0]);
    assert property (@(posedge clk) disable iff (!rst_n) !(column_start && !column_space));
  
@@ -1028,7 +992,7 @@ index 5e59154..8284ae0 100644
 +
  endmodule
 diff --git a/rtl/tree_walker.sv b/rtl/tree_walker.sv
-index 5535c8a..7afa81e 100644
+index 5535c8a..92fb75d 100644
 --- a/rtl/tree_walker.sv
 +++ b/rtl/tree_walker.sv
 @@ -3,6 +3,7 @@ module tree_walker
@@ -1039,19 +1003,7 @@ index 5535c8a..7afa81e 100644
  
    // configuration, sampled at each CTU record; the CTB size is not needed
    /* verilator lint_off UNUSEDSIGNAL */
-@@ -93,9 +94,11 @@ module tree_walker
-   logic [6:0]  node_y;
-   logic        node_more;
-   logic [1:0]  level_index [4];
-+  /* verilator lint_off MULTIDRIVEN */
-   logic [6:0]  level_x [4];
-   logic [6:0]  level_y [4];
-   logic [3:0]  level_flags [4];
-+  /* verilator lint_on MULTIDRIVEN */
- 
-   // leaf being read, positions in the picture
-   logic [2:0]        leaf_log2;
-@@ -510,39 +513,110 @@ module tree_walker
+@@ -510,39 +511,118 @@ module tree_walker
    end
  
    // records, taken without regard to reset since the walk state guards them
@@ -1156,18 +1108,26 @@ index 5535c8a..7afa81e 100644
 +      .gated_clk   (level_clk)
 +    );
 +
++    logic [6:0] x_entry;
++    logic [6:0] y_entry;
++    logic [3:0] flags_entry;
++
 +    always_ff @(posedge level_clk) begin
-+      level_x[level]     <= node_x;
-+      level_y[level]     <= node_y;
-+      level_flags[level] <= node_flags;
++      x_entry     <= node_x;
++      y_entry     <= node_y;
++      flags_entry <= node_flags;
 +    end
++
++    assign level_x[level]     = x_entry;
++    assign level_y[level]     = y_entry;
++    assign level_flags[level] = flags_entry;
 +  end
- 
++
 +  always_ff @(posedge open_clk) begin
 +    open_log2 <= item_log2;
 +    open_desc <= item_desc;
 +  end
-+
+ 
 +  always_ff @(posedge clk) begin
      // chroma origin, a cycle after the CTU record and so before any leaf
      ctu_chroma_x <= (chroma_format == 2'd1 || chroma_format == 2'd2) ? {1'b0, ctu_x[15:1]} : ctu_x;
@@ -1188,7 +1148,7 @@ index 5535c8a..7afa81e 100644
        node_depth <= 3'd0;
        node_log2  <= 3'(beat_data[7:6]) + 3'd3;
        node_x     <= {1'b0, beat_data[2:0], 3'd0};
-@@ -551,25 +625,13 @@ module tree_walker
+@@ -551,25 +631,13 @@ module tree_walker
  
      if (take_node) begin
        if (node_split) begin
@@ -1217,7 +1177,7 @@ index 5535c8a..7afa81e 100644
          if (advance_found) begin
            level_index[2'(advance_depth - 3'd1)] <= advance_index;
            node_depth                            <= advance_depth;
-@@ -586,11 +648,6 @@ module tree_walker
+@@ -586,11 +654,6 @@ module tree_walker
      if (take_scale)
        items_left <= items_left & (items_left - 7'd1);
  
@@ -1229,7 +1189,7 @@ index 5535c8a..7afa81e 100644
      if (take_scale) begin
        if (item == ITEM_CB_SCALE)
          res_scale_cb <= scale_value;
-@@ -599,4 +656,20 @@ module tree_walker
+@@ -599,4 +662,20 @@ module tree_walker
      end
    end
  
