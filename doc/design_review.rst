@@ -10,7 +10,10 @@ findings C1 to C5, and a reading of the plan's derivative at four samples per cy
 findings D1 and D2. A reading of the plan's ECO 1 (the first-error CTU register of release 1.2)
 gave findings E1 to E6, and a reading of what release 1.1 contains gave F1 and F2. A reading
 of what release 1.2 contains gave H1 and H2, and a reading of the plan's speed grade at 1.2 GHz
-(``kernite_rqt_8k_1200``, release 1.3) with a worked layout gave G1 to G5.
+(``kernite_rqt_8k_1200``, release 1.3) with a worked layout gave G1 to G5. A reading of what
+release 1.4 contains gave K1 and K2, and a reading of the plan's low-power derivative
+(``kernite_rqt_8k_lp``, release 1.5) through busy, idle and stalled cycles, each reset, scan
+shift and the budgets gave L1 to L3.
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +381,51 @@ of what release 1.2 contains gave H1 and H2, and a reading of the plan's speed g
        chain of its clock.
      - ``make check-scan`` and ``make check-floorplan`` on the base and on ECO 2 (16 chains,
        10,127 scan flops stitched)
+   * - K1
+     - CI was not timed on the released commit. The README gave 559 s from a commit two before
+       changes to the check scripts, and the last clean-clone run of release 1.4 was stopped at
+       780 s with two flow parts unfinished, so a tenth part could take CI past 20 minutes
+       unseen.
+     - low
+     - CI is timed from a clean clone with an empty HOME on the release commit, and the figure
+       names that commit. The README says which configurations' flows CI runs.
+     - the CI line of the README and the release run's record
+   * - K2
+     - The spare base's clock-wire resistance was fitted on the layout that ``make check-rc``
+       then reads, so its 0.0% showed only that the value is in use.
+     - low
+     - A new configuration takes its RC table from fits of other layouts. The low-power
+       derivative uses the spare base's table, fitted on spares-3, and check-rc reads its own
+       closing layout against it.
+     - ``make check-rc`` on ``kernite_rqt_8k_lp`` (runs/lp_layout.rst)
+   * - L1
+     - Enables computed a cycle early and registered cannot hold for the coefficient banks'
+       write side, whose beat exists a cycle early only at the pins, and writing a cycle later
+       takes the 4x4 latency from 23 to 24 cycles and a 4x4 TU released with two beats owed to
+       26 against 25.
+     - medium
+     - No access moves. A gate whose exact enable is late opens on a superset built from
+       registers, stated in the specification (Low-power derivative), and its registers keep
+       the exact condition. Every macro access enable met timing as it stands, and nine
+       register gates take a superset. Placement times every enable with the gate's clock
+       80 ps ahead.
+     - the bench's 4x4 latency (23 cycles) and CTU (3,100 cycles), the superset assertions,
+       sign-off ``slack`` and the placement margin check of ``kernite_rqt_8k_lp``
+   * - L2
+     - An intent assertion written from the gated RTL cannot fail, since the gate opening is
+       the load, and a read register whose enable is widened by the east stall reloads the
+       same word with equal residuals.
+     - low
+     - Each register gate's condition is ECO 2's hold-multiplexer select ORed with reset, or
+       the specification's superset, never the gate's own enable. A widened enable fails the
+       assertion.
+     - the power-intent assertions in both simulators, the fault ``lp_register_stall`` and the
+       mutants of the gate logic (runs/lp_mutants.rst)
+   * - L3
+     - The luma saving was credited to chroma-only cycles and 4x4 TUs, which the workload does
+       not have. With cross-component prediction on in 4:4:4, one luma bank of the pair is busy
+       in every cycle.
+     - low
+     - The saving is stated for the locked workload, and the record names which measure pays.
+       The register gates give the margin.
+     - sign-off ``power`` and the table by unit, macro and kind in runs/lp_layout.rst

@@ -390,7 +390,7 @@ index 5d4acfe..bdd1e4d 100644
      .tail_ready    (tail_ready),
      .cross_valid   (cross_valid),
 diff --git a/rtl/output_stage.sv b/rtl/output_stage.sv
-index a312533..d937d5f 100644
+index a312533..58fdf02 100644
 --- a/rtl/output_stage.sv
 +++ b/rtl/output_stage.sv
 @@ -3,6 +3,7 @@ module output_stage
@@ -424,10 +424,7 @@ index a312533..d937d5f 100644
 +
 +    assign skid[entry] = skid_entry;
 +  end
- 
--    // the free entry at skid_tail takes every beat, so res_ready reaches only the pointers
--    if (cross_valid)
--      skid[skid_tail] <= incoming;
++
 +  // load follows res_ready, too late for a gate. with res_valid low the register reloads a beat
 +  // that changes only with cross_valid, so the gate opens on the two valid bits and load stays.
 +  // a reset clears both bits while the data below still settles, so the gate also stays open
@@ -435,9 +432,12 @@ index a312533..d937d5f 100644
 +  logic [1:0] reset_history;
 +  logic       output_clk;
  
+-    // the free entry at skid_tail takes every beat, so res_ready reaches only the pointers
+-    if (cross_valid)
+-      skid[skid_tail] <= incoming;
 +  always_ff @(posedge clk)
 +    reset_history <= {reset_history[0], ~rst_n};
-+
+ 
 +  clock_gate u_output_gate (
 +    .clk         (clk),
 +    .enable      (res_valid | cross_valid | ~rst_n | (|reset_history)),
@@ -449,7 +449,7 @@ index a312533..d937d5f 100644
      if (load) begin
        res_data      <= outgoing.data;
        res_x         <= outgoing.x;
-@@ -145,4 +179,15 @@ module output_stage
+@@ -145,4 +179,25 @@ module output_stage
      end
    end
  
@@ -463,6 +463,16 @@ index a312533..d937d5f 100644
 +  // output register: the specification's superset, reset_history being rst_n at the last two edges
 +  output_clock_within_superset:
 +    assert property (@(posedge output_clk) (scan_en | !rst_n | res_valid | cross_valid | (|reset_history)) !== 1'b0);
++
++  always @(posedge clk)
++    if (!scan_en && (!rst_n || res_valid || cross_valid || reset_history != 2'b00))
++      output_clock_on_superset: assert final (output_clk);
++
++  // reset_history against rst_n at the last two edges
++  reset_history_set:         assert property (@(posedge clk) !rst_n |=> reset_history[0]);
++  reset_history_clear:       assert property (@(posedge clk) rst_n |=> !reset_history[0]);
++  reset_history_older_set:   assert property (@(posedge clk) reset_history[0] |=> reset_history[1]);
++  reset_history_older_clear: assert property (@(posedge clk) !reset_history[0] |=> !reset_history[1]);
 +
  endmodule
 diff --git a/rtl/post_process.sv b/rtl/post_process.sv

@@ -51,12 +51,12 @@ if not others:
 cases = [("moved pin", moved, "FAIL pin sides", "coef_data[0]", True, config),
          ("wider die", wider, "FAIL die outline", "against the fixed", False, config)]
 
-# with spare clusters, a copy with each spare gate placed six times more, which puts the spares
+# with spare clusters, a copy with each spare gate placed twelve times more, which puts the spares
 # over the utilization bound; the flip-flops are left out, since they would also be unstitched
 spares = re.findall(r"^\s*(- (spare_\d+_\S+) (\S+) .*?;)\s*$", text, re.M)
 if spares:
     copies = [line.replace(f"- {name} ", f"- {name}_extra{copy} ", 1)
-              for copy in range(6) for line, name, master in spares if not master.startswith(("SDF", "DFF"))]
+              for copy in range(12) for line, name, master in spares if not master.startswith(("SDF", "DFF"))]
     count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
     crowded = re.sub(r"^COMPONENTS \d+ ;", f"COMPONENTS {int(count.group(1)) + len(copies)} ;", text, count=1, flags=re.M)
     crowded = crowded.replace("END COMPONENTS", "\n".join(copies) + "\nEND COMPONENTS", 1)
