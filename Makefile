@@ -507,6 +507,7 @@ ci-flow: $(if $(PATCHED),$(FILE_LIST))
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(THREADS) --out build/signoff_early/$(CONFIG)
 	$(MAKE) check-floorplan
 	python3 scripts/check_slvt.py $(BUILD_DIR)/placed.def
+	$(if $(filter lp,$(PATCHED)),$(MAKE) check-scan)
 
 # figures, picture and checks of the placed design
 $(BUILD_DIR)/report.hash: FORCE | $(BUILD_DIR)/placed.odb
