@@ -707,3 +707,92 @@ VIEWS_TABLES=doc/NAME`` writes these tables):
 .. include:: kernite_rqt_8k_eco2/clock_insertion.inc
 
 .. include:: kernite_rqt_8k_eco2/model_against_block.inc
+
+Low-power derivative (release 1.5)
+----------------------------------
+
+``kernite_rqt_8k_lp`` has the function, ports, registers, clocks, resets, port budgets and
+scan chains of ``kernite_rqt_8k_eco2`` and draws less power on the same workload. It keeps the
+derivative's outline, 232.416 x 116.370 um, and every pin with the layer, rectangle, place and
+order of the derivative's signed-off DEF, and its abstract equals the derivative's apart from
+the cell name (``make check-views``). Everything in the Derivative, ECO 1 and Spare base sections
+holds for it except what this section gives. It has 60 spare clusters of the spare base's mix,
+sized from its own synthesis.
+
+Power. Each macro clock pin and each group of 16 or more registers is clocked through a gate
+(Kernite-RQT specification, Low-power derivative). On the locked workload, dense 32x32 TUs in
+4:4:4 with cross-component prediction on, sign-off's power check gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Part
+     - ``kernite_rqt_8k_eco2`` (mW)
+     - ``kernite_rqt_8k_lp`` (mW)
+     - Difference (mW)
+   * - transpose banks, four macros
+     - 34.09
+     - 25.58
+     - -8.52
+   * - luma banks, two macros
+     - 13.64
+     - 10.26
+     - -3.39
+   * - coefficient banks, two macros
+     - 13.68
+     - 13.50
+     - -0.18
+   * - the seven units with new register gates
+     - 8.58
+     - 5.45
+     - -3.14
+   * - transform engines
+     - 21.65
+     - 22.21
+     - +0.57
+   * - clock tree
+     - 4.73
+     - 5.06
+     - +0.34
+   * - hold buffers
+     - 0.64
+     - 1.35
+     - +0.71
+   * - repair buffers and other top-level cells
+     - 6.77
+     - 5.95
+     - -0.82
+   * - configuration registers, port buffers, scan and spares
+     - 0.43
+     - 0.44
+     - +0.01
+   * - total (power_mw)
+     - 104.21
+     - 89.79
+     - -14.43
+
+Both columns are from run signoff-9 (``make CONFIG=kernite_rqt_8k_lp power-report``), and both
+include 28.0 mW of fixed macro power. By kind, internal power falls from 55.35 to 41.44 mW and
+switching from 19.79 to 19.27 mW, leakage stays at 1.07 mW, and the clock cells rise from 4.88 to
+5.41 mW. The drop at this power is 1.05% on VDD and 1.01% on VSS.
+
+The macro saving is only as large as the macro models make it. Their Liberty charges each clock
+edge about 2.69 mW per pin at 1.0 GHz whether the macro is enabled or not, so the gates save
+that figure for each idle cycle of a pin. A compiled SRAM that draws less when disabled would
+give a smaller saving, and a chip that models its SRAMs so should take the macro rows as an upper
+bound. On this workload the transpose banks' pins idle 40% of the cycles, the luma banks' 62%
+and 64% and the coefficient banks' 3.5%.
+
+Gated macro clocks. Each macro clock pin is driven by its own ICGx3 beside the pin, fed from the
+input of the nearest leaf buffer of ``clk``, so the macro pins see the clock later than the
+registers' mean by the gate's delay. A macro clock pin does not toggle in a functional cycle with
+no access of its port, and every macro pin toggles in scan shift, since ``scan_en`` opens every
+gate. Arrival at each macro clock pin against the registers' mean, from the layout of run
+signoff-9 (``make CONFIG=kernite_rqt_8k_lp check-views macro-clocks VIEWS_TABLES=doc/kernite_rqt_8k_lp``):
+
+.. include:: kernite_rqt_8k_lp/macro_clocks.inc
+
+.. include:: kernite_rqt_8k_lp/clock_insertion.inc
+
+.. include:: kernite_rqt_8k_lp/model_against_block.inc

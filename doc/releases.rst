@@ -1,7 +1,7 @@
 Releases
 ========
 
-Kernite-RQT is released in seven configurations of one RTL. Each release keeps the layouts of
+Kernite-RQT is released in eight configurations of one RTL. Each release keeps the layouts of
 the release before it, which the flow rebuilds to the same DEF, and adds its own
 configurations. ``make CONFIG=NAME final`` builds a configuration in its build folder
 (``kernite_rqt`` by default), and the bench takes its design description through
@@ -71,11 +71,84 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
        (``designs/kernite_rqt_8k_eco2.json``)
      - ``build/flow_8k_eco2``
      - 9a9fd612e843
+   * - ``kernite_rqt_8k_lp``
+     - 1.5
+     - 4
+     - 1.0 GHz
+     - the ECO 2 sources with eco/low_power.patch from synthesis with 60 spare clusters, in
+       the outline and on the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_lp.json``)
+     - ``build/flow_8k_lp``
+     - b3358fe607a3
 
 An ECO configuration builds its base's layout first and then applies the ECO to it. The
 hand-off views of each configuration are built into ``views/`` of its build folder. The views
 of an ECO 1 configuration keep its base's cell name, so they replace the released ones, and the
 other configurations, ECO 2 among them, name their own cell.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with ``kernite_rqt_8k_lp``, the function of ``kernite_rqt_8k_eco2`` at
+the same speed, outline and pins with less power on the workload. Its sources are the ECO 2
+copy with eco/low_power.patch, which gates each macro clock pin by its port's access, gates 50
+register groups of 16 or more registers in the seven units that had no gates, and asserts the
+power intent in the RTL (Kernite-RQT specification, Low-power derivative). It is laid out from
+synthesis with the spare base's settings, pin table, spare plan (60 clusters) and RC table. No
+released RTL, patch or layout is changed, and the seven released configurations rebuild to
+their DEFs.
+
+All eight configurations were built and signed off from one clean clone by ``make signoff
+RECORD=1`` in run signoff-9 (Sign-off run signoff-9). The sign-off command gives SIGNOFF PASS for
+each, the speed grade's after a second run in the same clone, since its first was killed for
+lack of memory. The seven released DEFs and their record rows are unchanged, and 14 rows were
+added for the new configuration. The release run of release 1.5 has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (signoff-9)
+     - ``kernite_rqt_8k_lp``
+   * - Setup slack at SS, hold slack at FF, both modes
+     - +67.6 ps, +13.4 ps
+   * - Power on the workload at TT (estimate), against ``kernite_rqt_8k_eco2``
+     - 89.79 mW against 104.21 mW (goal 93.7 mW)
+   * - 64x64 4:4:4 CTU, 4x4 TU latency
+     - 3,100 cycles, 23 cycles
+   * - Die area, cell area placed
+     - 27,046 um2, 10,745 um2
+   * - Static IR drop, VDD and VSS
+     - 1.05%, 1.01%
+   * - Cells synthesized
+     - 57,948 (the spare base 63,268)
+   * - Clock gates
+     - 12 on macro clock pins, 8 on the wrappers' read registers, 50 on register groups
+   * - SLVT share
+     - 0%
+
+.. figure:: ../runs/kernite_rqt_8k_lp.png
+   :alt: Final layout of kernite_rqt_8k_lp
+
+   Final layout of ``kernite_rqt_8k_lp``, run signoff-9.
+
+Open in release 1.5:
+
+- The placement and clock-tree margins of the low-power derivative (80 ps against an optimism
+  of 138.4 ps, 60 ps against 62.7 ps) are in signoff/pending, beside the speed grade's two, and
+  ``make check-slack`` prints them OPEN (Layouts of the low-power derivative).
+- The release run (``make signoff RELEASE=1``) and its tag have not been made.
+- Operand holding in units that compute with no valid data (the plan's fourth measure) was not
+  made, since the goal is met with 3.9 mW to spare.
+
+Limits of what was checked, added to those of release 1.4:
+
+- The macro saving rests on the macro models, which charge every clock edge whether or not the
+  macro is enabled. A compiled SRAM that draws less when disabled would save less.
+- The sign-off command's mutants run without the RTL's assertions, so a widened gate enable
+  survives there (survivor 28 of signoff-9, caught by the intent assertion in the bench). Its
+  survivor 26 could not be reproduced and has no trace. Of 105 mutants of the gate logic made
+  by the project, one survives with no port changed (runs/lp_mutants.rst).
+- The mutants of the gate logic ran in Verilator alone, with one seed.
 
 Release 1.4
 -----------

@@ -692,6 +692,72 @@ standard-cell area without taps or macros.
      - 
      - 
      - spares_layout.rst: the derivative's RC table with the clock wires' resistance of spares-3; the same DEF as spares-3 (4c3305e3b961), check-rc passes (clock wires -0.0%)
+   * - lp-1
+     - b7e281c
+     - 4
+     - sign-off power and timing
+     - +56.7
+     - 0
+     - +12.2
+     - 
+     - 
+     - 
+     - lp_layout.rst: macro clock gates alone, 92.49 mW; electrical fails at 0.385 ns of slew on the twelve macro clock pins (ICGx1)
+   * - lp-2
+     - working tree
+     - 4
+     - sign-off timing
+     - +68.1
+     - 0
+     - +9.6
+     - 
+     - 
+     - 
+     - lp_layout.rst: each macro gate an ICGx3; electrical passes
+   * - lp-3
+     - working tree
+     - 4
+     - sign-off power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lp_layout.rst: the 50 register gates, 89.52 mW; the sign-off of 6175e15 on these sources cannot read the RTL (arrays under several gated clocks)
+   * - lp-4
+     - 1e3a5c1
+     - 4
+     - sign-off
+     - +53.2
+     - 0
+     - +13.0
+     - 
+     - 0
+     - 10,743
+     - lp_layout.rst: SIGNOFF FAIL on record alone, 89.83 mW; the floorplan check's spare fault case and the tree stage's margin (52.1 ps against 30) fail
+   * - lp-6
+     - 71e206f
+     - 4
+     - sign-off timing
+     - +67.6
+     - 0
+     - +13.4
+     - 
+     - 
+     - 
+     - lp_layout.rst: tree-stage margin 60 ps; placement and tree-stage margins missed (138.4 and 62.7 ps), listed in signoff/pending; the closing layout (b3358fe607a3)
+   * - signoff-9
+     - 71e206f, b916509
+     - 4
+     - sign-off, eight configurations
+     - +44.0 / +67.0 / +44.0 / +58.9 / +2.8 / +76.4 / +11.1 / +67.6
+     - 0
+     - +9.6 / +10.1 / +7.7 / +10.3 / +6.9 / +11.0 / +8.6 / +13.4
+     - 
+     - 0
+     - 
+     - signoff_9.rst: SIGNOFF PASS for all eight, the grade's after a second run in the same clone (the first was killed for lack of memory); the seven released DEFs unchanged; the low-power derivative at 89.79 mW; every own check passing but the four listed margins OPEN
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

@@ -69,6 +69,20 @@ kernite_rqt_8k_eco2,setup_slack_ns,0.011147
 kernite_rqt_8k_eco2,synth_cells,64119
 kernite_rqt_8k_eco2,timed_endpoints,42618
 kernite_rqt_8k_eco2,wire_length_um,411902
+kernite_rqt_8k_lp,bench_ctu_cycles,3100
+kernite_rqt_8k_lp,bench_tu4_latency_cycles,23
+kernite_rqt_8k_lp,cell_area_um2,10744.7
+kernite_rqt_8k_lp,core_area_um2,25558.2
+kernite_rqt_8k_lp,die_area_um2,27046.2
+kernite_rqt_8k_lp,excepted_endpoints,0
+kernite_rqt_8k_lp,exceptions,2
+kernite_rqt_8k_lp,hold_slack_ns,0.013374
+kernite_rqt_8k_lp,period_ns,1
+kernite_rqt_8k_lp,power_mw,89.7877
+kernite_rqt_8k_lp,setup_slack_ns,0.067556
+kernite_rqt_8k_lp,synth_cells,59959
+kernite_rqt_8k_lp,timed_endpoints,42814
+kernite_rqt_8k_lp,wire_length_um,404191
 kernite_rqt_8k_spares,bench_ctu_cycles,3100
 kernite_rqt_8k_spares,bench_tu4_latency_cycles,23
 kernite_rqt_8k_spares,cell_area_um2,10777
