@@ -139,6 +139,9 @@ Open in release 1.5:
 - The release run (``make signoff RELEASE=1``) and its tag have not been made.
 - Operand holding in units that compute with no valid data (the plan's fourth measure) was not
   made, since the goal is met with 3.9 mW to spare.
+- The scan check shifts every chain of the placed and finished netlists with ``scan_en`` held
+  high, which opens every macro gate, but no test yet shifts a pattern and then returns to
+  functional mode through the gated macros.
 
 Limits of what was checked, added to those of release 1.4:
 

@@ -41,6 +41,8 @@ Open:
   76.0 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
 - The release run of release 1.5 (`make signoff RELEASE=1`) and its tag are not made.
+- No test shifts a scan pattern and then returns to functional mode through the gated macros;
+  the scan check shifts every chain with `scan_en` held high.
 - The limits of what was checked (sampled DRC, no LVS deck or antenna rules, a partly random
   RTL comparison, SRAM figures from typical views, macro power from models that charge every
   clock edge) are listed in [Releases](doc/releases.rst).
@@ -49,7 +51,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then eleven parts side by side: for each ECO and released configuration and the low-power derivative the bench in the four-state simulator and sign-off of the bench, coverage and mutants (with lock and design for ECO 2 and the low-power derivative, whose part also runs its three power faults), and for both bases, the speed grade, the spare base and the low-power derivative the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the patched ones also their lock and design, the low-power derivative also its scan shift), and last the pins of the grade, the spare base and the low-power derivative against the derivative's with the pin check's fault cases (not yet timed on this commit) |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then eleven parts side by side: for each ECO and released configuration and the low-power derivative the bench in the four-state simulator and sign-off of the bench, coverage and mutants (with lock and design for ECO 2 and the low-power derivative, whose part also runs its three power faults), and for both bases, the speed grade, the spare base and the low-power derivative the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the patched ones also their lock and design, the low-power derivative also its scan shift), and last the pins of the grade, the spare base and the low-power derivative against the derivative's with the pin check's fault cases (15.8 minutes, 947 s, on a clean clone of commit ec18fb8 with an empty HOME, nothing else running) |
 | `make CONFIG=NAME final`, `make views` | synthesis to GDS, and the hand-off views |
 | `make signoff` | all eight, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the bench in each simulator (`DESIGN=designs/NAME.json`, for ECO 1 after `make CONFIG=NAME eco-source`) |
