@@ -189,6 +189,11 @@ The entropy decoder sends the records of a coding tree unit (CTU) in the order i
 the standard's syntax has them, and the coefficients of each coded transform block
 (block) after that block's BLOCK record.
 
+The tree walker takes a beat at the ``clk`` edge after the west port takes it, or later
+while an earlier beat is held. At that edge a CTU record samples SEQUENCE and TOOLS (their
+reset values while ``cfg_rst_n`` is low). CTU_COUNT, and any ERROR bit that the beat sets,
+change at the next edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 12 78
@@ -343,7 +348,7 @@ The registers are 32 bits wide at byte addresses below 0x20, little-endian, and 
 ``cfg_clk`` domain except the status counters, the error flags and ERROR_CTU, which are held in the
 core domain and read across. ``s_axil_wstrb`` selects the bytes written. A read of an
 unmapped address returns 0 with SLVERR, and a write there is dropped with SLVERR.
-Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from release
+The low two address bits are ignored. Writes to read-only registers are dropped with OKAY. ERROR_CTU is present from release
 1.2 on (ECO 1). In releases 1.0 and 1.1 offset 0x1C is unmapped, so a read there returns
 0 with SLVERR and a write there is dropped with SLVERR. ERROR bit 3 is present only in the
 configurations ``kernite_rqt_8k_eco2`` (ECO 2) and ``kernite_rqt_8k_lp``. Every other configuration,
@@ -386,7 +391,8 @@ port, register read or residual.
      - STATUS
      - RO
      - 0
-     - bit 0 busy (a TU is in flight or a beat is held at either port)
+     - bit 0 busy (a TU is in flight, an open block included, or a beat is held at either
+       port)
    * - 0x10
      - ERROR
      - W1C
@@ -397,7 +403,8 @@ port, register read or residual.
      - TU_COUNT
      - RO
      - 0
-     - TUs whose last beat has left the east port, modulo 2^32
+     - TUs whose last beat has left the east port, each counted at the ``clk`` edge after
+       the one that takes that beat, modulo 2^32
    * - 0x18
      - CTU_COUNT
      - RO
@@ -409,6 +416,8 @@ port, register read or residual.
      - 0
      - from release 1.2: CTU_COUNT, modulo 2^32, of the CTU in whose walk the first
        error since ERROR was last clear was seen
+
+Bits that no field names read 0, and writes to them are ignored.
 
 The reset value of SEQUENCE is 4:2:0, 8-bit luma and chroma, 64x64 CTBs, transform sizes
 4 to 32 and hierarchy depths of 1. Bit depths are 8 to 12. Values outside the standard's
@@ -453,12 +462,13 @@ stops the block:
   record. Only a SCALE record that the walker takes can set bit 3. An unexpected one sets
   bit 0 alone, and one dropped after an unexpected record sets no bit.
 
-A block that is closed early keeps the quads it received and leaves as a TU like any
-other. The walker checks neither CU positions nor CU sizes against the CTB: a CU record
+A beat of a reserved kind counts as a record. A block that is closed early keeps the
+quads it received and leaves as a TU like any other. The walker checks neither CU positions nor CU sizes against the CTB: a CU record
 is taken wherever a CU may start, and an intra CU with ``rqt_root_cbf`` 0 has no tree. A
 SCALE record is taken wherever one may stand (4:4:4, cross-component prediction enabled,
 ``cbf_luma`` 1, ahead of a chroma component's blocks), without checking the chroma mode
-condition of ``cross_comp_pred()``.
+condition of ``cross_comp_pred()``. A single SCALE record where the standard codes two, with
+no Cb block after it, is taken as Cb's.
 
 Requests that meet
 ------------------
@@ -469,7 +479,8 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - AXI4-Lite write and read of one register at the same ``cfg_clk`` edge
+   * - AXI4-Lite read whose address is taken at or before the edge at which a write to the
+       same register takes effect (the edge that raises ``s_axil_bvalid``)
      - the read returns the value before the write
    * - AXI4-Lite write address and data in different cycles
      - both are held until the other arrives; the write takes effect when both are held
