@@ -715,8 +715,11 @@ of its inputs changes. The tools that run each step are listed in tools/README.r
 
 A technology set-up script runs at build time from the installed platform and only
 tightens or removes. It writes the don't-use list (the platform's own, plus cells with no
-scan twin such as DFFHQx4), the clock-tree buffers (BUFx4 to BUFx16f, LVT), the hold
-buffers (BUFx2 to BUFx4, RVT), the per-layer RC table and the setup margins of the stages
+scan twin such as DFFHQx4), the clock-tree buffers that the tree stage places (BUFx12f LVT in
+the trees, at their leaves and at the macro clock pins, BUFx16f LVT at the root of each tree,
+and BUFx4 LVT in the ``cfg_clk`` delay chain), the hold buffers (every RVT and LVT buffer off
+the don't-use list, weakest first, which are the cells that hold repair chooses from), the
+per-layer RC table and the setup margins of the stages
 (placement 50 ps, clock tree 30 ps, global routing 15 ps, and 10 ps of hold). The RC table
 is fitted to the extraction of this block (flow/layer_rc_fitted.tcl, the mean of the fits
 of three layouts), because the platform's is up to 55.8% off on M2. The derivative has a

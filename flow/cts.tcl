@@ -48,7 +48,7 @@ puts "cts: [llength $held] macro clock pins and [llength $held_gates] macro cloc
 
 # register trees
 hold_spare_flops 0
-build_clock_trees $tech(cts_root_buffer) $flow(cts_buffer) $flow(cts_max_skew)
+build_clock_trees $tech(cts_root_buffer) $tech(cts_buffers) $flow(cts_max_skew)
 
 # Each macro gets a buffer of its own beside its clock pins, fed from the input of the nearest
 # leaf buffer among its registers' leaves, so it sees their latency without loading their net.
@@ -64,7 +64,7 @@ dict for {name entries} $macro_clocks {
     set leaves [lsort -unique [lmap flop $flops { [[$flop findITerm CLK] getNet] getName }]]
     set feed $net
     set distance 1e18
-    set model [$db findMaster $flow(cts_buffer)]
+    set model [$db findMaster [lindex $tech(cts_buffers) 0]]
     foreach leaf_name $leaves {
         set driver [[$block findNet $leaf_name] getFirstOutput]
         if {$driver eq "NULL"} continue
@@ -128,7 +128,7 @@ foreach net [$block getNets] {
     }
     if {!$sinks} continue
     if {$driver ne "" && ![string match ICG* $driver]} continue
-    insert_buffer -net [$net getName] -buffer_cell $flow(cts_buffer) \
+    insert_buffer -net [$net getName] -buffer_cell [lindex $tech(cts_buffers) 0] \
         -buffer_name clock_leaf_$index -net_name clock_leaf_net_$index
     puts "cts: buffer on [$net getName], $sinks registers behind [expr {$driver eq "" ? "a port" : $driver}]"
     incr index
@@ -194,7 +194,7 @@ set port_y [ord::dbu_to_microns [$port_box yMax]]
 while {$delays < $flow(clock_delay_limit)} {
     set gap [expr {$target - [lindex [latency cfg_clk] 1]}]
     if {$gap < $flow(clock_delay_step) / 2.0} break
-    insert_buffer -net [get_full_name $root] -buffer_cell $flow(clock_delay_buffer) \
+    insert_buffer -net [get_full_name $root] -buffer_cell $tech(clock_delay_buffer) \
         -location [list $port_x [expr {$port_y + 3.0 + 0.27 * $delays}]] \
         -buffer_name cfg_clk_delay_$delays -net_name cfg_clk_delay_net_$delays
     set root [get_nets -of_objects [get_ports cfg_clk]]
@@ -202,7 +202,7 @@ while {$delays < $flow(clock_delay_limit)} {
     detailed_placement
     estimate_parasitics -placement
 }
-puts $out "cfg_clk delay chain: $delays buffers of $flow(clock_delay_buffer)"
+puts $out "cfg_clk delay chain: $delays buffers of $tech(clock_delay_buffer)"
 
 # late registers: a chain of delay buffers for each leaf net that clocks them
 set index 0
@@ -226,7 +226,7 @@ foreach {pattern count} $flow(late_registers) {
         set y [expr {$y / [llength $pins]}]
         set net [$block findNet $leaf]
         for {set step 0} {$step < $count} {incr step} {
-            set buffer [odb::dbInst_create $block [$db findMaster $flow(clock_delay_buffer)] "clock_late_${index}_$step"]
+            set buffer [odb::dbInst_create $block [$db findMaster $tech(clock_delay_buffer)] "clock_late_${index}_$step"]
             set next [odb::dbNet_create $block "clock_late_net_${index}_$step"]
             $next setSigType CLOCK
             [$buffer findITerm A] connect $net
@@ -239,7 +239,7 @@ foreach {pattern count} $flow(late_registers) {
             $pin disconnect
             $pin connect $net
         }
-        puts $out "late registers: [llength $pins] of $pattern on $leaf behind $count buffers of $flow(clock_delay_buffer)"
+        puts $out "late registers: [llength $pins] of $pattern on $leaf behind $count buffers of $tech(clock_delay_buffer)"
         incr index
     }
 }

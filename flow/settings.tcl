@@ -49,10 +49,8 @@ set flow(gate_registers) 0
 set flow(gate_clock_lead) 0
 # the clock gate of a macro clock pin
 set flow(macro_gate_cell) ICGx3_ASAP7_75t_R
-set flow(cts_buffer) BUFx12f_ASAP7_75t_L
 set flow(cts_max_skew) 30
 set flow(macro_clock_pins) {clk rclk wclk}
-set flow(clock_delay_buffer) BUFx4_ASAP7_75t_L
 set flow(clock_delay_step) 27.0
 set flow(clock_delay_limit) 20
 # registers whose clock is delayed after the tree, as pattern and count of delay buffers

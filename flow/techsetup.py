@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import glob
+import gzip
 import json
 import os
 import re
@@ -31,6 +33,10 @@ SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 MARGINS = {"place": 50, "cts": 30, "grt": 15}
 HOLD_MARGIN = 10
 
+CLOCK_BUFFER = "BUFx12f_ASAP7_75t_L"
+CLOCK_ROOT_BUFFER = "BUFx16f_ASAP7_75t_L"
+CLOCK_DELAY_BUFFER = "BUFx4_ASAP7_75t_L"
+
 # fillers of every threshold, since each implant row needs its own
 FILLERS = [f"FILLER{size}_ASAP7_75t_{tag}" for tag in ("R", "L", "SL") for size in ("", "xp5")]
 
@@ -57,6 +63,19 @@ def lib_file(platform, group, vt, corner):
         fail(f"no Liberty for {group} {vt} {corner}")
     # the 211120 views are the ones the platform itself reads
     return found[0]
+
+
+def lib_cells(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        return re.findall(r"^\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", handle.read(), re.M)
+
+
+def buffer_order(cell):
+    match = re.match(r"BUFx(\d+)(\w*?)_ASAP7_75t_(\w+)$", cell)
+    if not match:
+        fail(f"buffer {cell} has no drive in its name")
+    return int(match.group(1)), match.group(2), "RL".index(match.group(3)), cell
 
 
 def read_rc(path):
@@ -148,8 +167,18 @@ def main():
         for plain, scan in SCAN_TWINS.items():
             twins[f"{plain}_ASAP7_75t_{tag}"] = f"{scan}_ASAP7_75t_{tag}"
 
-    cts_buffers = [f"BUFx{size}_ASAP7_75t_L" for size in ("4", "8", "12f", "16f")]
-    hold_buffers = ["BUFx2_ASAP7_75t_R", "BUFx3_ASAP7_75t_R", "BUFx4_ASAP7_75t_R"]
+    # The tree builder gets one buffer, which also drives the leaves and the macro clock pins, with
+    # the root buffer at the head of each tree and the delay buffer in the cfg_clk chain.
+    # Hold repair picks from every RVT and LVT buffer off the don't-use list, so the hold list
+    # names those, weakest first and RVT ahead of LVT.
+    cts_buffers = [CLOCK_BUFFER]
+    hold_buffers = sorted(
+        (cell for vt in ("RVT", "LVT") for cell in lib_cells(lib_file(platform, "INVBUF", vt, "SS"))
+         if cell.startswith("BUF") and not any(fnmatch.fnmatchcase(cell, pattern) for pattern in dont_use)),
+        key=buffer_order)
+    clock_cells = lib_cells(lib_file(platform, "INVBUF", "LVT", "SS"))
+    if any(cell not in clock_cells for cell in (CLOCK_BUFFER, CLOCK_ROOT_BUFFER, CLOCK_DELAY_BUFFER)) or not hold_buffers:
+        fail("the LVT INVBUF Liberty lacks a clock-tree buffer, or no hold buffer is left")
     macro_sizes = {m: lef_size(lef, m) for m, lef in zip(MACROS, macro_lefs)}
 
     setup = {
@@ -176,7 +205,8 @@ def main():
         "dont_use": dont_use,
         "synth_dont_use": synth_dont_use,
         "cts_buffers": cts_buffers,
-        "cts_root_buffer": "BUFx16f_ASAP7_75t_L",
+        "cts_root_buffer": CLOCK_ROOT_BUFFER,
+        "clock_delay_buffer": CLOCK_DELAY_BUFFER,
         "hold_buffers": hold_buffers,
         "fillers": FILLERS,
         "scan_twins": twins,
@@ -190,7 +220,8 @@ def main():
         json.dump(setup, handle, indent=1)
 
     lines = []
-    for key in ("platform", "tech_lef", "klayout_tech", "rc_rules", "site", "tap_cell", "tie_high", "tie_low", "slvt", "cts_root_buffer"):
+    for key in ("platform", "tech_lef", "klayout_tech", "rc_rules", "site", "tap_cell", "tie_high", "tie_low", "slvt", "cts_root_buffer",
+                "clock_delay_buffer"):
         lines.append(f"set tech({key}) {setup[key]}")
     for key in ("row_height", "site_width", "hold_margin_ps"):
         lines.append(f"set tech({key}) {setup[key]}")
