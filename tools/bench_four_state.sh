@@ -21,7 +21,7 @@ print("\n".join(sorted(glob.glob("tb/models/*.v"))))
 print("\n".join(f for f in description["bench"]["files"] if not f.startswith("tb/models/")))
 LIST
 while read -r file; do
-    [[ $file == -* || -f $file ]] || { echo "FAIL inputs: $file is missing (make eco-source builds the patched copy)"; exit 1; }
+    [[ $file == -* || -f $file ]] || { echo "FAIL inputs: $file is missing (make gated-source builds the copy with the reset gates)"; exit 1; }
 done < "$out/files.f"
 
 passed=0
