@@ -61,8 +61,13 @@ TECH_DIR  := $(BUILD_DIR)/tech
 LOG_DIR   := $(BUILD_DIR)/logs
 PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
 FILE_LIST ?= rtl/files.f
-SDC       := constraints/func.sdc
+SDC       := constraints/frozen/func.sdc
+FILLED_DIR := $(BUILD_DIR)/filled
 FINAL_DIR := $(BUILD_DIR)/final
+# The stages up to fill keep the functional constraints that they were built with, in which rst_n
+# takes 450 ps. The reset gate stage, the views and the sign-off take the finished layouts' own.
+FUNC_SDC := constraints/func.sdc
+GATED_NETLIST = $(BUILD_DIR)/synth/kernite_rqt_gated.v
 
 # the thread count is fixed, so runs compare and stay within their share of the machine
 THREADS := 4
@@ -74,7 +79,7 @@ RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@#.*@@' $(FILE_LIST) 2>/dev/null | gr
 FLOW_COMMON := flow/common.tcl flow/settings.tcl flow/config/$(CONFIG).tcl tools/tools.mk $(FLOW_HOOKS)
 
 .PHONY: eco-source eco_edit signoff-config all tech synth floorplan powergrid scan_swap place scan_stitch report picture check-floorplan \
-	cts grt route eco final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config ci-bench ci-flow check-tools bench-four-state clean-flow FORCE
+	cts grt route eco filled final gds check-place equivalence views final-picture signoff signoff-timing ci ci-config ci-bench ci-flow check-tools bench-four-state clean-flow FORCE
 
 all: report picture check-floorplan
 
@@ -144,6 +149,37 @@ $(LP_SRC)/rtl/files.f: $(LP_SRC).hash $(ECO2_SRC)/rtl/files.f
 .PHONY: lp-source
 lp-source: $(LP_SRC)/rtl/files.f
 
+# The request readys gated by their resets, in a copy of each source that the layouts were built
+# from: the RTL by its patch and the bench by its own. The layouts take the gates in a stage of their
+# own after fill, so synthesis and every stage before it read the sources as they were.
+GATE_PATCH := eco/reset_gates.patch
+GATE_BENCH_PATCH := eco/reset_gates_bench.patch
+# variant, RTL from, bench and model from, the hash and the file list of the copy it starts from
+define gated_source
+build/reset_gates/$(1)/src.hash: FORCE
+	$$(call hash_inputs,$(GATE_PATCH) $(GATE_BENCH_PATCH) $(4))
+build/reset_gates/$(1)/src/rtl/files.f: build/reset_gates/$(1)/src.hash $(5)
+	rm -rf build/reset_gates/$(1)/src
+	mkdir -p build/reset_gates/$(1)/src
+	cp -rp $(2)/rtl build/reset_gates/$(1)/src/
+	cp -rp $(3)/tb $(3)/model build/reset_gates/$(1)/src/
+	rm -f build/reset_gates/$(1)/src/rtl/files.f
+	patch -d build/reset_gates/$(1)/src -p1 -s --no-backup-if-mismatch < $(GATE_PATCH)
+	patch -d build/reset_gates/$(1)/src -p1 -s --no-backup-if-mismatch < $(GATE_BENCH_PATCH)
+	sed -e 's@^rtl/@build/reset_gates/$(1)/src/rtl/@' rtl/files.f > $$@
+endef
+$(eval $(call gated_source,base,.,.,$(ECO_FROZEN),))
+$(eval $(call gated_source,eco1,$(ECO_SRC),$(ECO_SRC),build/eco1/src.hash,$(ECO_SRC)/rtl/files.f))
+$(eval $(call gated_source,eco2,$(ECO2_SRC),$(ECO2_SRC),build/eco2/src.hash,$(ECO2_SRC)/rtl/files.f))
+$(eval $(call gated_source,lp,$(LP_SRC),$(ECO2_SRC),$(LP_SRC).hash,$(LP_SRC)/rtl/files.f))
+GATED_SOURCES := $(foreach variant,base eco1 eco2 lp,build/reset_gates/$(variant)/src/rtl/files.f)
+.PHONY: gated-source
+gated-source: $(GATED_SOURCES)
+
+# the copy that a configuration's finished layout, bench and sign-off read
+GATED_VARIANT := $(if $(filter kernite_rqt kernite_rqt_8k,$(CONFIG)),base,$(if $(filter lp,$(PATCHED)),lp,$(if $(filter eco2,$(ECO_FLOW)),eco2,eco1)))
+GATED_FILE_LIST := build/reset_gates/$(GATED_VARIANT)/src/rtl/files.f
+
 # the ECO 1 cases, written again from the patched model, must match the committed ones
 ECO_CASES_DIR := build/eco1/cases
 .PHONY: check-eco-cases
@@ -169,13 +205,13 @@ check-eco2-cases: $(ECO2_SRC)/rtl/files.f
 	done; echo "PASS eco2 cases: $$(echo $$names | tr ' ' '\n' | sort -u | wc -l) files as generated"
 
 # faults of ERROR bit 3, each of which must fail the bench
-faults-eco2: $(ECO2_SRC)/rtl/files.f
+faults-eco2: build/reset_gates/eco2/src/rtl/files.f
 	tests/faults/scale_error.sh designs/kernite_rqt_8k_eco2.json
 
 # faults of the power intent, each of which must fail the bench
 .PHONY: faults-lp power-report
-faults-lp: $(LP_SRC)/rtl/files.f
-	tests/faults/low_power.sh $(LP_SRC)
+faults-lp: build/reset_gates/lp/src/rtl/files.f
+	tests/faults/low_power.sh build/reset_gates/lp/src
 
 # workload power by unit, macro and kind from a sign-off run's power check, against another run's
 # (POWER_BEFORE), and the report script's own fault cases
@@ -268,29 +304,30 @@ eco: $(BUILD_DIR)/eco.odb
 else
 # ECO 1: a script on the base's signed-off database, which it reads and never writes. The edit
 # stage takes the changed registers' cones from the patched netlist and places them; the route
-# stage routes the touched nets and saves eco.odb, which the final stage fills as in the flow.
+# stage routes the touched nets and saves eco.odb, which the fill stage fills as in the flow. Both
+# start from the base's filled layout, before its reset gates, and the ECO takes its own.
 # ECO 2 is made on the metal masks alone: the patch stage finds the changed registers and maps the
 # new functions onto the spares' masters, the edit stage binds them to spare cells and the route
 # stage routes the changed nets.
-BASE_FINAL := $(BASE_BUILD_DIR)/final/kernite_rqt
+BASE_FILLED := $(BASE_BUILD_DIR)/filled/kernite_rqt
 ECO_SETTINGS := flow/$(ECO_FLOW)/settings.tcl
 
-$(BASE_FINAL).odb: FORCE
-	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) final
+$(BASE_FILLED).odb: FORCE
+	$(MAKE) --no-print-directory CONFIG=$(ECO_BASE) filled
 
 # the patched text is synthesized after its base, whose choices it follows
-$(BUILD_DIR)/synth.hash: $(BASE_FINAL).odb
+$(BUILD_DIR)/synth.hash: $(BASE_FILLED).odb
 
 ifeq ($(ECO_FLOW),eco2)
 ECO_PATCH_DIR := $(BUILD_DIR)/eco_patch
 SPARE_MASTERS = $(shell sed -n '/^set flow(spare_mix)/,/^}/p' flow/config/$(ECO_BASE).tcl | awk 'NF == 2 && $$1 !~ /^(TIE|SDF|DFF)/ {print $$1}')
-$(BUILD_DIR)/eco_patch.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
-	$(call hash_inputs,flow/eco2/patch.py flow/eco2/timing.tcl flow/eco2/settings.tcl tools/map_spares.tcl tools/tools.mk flow/config/$(ECO_BASE).tcl $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
+$(BUILD_DIR)/eco_patch.hash: FORCE | $(NETLIST) $(BASE_FILLED).odb
+	$(call hash_inputs,flow/eco2/patch.py flow/eco2/timing.tcl flow/eco2/settings.tcl tools/map_spares.tcl tools/tools.mk flow/config/$(ECO_BASE).tcl $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/filled.hash)
 $(ECO_PATCH_DIR)/mapped.v: $(BUILD_DIR)/eco_patch.hash
 	@mkdir -p $(ECO_PATCH_DIR) $(LOG_DIR)
-	python3 flow/eco2/patch.py --base $(BASE_FINAL).v --reference $(NETLIST) --tech $(TECH_DIR)/tech.json \
+	python3 flow/eco2/patch.py --base $(BASE_FILLED).v --reference $(NETLIST) --tech $(TECH_DIR)/tech.json \
 		--out $(ECO_PATCH_DIR) --clock clk --clock cfg_clk --constant scan_en=0 2>&1 | tee $(LOG_DIR)/eco_patch.log
-	BASE_DB=$(BASE_FINAL).odb ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/timing.tcl 2>&1 | tee -a $(LOG_DIR)/eco_patch.log
+	BASE_DB=$(BASE_FILLED).odb ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/timing.tcl 2>&1 | tee -a $(LOG_DIR)/eco_patch.log
 	$(MAP_RUN) $(TECH_DIR)/tech.tcl $(ECO_PATCH_DIR)/patch.v $(ECO_PATCH_DIR)/patch.sdc "$(SPARE_MASTERS)" $@.new \
 		2>&1 | tee -a $(LOG_DIR)/eco_patch.log
 	python3 flow/eco2/patch.py --mapped $@.new --out $(ECO_PATCH_DIR) 2>&1 | tee -a $(LOG_DIR)/eco_patch.log
@@ -303,18 +340,18 @@ $(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
 	$(call hash_inputs,flow/eco2/route.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_edit.hash)
 
 $(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/eco_edit.hash
-	BASE_DB=$(BASE_FINAL).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
+	BASE_DB=$(BASE_FILLED).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) ECO_PATCH_DIR=$(ECO_PATCH_DIR) $(PNR_RUN) flow/eco2/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	$(PNR_RUN) flow/eco2/route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
 else
-$(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FINAL).odb
-	$(call hash_inputs,flow/eco1/edit.tcl flow/eco1/cones.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/final.hash)
+$(BUILD_DIR)/eco_edit.hash: FORCE | $(NETLIST) $(BASE_FILLED).odb
+	$(call hash_inputs,flow/eco1/edit.tcl flow/eco1/cones.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/synth.hash $(BASE_BUILD_DIR)/filled.hash)
 $(BUILD_DIR)/eco.hash: FORCE | $(BUILD_DIR)/eco_edit.odb
 	$(call hash_inputs,flow/eco1/route.tcl $(ECO_SETTINGS) $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco_edit.hash)
 
 $(BUILD_DIR)/eco_edit.odb: $(BUILD_DIR)/eco_edit.hash
 	@mkdir -p $(LOG_DIR)
-	BASE_DB=$(BASE_FINAL).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
+	BASE_DB=$(BASE_FILLED).odb BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/edit.tcl 2>&1 | tee $(LOG_DIR)/eco_edit.log
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.hash
 	BASE_BUILD_DIR=$(BASE_BUILD_DIR) $(PNR_RUN) flow/eco1/route.tcl 2>&1 | tee $(LOG_DIR)/eco_route.log
 endif
@@ -322,20 +359,33 @@ endif
 # the GDS layers that differ between the base and the ECO, for the chip's mask order
 .PHONY: mask-layers
 mask-layers: $(FINAL_DIR)/kernite_rqt.gds
-	klayout -zz -r scripts/gds_layers.py -rd tech_json=$(TECH_DIR)/tech.json -rd base=$(BASE_FINAL).gds \
+	klayout -zz -r scripts/gds_layers.py -rd tech_json=$(TECH_DIR)/tech.json -rd base=$(BASE_BUILD_DIR)/final/kernite_rqt.gds \
 		-rd eco=$< 2>&1 | tee $(BUILD_DIR)/reports/mask_layers.txt
 
 eco_edit: $(BUILD_DIR)/eco_edit.odb
 eco: $(BUILD_DIR)/eco.odb
 endif
 
-# the finished layout, filled, of a base or of an ECO
-$(BUILD_DIR)/final.hash: FORCE | $(BUILD_DIR)/eco.odb
-	$(call hash_inputs,flow/final.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco.hash)
+# the filled layout of a base or of an ECO
+$(BUILD_DIR)/filled.hash: FORCE | $(BUILD_DIR)/eco.odb
+	$(call hash_inputs,flow/fill.tcl $(FLOW_COMMON) $(SDC) $(BUILD_DIR)/eco.hash)
+$(FILLED_DIR)/kernite_rqt.def: $(BUILD_DIR)/filled.hash
+	$(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOG_DIR)/fill.log
+filled: $(FILLED_DIR)/kernite_rqt.def
+
+# the finished layout: the filled one with the reset gates of the request readys, timed with the
+# functional constraints of the finished layouts, and the synthesis netlist with the same gates
+RESET_GATES := flow/reset_gates/gate.tcl flow/reset_gates/layout.tcl
+$(BUILD_DIR)/final.hash: FORCE | $(FILLED_DIR)/kernite_rqt.def
+	$(call hash_inputs,$(RESET_GATES) $(FLOW_COMMON) $(FUNC_SDC) $(BUILD_DIR)/filled.hash)
+$(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
+	SDC=$(FUNC_SDC) $(PNR_RUN) flow/reset_gates/layout.tcl 2>&1 | tee $(LOG_DIR)/reset_gates.log
+$(BUILD_DIR)/gated_netlist.hash: FORCE | $(NETLIST)
+	$(call hash_inputs,flow/reset_gates/gate.tcl flow/reset_gates/netlist.tcl $(FLOW_COMMON) $(BUILD_DIR)/synth.hash)
+$(GATED_NETLIST): $(BUILD_DIR)/gated_netlist.hash
+	GATED_NETLIST=$@ $(PNR_RUN) flow/reset_gates/netlist.tcl 2>&1 | tee $(LOG_DIR)/reset_gates_netlist.log
 $(BUILD_DIR)/gds.hash: FORCE | $(FINAL_DIR)/kernite_rqt.def
 	$(call hash_inputs,flow/gds.py $(BUILD_DIR)/tech.hash $(BUILD_DIR)/final.hash)
-$(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
-	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOG_DIR)/final.log
 
 # the macros have no layout of their own, so their cells stay empty
 $(FINAL_DIR)/kernite_rqt.gds: $(BUILD_DIR)/gds.hash
@@ -343,7 +393,7 @@ $(FINAL_DIR)/kernite_rqt.gds: $(BUILD_DIR)/gds.hash
 		-rd out_file=$@ -rd allow_empty='fake(ram|regfile)_.*' 2>&1 | tee $(LOG_DIR)/gds.log
 
 gds: $(FINAL_DIR)/kernite_rqt.gds
-final: $(FINAL_DIR)/kernite_rqt.gds
+final: $(FINAL_DIR)/kernite_rqt.gds $(GATED_NETLIST)
 
 # hand-off views of the finished layout
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -357,17 +407,17 @@ VIEWS = $(addprefix $(VIEWS_DIR)/$(VIEW_CELL),.gds .lef .v .def) \
 	$(addprefix $(VIEWS_DIR)/tech/,tech.json tech.tcl rc.tcl)
 export VIEWS_WORK
 
-$(VIEWS_WORK)/undriven.sdc: $(SDC) $(FINAL_DIR)/kernite_rqt.def
+$(VIEWS_WORK)/undriven.sdc: $(FUNC_SDC) $(FINAL_DIR)/kernite_rqt.def
 	@mkdir -p $(dir $@)
-	grep -v '^set_driving_cell' $(SDC) > $@
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 $(VIEWS_DIR)/$(VIEW_CELL).lef $(VIEWS_DIR)/$(VIEW_CELL).v $(VIEWS_DIR)/$(VIEW_CELL).def &: $(FINAL_DIR)/kernite_rqt.def flow/views.tcl $(FLOW_COMMON)
 	@mkdir -p $(LOG_DIR)
-	$(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
+	SDC=$(FUNC_SDC) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views.log
 $(VIEWS_DIR)/$(VIEW_CELL)_%.lib $(VIEWS_DIR)/$(VIEW_CELL)_%.spef: $(VIEWS_WORK)/undriven.sdc $(TECH_DIR)/tech.tcl flow/views_corner.tcl $(FLOW_COMMON)
-	CORNER=$* $(PNR_RUN) flow/views_corner.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	CORNER=$* SDC=$(FUNC_SDC) $(PNR_RUN) flow/views_corner.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 $(VIEWS_DIR)/$(VIEW_CELL)_%.sdc: constraints/%.sdc $(FINAL_DIR)/kernite_rqt.def $(TECH_DIR)/tech.tcl flow/views_mode.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEWS_WORK)
-	MODE=$* $(PNR_RUN) flow/views_mode.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	MODE=$* SDC=$(FUNC_SDC) $(PNR_RUN) flow/views_mode.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 $(VIEWS_DIR)/$(VIEW_CELL).gds: $(FINAL_DIR)/kernite_rqt.gds flow/rename_gds.py
 	@mkdir -p $(dir $@)
 	klayout -zz -r flow/rename_gds.py -rd in_file=$< -rd out_file=$@ -rd top_name=$(VIEW_CELL) 2>&1 | tee $(LOG_DIR)/views_gds.log
@@ -385,12 +435,12 @@ VIEWS_TABLES ?= $(VIEWS_CHECK_DIR)
 check-views:
 	@test -f $(FINAL_DIR)/kernite_rqt.odb || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.odb is missing"; exit 1; }
 	@mkdir -p $(VIEWS_CHECK_DIR) $(VIEWS_TABLES)
-	@grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay\|^source\|at_mean_arrival' $(SDC) > $(VIEWS_CHECK_DIR)/unbudgeted.sdc
+	@grep -v '^set_driving_cell\|^set_input_delay\|^set_output_delay\|^source\|at_mean_arrival' $(FUNC_SDC) > $(VIEWS_CHECK_DIR)/unbudgeted.sdc
 	@for corner in $(CORNERS); do \
-		CORNER=$$corner VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR_RUN) flow/views_block.tcl > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 \
+		CORNER=$$corner SDC=$(FUNC_SDC) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(PNR_RUN) flow/views_block.tcl > $(VIEWS_CHECK_DIR)/$$corner.log 2>&1 \
 			|| { echo "FAIL $$corner block timing: see $(VIEWS_CHECK_DIR)/$$corner.log"; exit 1; }; \
 	done
-	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(SDC) \
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --def $(FINAL_DIR)/kernite_rqt.def --sdc $(FUNC_SDC) \
 		--block $(VIEWS_CHECK_DIR) $(foreach corner,$(CORNERS),--corner $(corner)) $(foreach mode,$(MODES),--mode $(mode)) \
 		--tables $(VIEWS_TABLES) --cell $(VIEW_CELL) --settings flow/config/$(CONFIG).tcl \
 		$(if $(SAME_ABSTRACT),--same-abstract $(SAME_ABSTRACT))
@@ -406,7 +456,7 @@ macro-clocks:
 		".. list-table::" "   :header-rows: 1" "   :widths: 40 12 16 16 16" "" "   * - Macro clock pin" "     - Corner" \
 		"     - Arrival (ps)" "     - Registers' mean (ps)" "     - Difference (ps)" > $(MACRO_CLOCKS)
 	@for corner in $(CORNERS); do \
-		CORNER=$$corner VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) MACRO_CLOCKS=$(MACRO_CLOCKS) $(PNR_RUN) flow/macro_clocks.tcl \
+		CORNER=$$corner SDC=$(FUNC_SDC) VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) MACRO_CLOCKS=$(MACRO_CLOCKS) $(PNR_RUN) flow/macro_clocks.tcl \
 			> $(VIEWS_CHECK_DIR)/macro_clocks_$$corner.log 2>&1 || { echo "FAIL $$corner: see $(VIEWS_CHECK_DIR)/macro_clocks_$$corner.log"; exit 1; }; \
 	done
 	@echo "macro clocks: $(MACRO_CLOCKS)"
@@ -466,6 +516,7 @@ ci: check-tools
 	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_eco2 eco2-source check-eco2-cases
 	python3 $(ECO2_SRC)/model/test_model.py
 	$(MAKE) --no-print-directory CONFIG=kernite_rqt_8k_lp lp-source
+	$(MAKE) --no-print-directory gated-source
 	$(MAKE) --no-print-directory bench-wrap
 	@mkdir -p $(CI_LOG_DIR)
 	@declare -A runs; \
@@ -493,12 +544,12 @@ ci: check-tools
 comma := ,
 ci-config: ci-bench $(if $(ECO_BASE),,ci-flow)
 
-ci-bench: $(if $(ECO_BASE)$(PATCHED),$(FILE_LIST))
+ci-bench: $(GATED_FILE_LIST)
 	$(MAKE) bench-four-state
 	$(if $(filter lp,$(PATCHED)),$(MAKE) faults-lp)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff_ci/$(CONFIG)
 
-ci-flow: $(if $(PATCHED),$(FILE_LIST))
+ci-flow: $(if $(PATCHED),$(FILE_LIST)) $(GATED_FILE_LIST)
 	$(if $(PATCHED),signoff run $(SIGNOFF_CONFIG) --only lock$(comma)design -j $(THREADS) --out build/signoff_ci/$(CONFIG))
 	$(MAKE) scan_stitch
 	$(MAKE) check-reset
@@ -595,7 +646,7 @@ check-scan:
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
 	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v $(if $(filter eco2,$(ECO_FLOW)),ECO_REGISTERS=$(BUILD_DIR)/eco_registers.txt) \
-		tools/equivalence.sh $(BUILD_DIR) $(FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
+		tools/equivalence.sh $(BUILD_DIR) $(GATED_FILE_LIST) 2>&1 | tee $(LOG_DIR)/check_equivalence.log
 	$(if $(GATE_COPIES),python3 tests/cases/merge_gates_bad.py $(FINAL_DIR)/kernite_rqt.v $(BUILD_DIR)/merge_gates_bad $(TECH_DIR)/tech.json)
 
 check-slvt:

@@ -1,20 +1,20 @@
 {
   "top": "kernite_rqt",
   "files": [
-    "rtl/kernite_pkg.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sram_single_port_256x64.sv",
-    "rtl/sram_two_port_64x64.sv",
-    "rtl/config_regs.sv",
-    "rtl/input_stage.sv",
-    "rtl/tree_walker.sv",
-    "rtl/coef_buffer.sv",
-    "rtl/transform_engine.sv",
-    "rtl/transpose_buffer.sv",
-    "rtl/post_process.sv",
-    "rtl/cross_component.sv",
-    "rtl/output_stage.sv",
-    "rtl/kernite_rqt.sv"
+    "build/reset_gates/base/src/rtl/kernite_pkg.sv",
+    "build/reset_gates/base/src/rtl/clock_gate.sv",
+    "build/reset_gates/base/src/rtl/sram_single_port_256x64.sv",
+    "build/reset_gates/base/src/rtl/sram_two_port_64x64.sv",
+    "build/reset_gates/base/src/rtl/config_regs.sv",
+    "build/reset_gates/base/src/rtl/input_stage.sv",
+    "build/reset_gates/base/src/rtl/tree_walker.sv",
+    "build/reset_gates/base/src/rtl/coef_buffer.sv",
+    "build/reset_gates/base/src/rtl/transform_engine.sv",
+    "build/reset_gates/base/src/rtl/transpose_buffer.sv",
+    "build/reset_gates/base/src/rtl/post_process.sv",
+    "build/reset_gates/base/src/rtl/cross_component.sv",
+    "build/reset_gates/base/src/rtl/output_stage.sv",
+    "build/reset_gates/base/src/rtl/kernite_rqt.sv"
   ],
   "inc": [],
   "clocks": [
@@ -28,7 +28,7 @@
     "files": [
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeregfile_64x64.v",
-      "tb/kernite_rqt_tb.sv"
+      "build/reset_gates/base/src/tb/kernite_rqt_tb.sv"
     ],
     "inc": [],
     "data": ["tests/cases"],
@@ -41,7 +41,7 @@
       "+test=sizes",
       "+test=stalls +seed=1",
       "+test=config",
-      "+test=reset_core",
+      "+test=reset_core +reset_entry",
       "+test=reset_cfg",
       "+test=axi",
       "+test=malformed",
@@ -50,7 +50,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/kernite_model.py",
+  "model": "build/reset_gates/base/src/model/kernite_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},

@@ -1,20 +1,20 @@
 {
   "top": "kernite_rqt",
   "files": [
-    "build/eco1/src/rtl/kernite_pkg.sv",
-    "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/sram_single_port_256x64.sv",
-    "build/eco1/src/rtl/sram_two_port_64x64.sv",
-    "build/eco1/src/rtl/config_regs.sv",
-    "build/eco1/src/rtl/input_stage.sv",
-    "build/eco1/src/rtl/tree_walker.sv",
-    "build/eco1/src/rtl/coef_buffer.sv",
-    "build/eco1/src/rtl/transform_engine.sv",
-    "build/eco1/src/rtl/transpose_buffer.sv",
-    "build/eco1/src/rtl/post_process.sv",
-    "build/eco1/src/rtl/cross_component.sv",
-    "build/eco1/src/rtl/output_stage.sv",
-    "build/eco1/src/rtl/kernite_rqt.sv"
+    "build/reset_gates/eco1/src/rtl/kernite_pkg.sv",
+    "build/reset_gates/eco1/src/rtl/clock_gate.sv",
+    "build/reset_gates/eco1/src/rtl/sram_single_port_256x64.sv",
+    "build/reset_gates/eco1/src/rtl/sram_two_port_64x64.sv",
+    "build/reset_gates/eco1/src/rtl/config_regs.sv",
+    "build/reset_gates/eco1/src/rtl/input_stage.sv",
+    "build/reset_gates/eco1/src/rtl/tree_walker.sv",
+    "build/reset_gates/eco1/src/rtl/coef_buffer.sv",
+    "build/reset_gates/eco1/src/rtl/transform_engine.sv",
+    "build/reset_gates/eco1/src/rtl/transpose_buffer.sv",
+    "build/reset_gates/eco1/src/rtl/post_process.sv",
+    "build/reset_gates/eco1/src/rtl/cross_component.sv",
+    "build/reset_gates/eco1/src/rtl/output_stage.sv",
+    "build/reset_gates/eco1/src/rtl/kernite_rqt.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,7 +46,7 @@
     "files": [
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeregfile_64x64.v",
-      "build/eco1/src/tb/kernite_rqt_tb.sv"
+      "build/reset_gates/eco1/src/tb/kernite_rqt_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -61,7 +61,7 @@
       "+test=sizes",
       "+test=stalls +seed=1",
       "+test=config",
-      "+test=reset_core",
+      "+test=reset_core +reset_entry",
       "+test=reset_cfg",
       "+test=axi",
       "+test=malformed",
@@ -70,7 +70,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco1/src/model/kernite_model.py",
+  "model": "build/reset_gates/eco1/src/model/kernite_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"

@@ -9,17 +9,17 @@ filler_placement $tech(fillers)
 global_connect
 check_placement
 
-set final $build/final
-file mkdir $final
-write_db $final/kernite_rqt.odb
-write_def $final/kernite_rqt.def
-write_verilog -remove_cells [list $tech(tap_cell) {*}$tech(fillers)] $final/kernite_rqt.v
+set filled $build/filled
+file mkdir $filled
+write_db $filled/kernite_rqt.odb
+write_def $filled/kernite_rqt.def
+write_verilog -remove_cells [list $tech(tap_cell) {*}$tech(fillers)] $filled/kernite_rqt.v
 
-# router check of the finished wiring
-check_routed_wiring $build/reports/final_drc.rpt
+# router check of the filled wiring
+check_routed_wiring $build/reports/filled_drc.rpt
 
 extract_routed_parasitics
-report_stage final
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/final_setup_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/final_hold_paths.txt
+report_stage filled
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full > $build/reports/filled_setup_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full > $build/reports/filled_hold_paths.txt
 report_clock_skew

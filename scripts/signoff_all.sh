@@ -36,8 +36,9 @@ has_failed() {
     return 1
 }
 
-# patched sources, once for the ECO configurations and those laid out from them
-$run_make eco-source eco2-source lp-source || exit 1
+# patched sources, once for the ECO configurations and those laid out from them, and the copies
+# with the reset gates that the finished layouts and the benches read
+$run_make eco-source eco2-source lp-source gated-source || exit 1
 
 for config in $BASE_CONFIGS; do start "$config" layout final; done
 for config in ${PATCHED_CONFIGS:-}; do start "$config" layout final views; done

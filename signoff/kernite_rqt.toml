@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow/synth/kernite_rqt.v"
+synth = "build/flow/synth/kernite_rqt_gated.v"
 def = "build/flow/final/kernite_rqt.def"
 gds = "build/flow/final/kernite_rqt.gds"
 
@@ -34,7 +34,7 @@ reason = "scan chains are stitched after placement; the RTL holds the scan ports
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "cfg_rst_n"
@@ -76,10 +76,17 @@ load_ff = 4
 # own checks, each seen to fail on a bad input
 [[fault]]
 name = "reset_bvalid"
-patch = "tests/faults/reset_bvalid.patch"
+build = "patch -s -d build/reset_gates/base/src -p1 < tests/faults/reset_bvalid.patch"
 command = "make check-reset"
 says = "FAIL rtl"
-needs = ["build/flow/synth/kernite_rqt.v"]
+needs = ["build/reset_gates/base/src/rtl/kernite_pkg.sv", "build/reset_gates/base/src/rtl/clock_gate.sv",
+    "build/reset_gates/base/src/rtl/sram_single_port_256x64.sv", "build/reset_gates/base/src/rtl/sram_two_port_64x64.sv",
+    "build/reset_gates/base/src/rtl/config_regs.sv", "build/reset_gates/base/src/rtl/input_stage.sv",
+    "build/reset_gates/base/src/rtl/tree_walker.sv", "build/reset_gates/base/src/rtl/coef_buffer.sv",
+    "build/reset_gates/base/src/rtl/transform_engine.sv", "build/reset_gates/base/src/rtl/transpose_buffer.sv",
+    "build/reset_gates/base/src/rtl/post_process.sv", "build/reset_gates/base/src/rtl/cross_component.sv",
+    "build/reset_gates/base/src/rtl/output_stage.sv", "build/reset_gates/base/src/rtl/kernite_rqt.sv",
+    "build/flow/synth/kernite_rqt.v"]
 
 [[fault]]
 name = "scan_inputs_swapped"

@@ -4,14 +4,15 @@ patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow_8k_eco1/synth/kernite_rqt.v"
+synth = "build/flow_8k_eco1/synth/kernite_rqt_gated.v"
 def = "build/flow_8k_eco1/final/kernite_rqt.def"
 gds = "build/flow_8k_eco1/final/kernite_rqt.gds"
 
-# the ECO starts from the base's signed-off layout and keeps its ports, pins, outline, placement
-# and clock tree; the cells that it adds, removes or resizes are listed with their reasons
+# the ECO starts from the base's filled layout, before the base's reset gates, and keeps its
+# ports, pins, outline, placement and clock tree; the cells that it adds, removes or resizes are
+# listed with their reasons, and its own reset gates, added after fill, hold no register
 [frozen]
-start = "build/flow_8k/final/kernite_rqt.def"
+start = "build/flow_8k/filled/kernite_rqt.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The cells that fed only the replaced read data and response logic are removed, and the 64 new
 # flops are new sinks of the clock tree. The list is the "cells removed" section of the ECO's edit
@@ -239,7 +240,7 @@ reason = "scan chains are stitched after placement; the RTL holds the scan ports
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "cfg_rst_n"
@@ -281,16 +282,16 @@ load_ff = 4
 # own checks on the ECO layout, each seen to fail on a bad input
 [[fault]]
 name = "reset_bvalid"
-build = "patch -s -d build/eco1/src -p1 < tests/faults/reset_bvalid.patch"
+build = "patch -s -d build/reset_gates/eco1/src -p1 < tests/faults/reset_bvalid.patch"
 command = "make CONFIG=kernite_rqt_8k_eco1 check-reset"
 says = "FAIL rtl"
-needs = ["build/eco1/src/rtl/kernite_pkg.sv", "build/eco1/src/rtl/clock_gate.sv",
-    "build/eco1/src/rtl/sram_single_port_256x64.sv", "build/eco1/src/rtl/sram_two_port_64x64.sv",
-    "build/eco1/src/rtl/config_regs.sv", "build/eco1/src/rtl/input_stage.sv",
-    "build/eco1/src/rtl/tree_walker.sv", "build/eco1/src/rtl/coef_buffer.sv",
-    "build/eco1/src/rtl/transform_engine.sv", "build/eco1/src/rtl/transpose_buffer.sv",
-    "build/eco1/src/rtl/post_process.sv", "build/eco1/src/rtl/cross_component.sv",
-    "build/eco1/src/rtl/output_stage.sv", "build/eco1/src/rtl/kernite_rqt.sv",
+needs = ["build/reset_gates/eco1/src/rtl/kernite_pkg.sv", "build/reset_gates/eco1/src/rtl/clock_gate.sv",
+    "build/reset_gates/eco1/src/rtl/sram_single_port_256x64.sv", "build/reset_gates/eco1/src/rtl/sram_two_port_64x64.sv",
+    "build/reset_gates/eco1/src/rtl/config_regs.sv", "build/reset_gates/eco1/src/rtl/input_stage.sv",
+    "build/reset_gates/eco1/src/rtl/tree_walker.sv", "build/reset_gates/eco1/src/rtl/coef_buffer.sv",
+    "build/reset_gates/eco1/src/rtl/transform_engine.sv", "build/reset_gates/eco1/src/rtl/transpose_buffer.sv",
+    "build/reset_gates/eco1/src/rtl/post_process.sv", "build/reset_gates/eco1/src/rtl/cross_component.sv",
+    "build/reset_gates/eco1/src/rtl/output_stage.sv", "build/reset_gates/eco1/src/rtl/kernite_rqt.sv",
     "build/flow_8k_eco1/synth/kernite_rqt.v"]
 
 [[fault]]

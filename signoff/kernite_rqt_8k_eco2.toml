@@ -4,7 +4,7 @@ patience = 3
 related_clocks = [["clk", "cfg_clk"]]
 
 [files]
-synth = "build/flow_8k_eco2/synth/kernite_rqt.v"
+synth = "build/flow_8k_eco2/synth/kernite_rqt_gated.v"
 def = "build/flow_8k_eco2/final/kernite_rqt.def"
 gds = "build/flow_8k_eco2/final/kernite_rqt.gds"
 
@@ -58,7 +58,7 @@ reason = "scan chains are stitched after placement; the RTL holds the scan ports
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "cfg_rst_n"
@@ -100,16 +100,16 @@ load_ff = 4
 # own checks on the ECO, each seen to fail on a bad input
 [[fault]]
 name = "reset_bvalid"
-build = "patch -s -d build/eco2/src -p1 < tests/faults/reset_bvalid.patch"
+build = "patch -s -d build/reset_gates/eco2/src -p1 < tests/faults/reset_bvalid.patch"
 command = "make CONFIG=kernite_rqt_8k_eco2 check-reset"
 says = "FAIL rtl"
-needs = ["build/eco2/src/rtl/kernite_pkg.sv", "build/eco2/src/rtl/clock_gate.sv",
-    "build/eco2/src/rtl/sram_single_port_256x64.sv", "build/eco2/src/rtl/sram_two_port_64x64.sv",
-    "build/eco2/src/rtl/config_regs.sv", "build/eco2/src/rtl/input_stage.sv",
-    "build/eco2/src/rtl/tree_walker.sv", "build/eco2/src/rtl/coef_buffer.sv",
-    "build/eco2/src/rtl/transform_engine.sv", "build/eco2/src/rtl/transpose_buffer.sv",
-    "build/eco2/src/rtl/post_process.sv", "build/eco2/src/rtl/cross_component.sv",
-    "build/eco2/src/rtl/output_stage.sv", "build/eco2/src/rtl/kernite_rqt.sv",
+needs = ["build/reset_gates/eco2/src/rtl/kernite_pkg.sv", "build/reset_gates/eco2/src/rtl/clock_gate.sv",
+    "build/reset_gates/eco2/src/rtl/sram_single_port_256x64.sv", "build/reset_gates/eco2/src/rtl/sram_two_port_64x64.sv",
+    "build/reset_gates/eco2/src/rtl/config_regs.sv", "build/reset_gates/eco2/src/rtl/input_stage.sv",
+    "build/reset_gates/eco2/src/rtl/tree_walker.sv", "build/reset_gates/eco2/src/rtl/coef_buffer.sv",
+    "build/reset_gates/eco2/src/rtl/transform_engine.sv", "build/reset_gates/eco2/src/rtl/transpose_buffer.sv",
+    "build/reset_gates/eco2/src/rtl/post_process.sv", "build/reset_gates/eco2/src/rtl/cross_component.sv",
+    "build/reset_gates/eco2/src/rtl/output_stage.sv", "build/reset_gates/eco2/src/rtl/kernite_rqt.sv",
     "build/flow_8k_eco2/synth/kernite_rqt.v"]
 
 [[fault]]

@@ -39,7 +39,7 @@ runs=(
   "+test=sizes"
   "+test=stalls +seed=1"
   "+test=config"
-  "+test=reset_core"
+  "+test=reset_core +reset_entry"
   "+test=reset_cfg"
   "+test=axi"
   "+test=malformed"

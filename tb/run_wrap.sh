@@ -20,7 +20,7 @@ import json, sys
 path, wrap, run = sys.argv[1:]
 description = json.load(open(path))
 bench = description["bench"]
-bench["files"] = [f if f.startswith("tb/models/") else f.replace("build/eco1/src/", wrap + "/") for f in bench["files"]]
+bench["files"] = [f if f.startswith("tb/models/") else f.replace("build/reset_gates/eco1/src/", wrap + "/") for f in bench["files"]]
 if f"{wrap}/tb/kernite_rqt_tb.sv" not in bench["files"]:
     sys.exit(f"{path} does not name the ECO 1 bench")
 bench["plusargs"] = [run]

@@ -4,9 +4,9 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 design=${1:-designs/kernite_rqt_eco1.json}
-source=build/eco1/src
+source=build/reset_gates/eco1/src
 wrap=build/eco1/wrap
-[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make eco-source builds it)"; exit 1; }
+[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make gated-source builds it)"; exit 1; }
 [ -f "$wrap/tb/kernite_rqt_tb.sv" ] || { echo "FAIL inputs: $wrap is missing (make wrap-source builds it)"; exit 1; }
 [ -f "$design" ] || { echo "FAIL inputs: $design is missing"; exit 1; }
 

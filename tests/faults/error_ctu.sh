@@ -4,8 +4,8 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 design=${1:-designs/kernite_rqt_eco1.json}
-source=build/eco1/src
-[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make eco-source builds it)"; exit 1; }
+source=build/reset_gates/eco1/src
+[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make gated-source builds it)"; exit 1; }
 [ -f "$design" ] || { echo "FAIL inputs: $design is missing"; exit 1; }
 
 # fault, the run that must fail, and a line that it must print
@@ -13,7 +13,7 @@ faults=(
   "error_ctu_clear_wins|test=axi|clear of bit 0 and a bit 0 error [-0-9]* edges after it: ERROR 00000000,"
   "error_ctu_every_error|test=malformed|read of 0x1c: 00000001, expected 00000000"
   "error_ctu_cfg_reset|test=reset_cfg|read of 0x1c: 00000000, expected 00000004"
-  "error_ctu_core_reset|test=reset_core|read of 0x1c: 00000002, expected 00000000"
+  "error_ctu_core_reset|test=reset_core,reset_entry|read of 0x1c: 00000002, expected 00000000"
   "error_ctu_after_record|test=malformed|read of 0x1c: 00000007, expected 00000006"
 )
 

@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
-# usage: tests/faults/low_power.sh [build/lp/src]
+# usage: tests/faults/low_power.sh [build/reset_gates/lp/src]
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
-source=${1:-build/lp/src}
+source=${1:-build/reset_gates/lp/src}
 source=${source%/}
 design=designs/kernite_rqt_8k_lp.json
-[ -f "$source/rtl/kernite_rqt.sv" ] || { echo "FAIL inputs: $source is missing (make lp-source builds it)"; exit 1; }
+[ -f "$source/rtl/kernite_rqt.sv" ] || { echo "FAIL inputs: $source is missing (make gated-source builds it)"; exit 1; }
 [ -f "$design" ] || { echo "FAIL inputs: $design is missing"; exit 1; }
-grep -q '"build/lp/src/rtl/' "$design" || { echo "FAIL inputs: $design does not take its RTL from build/lp/src"; exit 1; }
+grep -q '"build/reset_gates/lp/src/rtl/' "$design" || { echo "FAIL inputs: $design does not take its RTL from build/reset_gates/lp/src"; exit 1; }
 
 # fault, the run that must fail, and a line that it must print
 faults=(
@@ -26,13 +26,13 @@ for entry in "${faults[@]}"; do
   # the gated sources again, with the fault on top
   rm -rf "$copy"
   mkdir -p "$copy/src"
-  cp -rp "$source/rtl" "$copy/src/"
+  cp -rp "$source/rtl" "$source/tb" "$source/model" "$copy/src/"
   if ! patch -s -d "$copy/src" -p1 < "tests/faults/$fault.patch"; then
     echo "FAIL $fault: the patch does not apply"
     failed=1
     continue
   fi
-  sed "s@build/lp/src/@$copy/src/@g" "$design" > "$copy.json"
+  sed "s@build/reset_gates/lp/src/@$copy/src/@g" "$design" > "$copy.json"
 
   # only the run that must fail, and no log left from an earlier build
   log=build/bench/$name/run.$(echo "$run" | tr -d '+' | tr ' ' ',').log

@@ -4,8 +4,8 @@ set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
 design=${1:-designs/kernite_rqt_8k_eco2.json}
-source=build/eco2/src
-[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make eco2-source builds it)"; exit 1; }
+source=build/reset_gates/eco2/src
+[ -f "$source/rtl/files.f" ] || { echo "FAIL inputs: $source is missing (make gated-source builds it)"; exit 1; }
 [ -f "$design" ] || { echo "FAIL inputs: $design is missing"; exit 1; }
 
 # fault, the run that must fail, and a line that it must print
@@ -16,7 +16,7 @@ faults=(
   "scale_error_clear_wins|test=axi|ERROR 1000, clear of 1000 and a bit 3 error [-0-9]* edges after it: ERROR 00000000,"
   "scale_error_no_capture|test=malformed|read of 0x1c: 00000000, expected 00000002"
   "scale_error_no_hold|test=malformed|read of 0x1c: 00000005, expected 00000004"
-  "scale_error_core_reset|test=reset_core|read of 0x10: 00000008, expected 00000000"
+  "scale_error_core_reset|test=reset_core,reset_entry|read of 0x10: 00000008, expected 00000000"
   "scale_error_cfg_reset|test=reset_cfg|read of 0x10: 00000000, expected 00000008"
   "scale_error_read_reset|test=axi|ERROR read taken 0 edges after rst_n fell: 00000008, expected 00000000"
 )
