@@ -708,7 +708,7 @@ check-slack:
 	@for entry in $(SLACK_STAGES); do \
 		stage=$${entry%%:*}; db=$(BUILD_DIR)/$${entry#*:}.odb; \
 		test -f $$db || { echo "FAIL inputs: $$db is missing"; exit 1; }; \
-		SLACK_STAGE=$$stage SLACK_DB=$$db SLACK_GUIDES=$(BUILD_DIR)/grt.guide SLACK_OUT=$(SLACK_DIR)/$$stage.tsv THREADS=2 \
+		SLACK_STAGE=$$stage SLACK_DB=$$db SLACK_GUIDES=$(BUILD_DIR)/grt.guide SLACK_OUT=$(SLACK_DIR)/$$stage.tsv THREADS=2 SDC=$(FUNC_SDC) \
 			$(PNR_RUN) flow/stage_slack.tcl > $(SLACK_DIR)/$$stage.log 2>&1 \
 			|| { echo "FAIL $$stage slack: see $(SLACK_DIR)/$$stage.log"; exit 1; }; \
 	done

@@ -216,6 +216,10 @@ def model_arcs(library, path, load):
                 early = "sdf_cond" in timing.attributes
                 delays = [tables[edge].at(point) for edge in ("cell_rise", "cell_fall") if edge in tables]
                 arcs[(name, "early" if early else "late", clock)] = min(delays) if early else max(delays)
+            elif kind == "combinational":
+                early = "sdf_cond" in timing.attributes
+                delays = [tables[edge].at(point) for edge in ("cell_rise", "cell_fall") if edge in tables]
+                arcs[(name, "through_early" if early else "through_late", clock)] = min(delays) if early else max(delays)
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 value = tables["cell_rise"].at(point)
                 arcs[(name, "insertion_" + kind.split("_")[0], name)] = value
@@ -258,7 +262,11 @@ def block_arcs(path, directions):
                 # both clocks have an edge at 0, where a path within one clock starts
                 data = check["data_arrival_time"] * 1e12
                 start, end = check["startpoint"], check["endpoint"]
-                if directions.get(start) == "input":
+                # a reset that reaches a ready port within the cycle, keyed by the port and the reset
+                if directions.get(start) == "input" and directions.get(end) == "output":
+                    key = (end, "through_late" if check["path_type"] == "max" else "through_early", start)
+                    value = data
+                elif directions.get(start) == "input":
                     target = check["target_clock_path"]
                     latency = (target[-1]["arrival"] - target[0]["arrival"]) * 1e12
                     # the timer gives a hold check's margin with the sign turned
@@ -272,7 +280,7 @@ def block_arcs(path, directions):
                     continue
             except (KeyError, IndexError, TypeError):
                 raise Unreadable(f"{path}: a check lacks a field")
-            if key[1] == "early":
+            if key[1] in ("early", "through_early"):
                 arcs[key] = min(value, arcs.get(key, value))
             else:
                 arcs[key] = max(value, arcs.get(key, value))
@@ -608,6 +616,22 @@ def check_timing(report, corner, model, block, latency, rows, insertion):
             report.line(misses == 0, f"{corner} {kind} {title} ({clocks}): {len(compared)} arcs, "
                                      f"worst difference {worst[1]:+.2f} ps at {worst[0][0]}")
             rows.append((corner, title, kind, limit[0], model[limit], block[limit]))
+    for kind in ("through_late", "through_early"):
+        keys = sorted({key for key in list(model) + list(block) if key[1] == kind})
+        if not keys:
+            report.line(False, f"{corner} {kind} reset to ready: no arcs in the model or the block")
+            continue
+        compared = []
+        for key in keys:
+            if key not in model or key not in block:
+                report.line(False, f"{corner} {kind} {key[2]} to {key[0]}: missing from {'the model' if key not in model else 'the block'}")
+                continue
+            compared.append(key)
+            report.line(abs(model[key] - block[key]) <= TOLERANCE_PS,
+                        f"{corner} {kind} {key[2]} to {key[0]}: model {model[key]:.1f} ps, block {block[key]:.1f} ps")
+        if compared:
+            limit = (min if kind == "through_early" else max)(compared, key=lambda key: block[key])
+            rows.append((corner, "resets to readys", kind, limit[0], model[limit], block[limit]))
     for clock in CLOCKS:
         count, low, mean, high = latency[clock]
         for kind, value in (("min", low), ("max", high)):
@@ -897,7 +921,8 @@ def main():
             nominal = block_arcs(os.path.join(folder, "nominal_ports.json"), ports)
             derated = block_arcs(os.path.join(folder, "derated_ports.json"), ports)
             block = {key: value for key, value in derated.items() if key[1] in ("setup", "hold")}
-            block.update({key: value for key, value in nominal.items() if key[1] in ("late", "early")})
+            block.update({key: value for key, value in nominal.items()
+                          if key[1] in ("late", "early", "through_late", "through_early")})
             latency = block_latency(os.path.join(folder, "nominal_latency.tsv"))
             check_timing(report, corner, model, block, latency, rows, insertion)
         check_abstract(report, os.path.join(args.views, f"{cell}.lef"), args.def_path)

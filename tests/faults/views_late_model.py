@@ -1,4 +1,4 @@
-# deliberate test bug: the fast timing model's clock-to-output delays of coef_ready are 5% late
+# deliberate test bug: the fast timing model's delays of coef_ready, from clk and from rst_n, are 5% late
 import re
 import sys
 
