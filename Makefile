@@ -376,6 +376,8 @@ filled: $(FILLED_DIR)/kernite_rqt.def
 # the finished layout: the filled one with the reset gates of the request readys, timed with the
 # functional constraints of the finished layouts, and the synthesis netlist with the same gates
 RESET_GATES := flow/reset_gates/gate.tcl flow/reset_gates/layout.tcl
+# the ports whose paths the reset gates make, which no earlier stage times
+RESET_GATE_PORTS := coef_ready s_axil_awready s_axil_wready s_axil_arready
 $(BUILD_DIR)/final.hash: FORCE | $(FILLED_DIR)/kernite_rqt.def
 	$(call hash_inputs,$(RESET_GATES) $(FLOW_COMMON) $(FUNC_SDC) $(BUILD_DIR)/filled.hash)
 $(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
@@ -479,7 +481,7 @@ RELEASE_FIRST = signoff run $(SIGNOFF_CONFIG) -j 4 --only slack,electrical,clock
 # does not apply to it; its netlist is proved against the patched RTL instead.
 ifeq ($(ECO_BASE),)
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-slack check-views \
-	$(if $(PIN_TABLE),check-pins) $(if $(PATCHED),check-equivalence)
+	$(if $(PIN_TABLE),check-pins) check-equivalence
 else
 OWN_CHECKS := check-floorplan check-reset check-scan check-slvt check-rc check-equivalence check-views \
 	$(if $(PIN_TABLE),check-pins)
@@ -642,7 +644,7 @@ check-reset:
 check-scan:
 	$(if $(ECO_BASE),SCAN_PLACED=no) tools/scan_check.sh
 
-# the finished netlist against the RTL of its configuration (an ECO layout's and the grade's: the patched RTL)
+# the finished netlist against the RTL of its configuration, the copy with the reset gates
 check-equivalence:
 	@test -f $(FINAL_DIR)/kernite_rqt.v || { echo "FAIL inputs: $(FINAL_DIR)/kernite_rqt.v is missing"; exit 1; }
 	EQUIVALENCE_NETLIST=$(FINAL_DIR)/kernite_rqt.v $(if $(filter eco2,$(ECO_FLOW)),ECO_REGISTERS=$(BUILD_DIR)/eco_registers.txt) \
@@ -713,6 +715,7 @@ check-slack:
 			|| { echo "FAIL $$stage slack: see $(SLACK_DIR)/$$stage.log"; exit 1; }; \
 	done
 	python3 scripts/check_slack.py --signoff $(SIGNOFF_TIMING) --tech $(TECH_DIR)/tech.json --config $(CONFIG) \
+		$(foreach port,$(RESET_GATE_PORTS),--later $(port)) \
 		$(foreach entry,$(SLACK_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(SLACK_DIR)/$(firstword $(subst :, ,$(entry))).tsv \
 		--after $(BUILD_DIR)/$(lastword $(subst :, ,$(entry))).odb)
 

@@ -51,6 +51,8 @@ def main():
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"),
                         help="the project's open items; a margin miss listed there as slack_margin_STAGE_SIDE_CONFIG "
                              "is printed OPEN, and a listed margin that is met fails")
+    parser.add_argument("--later", action="append", default=[],
+                        help="an endpoint whose paths a stage after the compared ones made, left out of the comparison")
     args = parser.parse_args()
     pending = set()
     if os.path.isfile(args.pending):
@@ -60,6 +62,15 @@ def main():
     if not corners or not signoff["max"]:
         print(f"FAIL inputs: no sign-off slack under {args.signoff}")
         return 1
+    absent = [end for end in args.later if end not in signoff["max"]]
+    if absent:
+        print(f"FAIL inputs: {' '.join(absent)} not timed at sign-off")
+        return 1
+    for side in signoff:
+        for end in args.later:
+            signoff[side].pop(end, None)
+    if args.later:
+        print(f"left out, made by a later stage: {' '.join(args.later)}")
     # a layout built after sign-off ran has endpoints of its own
     oldest = min(os.path.getmtime(path) for path in glob.glob(os.path.join(args.signoff, "*", "sta.tsv")))
     stale = [path for path in args.after if os.path.isfile(path) and os.path.getmtime(path) > oldest]
