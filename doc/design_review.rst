@@ -13,7 +13,9 @@ of what release 1.2 contains gave H1 and H2, and a reading of the plan's speed g
 (``kernite_rqt_8k_1200``, release 1.3) with a worked layout gave G1 to G5. A reading of what
 release 1.4 contains gave K1 and K2, and a reading of the plan's low-power derivative
 (``kernite_rqt_8k_lp``, release 1.5) through busy, idle and stalled cycles, each reset, scan
-shift and the budgets gave L1 to L3.
+shift and the budgets gave L1 to L3. A reading of the resets of every configuration, with
+requests presented as each reset falls, and of the technology set-up against the layouts gave
+M1 to M5.
 
 .. list-table::
    :header-rows: 1
@@ -429,3 +431,47 @@ shift and the budgets gave L1 to L3.
      - The saving is stated for the locked workload, and the record names which measure pays.
        The register gates give the margin.
      - sign-off ``power`` and the table by unit, macro and kind in runs/lp_layout.rst
+   * - M1
+     - A request presented in the cycle in which its port's reset falls was taken at the edge
+       that first samples the reset low and dropped at that edge: AWVALID, WVALID and ARVALID
+       with the three readys high and ``cfg_rst_n`` falling were taken and never answered
+       (24 of 24 trials), and a west beat with ``rst_n`` falling was lost (40 of 40), on
+       ``kernite_rqt_eco1`` and ``kernite_rqt_8k_lp``. A synchronous reset clears a ready
+       register only at that edge.
+     - high
+     - Each request ready is its register ANDed with its port's reset, in every
+       configuration. The layouts take the four gates after fill, in a stage of their own.
+     - the reset entry trials of the ``reset_core`` run (``+reset_entry``) on every
+       configuration, which fail without the gates, and sign-off ``equiv`` and ``rtl``
+   * - M2
+     - With the gate, ``rst_n`` reaches ``coef_ready`` within the cycle across the block,
+       about 174 um from the south pin to the west edge. At 450 ps in and 500 ps out,
+       1,000 - 450 - 500 - 30 = 20 ps was left for a path of 143 ps, and at 1.2 GHz less than
+       nothing.
+     - high
+     - ``rst_n`` gets a budget of 100 ps in the functional mode. The path is a BUFx12f tap at
+       the pin, two BUFx12f repeaters, the gate and a BUFx6f in front of the port.
+     - sign-off ``slack`` of every configuration
+   * - M3
+     - A BUFx12f tap on the ``cfg_rst_n`` port net slowed the speed grade's ``error_ctu``
+       capture cone, which keeps 450 ps from ``cfg_rst_n``: sign-off setup fell from +2.8 to
+       -3.9 ps.
+     - medium
+     - A BUFx2 taps ``cfg_rst_n`` behind its port buffer, since the three AXI4-Lite readys keep
+       over 200 ps.
+     - sign-off ``slack`` of ``kernite_rqt_8k_1200``
+   * - M4
+     - ``res_valid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are still high at the edge that
+       first samples their reset low, so "low while the reset is low" was false at that edge.
+       The beat or response offered is taken whole, so nothing is lost.
+     - low
+     - The interface states that each valid is low after that edge.
+     - the reset entry trials, which check each valid at every later edge with the reset low
+   * - M5
+     - The set-up named BUFx4 to BUFx16f LVT as clock-tree buffers and BUFx2 to BUFx4 RVT as
+       hold buffers, while the tree was built from one buffer setting of the flow and hold
+       repair chose from every buffer off the don't-use list.
+     - low
+     - The set-up writes the tree's buffer, root buffer and delay buffer, which the tree
+       stage reads, and the hold list as every RVT and LVT buffer off the don't-use list.
+     - every configuration rebuilt from synthesis to its signed-off DEF

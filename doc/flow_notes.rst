@@ -421,6 +421,28 @@ What the models charge. The macros' Liberty charges each clock edge about 2.69 m
 that figure. A compiled SRAM that draws less when disabled gives a smaller saving. Count each
 pin's edges on the workload (``make power-report``) before crediting a gate.
 
+A logic change after fill
+-------------------------
+
+The reset gates of the request readys went into eight signed-off layouts as a stage after
+fill, so that synthesis and every earlier stage rebuild those layouts unchanged. The stage
+removes the fill, places each new cell at the place it aims for with every old cell locked,
+routes only the nets that it changed and fills again. Four things carry over to the next
+change of this kind.
+
+- A port-to-port path pays the derates on the clock's arrival at both ends without common-path
+  credit, because each budget counts from the mean arrival at a different reference register.
+  At SS ``rst_n`` to ``coef_ready`` lost 31 to 36 ps so, on top of the 30 ps of uncertainty.
+- Stronger and fewer stages won little. Six stages of about 25 ps each (a tap, two repeaters
+  80 um apart, the gate and a port buffer) took the 174 um path from 170 ps with BUFx2
+  repeaters from the repair to 143 ps, and BUFx16f cells gave nothing more.
+- A tap on a port net slows every path from that port. On the speed grade a BUFx12f beside the
+  ``cfg_rst_n`` port buffer took 6.7 ps from the ``error_ctu`` capture cone, enough to fail
+  sign-off, and a BUFx2 behind the port buffer took 0.6 ps (sign-off setup +2.2 ps against
+  +2.8 ps before the gates).
+- The spare base and ECO 2 share their base layers, and the stage reads placement alone, so both
+  got their gates at the same places and ECO 2 stayed a metal-only change of the spare base.
+
 Other findings
 --------------
 

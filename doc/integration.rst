@@ -96,6 +96,13 @@ and must meet setup and hold at the pins like any other input (budgets below). T
 asserted independently. Each must be held for at least two cycles of its clock. The
 Kernite-RQT interface (Resets, and Requests that meet) defines the behaviour in full.
 
+Each reset also holds its port's request readys low within the cycle in which it falls,
+through a gate in front of each ready's output buffer, so a reset pin reaches
+``coef_ready``, ``s_axil_awready``, ``s_axil_wready`` or ``s_axil_arready`` without a
+register between. ``rst_n`` crosses the block from its south pin to ``coef_ready`` on the
+west edge in 144 to 150 ps at SS, so it must arrive within 100 ps of the clock edge (table
+below), and both resets must come glitch-free from a register of the reset controller.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 12 74
@@ -105,23 +112,26 @@ Kernite-RQT interface (Resets, and Requests that meet) defines the behaviour in 
      - While it is asserted alone
    * - ``rst_n``
      - ``clk``
-     - ``coef_ready`` and ``res_valid`` are low, the TUs in flight and the held beats are
-       dropped, and the error flags and counters clear. The AXI4-Lite slave goes on
-       serving, the configuration registers keep their values, and STATUS, TU_COUNT,
-       CTU_COUNT and ERROR read 0.
+     - ``coef_ready`` is low from the moment ``rst_n`` falls and ``res_valid`` after the
+       first edge that samples it low, the TUs in flight and the held beats are dropped, and
+       the error flags and counters clear. The AXI4-Lite slave goes on serving, the
+       configuration registers keep their values, and STATUS, TU_COUNT, CTU_COUNT and ERROR
+       read 0.
    * - ``cfg_rst_n``
      - ``cfg_clk``
-     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-       ``s_axil_rvalid`` are low and the registers return to their reset values. The core
-       goes on, TUs already issued keep the configuration in their descriptors, and a CTU
-       record taken meanwhile samples the reset values.
+     - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from the moment
+       ``cfg_rst_n`` falls, ``s_axil_bvalid`` and ``s_axil_rvalid`` after the first edge
+       that samples it low, and the registers return to their reset values. The core goes
+       on, TUs already issued keep the configuration in their descriptors, and a CTU record
+       taken meanwhile samples the reset values.
 
 Streams
 -------
 
 The west and east streams use valid/ready handshakes in which a beat moves at a rising
-edge of ``clk`` where both are high. Each output comes from a register, and each input
-except ``res_ready`` goes to exactly one register. ``res_ready`` drives the load enables
+edge of ``clk`` where both are high. Each output except ``coef_ready`` comes from a
+register, and ``coef_ready`` is its register ANDed with ``rst_n``. Each input except
+``res_ready`` goes to exactly one register. ``res_ready`` drives the load enables
 of the east output register, so it has the same 450 ps input budget but a fan-out inside
 the block. The entropy decoder may hold ``coef_valid`` high with the next beat at any
 time. The block lowers ``coef_ready`` itself where it must hold back the last quad of a
@@ -159,7 +169,12 @@ edge at the ``clk`` pin.
      - 800 / 0
    * - ``rst_n``
      - ``clk``
-     - both
+     - func
+     - 100 / 0
+     -
+   * - ``rst_n``
+     - ``clk``
+     - shift
      - 450 / 0
      -
    * - ``cfg_rst_n``
@@ -335,6 +350,13 @@ blocks can sit in one library.
      - SS, TT, FF
      - the technology set-up: libraries of each corner, don't-use list, clock-tree and
        hold buffers, fillers and tap cell, and the fitted RC table that the layout used
+
+The set-up's clock-tree buffers are the cells that the tree stage placed: BUFx12f LVT in the
+trees, at their leaves and at the macro clock pins, BUFx16f LVT at each root and BUFx4 LVT in
+the ``cfg_clk`` delay chain. Its hold list is every RVT and LVT buffer off the don't-use list,
+the cells that hold repair chooses from. In these layouts hold repair placed BUFx2 and BUFx4
+RVT (1,752 to 4,264 and 381 to 1,695 of them in a layout), and a later setup repair moved up to
+five of them to LVT and, in the speed grade, one to SLVT.
 
 The views that time the SRAMs use their typical-only Liberty at all three corners, with
 a derate of 10%. No port path crosses an SRAM, because the ports are registered at the
@@ -565,8 +587,9 @@ check-views``).
 Clocks. The chip must deliver ``clk`` at 833 ps and ``cfg_clk`` at 1,666 ps with a 50% duty
 cycle, within 20 ps of each other at the pins, as before. The port budgets are the same figures
 in ps as the derivative's (450 ps into and 500 ps out of the streams, 800 ps on AXI4-Lite,
-450 ps on the resets), so the chip has the same time outside the block and the block 167 ps
-less of each ``clk`` port path and 334 ps less of each ``cfg_clk`` one. The clock insertion
+450 ps on ``cfg_rst_n`` and 100 ps on ``rst_n``), so the chip has the same time outside the
+block and the block 167 ps less of each ``clk`` port path and 334 ps less of each ``cfg_clk``
+one. The clock insertion
 delays after routing, from the timer on the final layout as above:
 
 .. include:: kernite_rqt_8k_1200/clock_insertion.inc

@@ -12,10 +12,13 @@ Ports
 -----
 
 Every stream and AXI4-Lite input is captured in one register at the boundary, and every
-output except ``scan_out`` comes straight from a register. The backward handshakes
-``res_ready``, ``s_axil_bready`` and ``s_axil_rready`` are the exceptions: each drives the
-load enable of its output register and valid flag directly, because a registered ready
-would either repeat or lose a beat, or halve the rate.
+output except ``scan_out`` and the four request readys comes straight from a register. Each
+of ``coef_ready``, ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` is a
+register ANDed with its port's reset, so it is low from the moment the reset falls. The
+backward handshakes ``res_ready``, ``s_axil_bready`` and ``s_axil_rready`` are the
+exceptions among the inputs: each drives the load enable of its output register and valid
+flag directly, because a registered ready would either repeat or lose a beat, or halve the
+rate.
 
 .. list-table::
    :header-rows: 1
@@ -509,6 +512,9 @@ Requests that meet
        writes to ERROR are dropped
    * - west or east beat while ``cfg_rst_n`` is asserted
      - served normally; a CTU record taken then samples the reset values of the registers
+   * - west beat or AXI4-Lite request presented in the cycle in which its port's reset falls
+     - not taken at the edge that samples the reset low or while it is low; still presented
+       at the release, it is taken then or later and handled once
    * - first cycle after ``rst_n`` is released
      - ``coef_ready`` may be high, and a beat then is taken and handled normally
    * - first cycle after ``cfg_rst_n`` is released
@@ -518,12 +524,19 @@ Requests that meet
 Resets
 ------
 
-Each reset acts on its own domain alone. While ``rst_n`` is low, ``coef_ready`` and
-``res_valid`` are low, every TU in flight and every held beat is dropped, and the error
-flags, the counters and ERROR_CTU clear; the configuration registers keep their values. While
-``cfg_rst_n`` is low, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
-``s_axil_bvalid`` and ``s_axil_rvalid`` are low and the registers return to their reset
-values; TUs already issued keep the configuration in their descriptors, and the core goes
-on, so the error flags, the counters and ERROR_CTU keep counting and capturing and read
-as they stand once ``cfg_rst_n`` is released. No port takes a transfer while the logic
-behind it is in reset.
+Each reset acts on its own domain alone. No port takes a transfer while the logic behind it
+is in reset, the edge that first samples the reset low included.
+
+``coef_ready`` is low from the moment ``rst_n`` falls until it is released. ``res_valid``
+is low after the first ``clk`` edge that samples ``rst_n`` low, so an east beat offered
+before ``rst_n`` fell can still be taken at that edge, whole. While ``rst_n`` is low, every
+TU in flight and every held beat is dropped, and the error flags, the counters and
+ERROR_CTU clear. The configuration registers keep their values.
+
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low from the moment
+``cfg_rst_n`` falls until it is released. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low
+after the first ``cfg_clk`` edge that samples ``cfg_rst_n`` low, so a response offered
+before it fell can still be taken at that edge. While ``cfg_rst_n`` is low, the registers
+return to their reset values. TUs already issued keep the configuration in their
+descriptors, and the core goes on, so the error flags, the counters and ERROR_CTU keep
+counting and capturing and read as they stand once ``cfg_rst_n`` is released.

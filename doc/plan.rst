@@ -105,6 +105,17 @@ and copies the fields that later units use (bit depths, chroma format, tool enab
 every TU descriptor, which travels with its TU to the east port. A register write in
 mid-CTU therefore takes effect at the next CTU and never changes a TU already issued.
 
+A synchronous reset clears a ready register only at the edge that first samples the reset low,
+and that edge would still complete a handshake whose data the same edge clears. Each request
+ready (``coef_ready``, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) is therefore
+its unit's register ANDed with its port's reset in ``kernite_rqt``, and falls with the reset.
+The path from the ``rst_n`` pin on the south edge to ``coef_ready`` on the west edge crosses
+the block within the cycle. It takes 144 to 150 ps at SS, so ``rst_n`` has a budget of 100 ps.
+At 1.2 GHz that leaves 17 ps by the flow's extraction after the 500 ps of ``coef_ready``, 30 ps
+of uncertainty and the derates on the clock's arrival. ``cfg_rst_n`` keeps 450 ps, since its
+path to the three AXI4-Lite readys stays on the south edge within a ``cfg_clk`` cycle and keeps
+over 200 ps.
+
 The functional mode runs both clocks at speed with ``scan_en`` low. The scan shift mode
 holds ``scan_en`` high and runs both clock ports at 10 ns. Chain 15 holds only ``cfg_clk``
 flip-flops and chains 0 to 14 the core domain's, balanced within 10%, so no chain crosses a
@@ -442,7 +453,8 @@ configurations rebuild to their released DEFs.
      - 30 ps setup, 8 ps hold, 50 and 28 ps on crossings, 5% OCV, SS for setup, FF for hold
      - unchanged
    * - Port budgets
-     - 450 ps into and 500 ps out of the streams, 800 ps on AXI4-Lite, 450 ps on the resets
+     - 450 ps into and 500 ps out of the streams, 800 ps on AXI4-Lite, 450 ps on
+       ``cfg_rst_n``, 100 ps on ``rst_n``
      - the same figures in ps, so a ``clk`` port path keeps 167 ps less inside the block and
        a ``cfg_clk`` port path 334 ps less (866 ps for AXI4-Lite); the ``error_ctu`` capture
        cone from ``cfg_rst_n``, a ``cfg_clk`` to ``clk`` crossing, keeps 833 - 450 - 50 = 333 ps
@@ -709,9 +721,15 @@ Flow
 Synthesis reads the RTL and the slow-corner Liberty (RVT and LVT; SLVT is kept for repair
 and held under 25% of the cells). The layout stages (floorplan, supply grid, scan swap,
 placement with repair, chain stitching, clock tree, global routing with repair and antenna
-repair, detailed routing, an ECO stage on the routed database, fill and the final
-database) are Tcl scripts in flow/, each saving a database and rerun only when the content
-of its inputs changes. The tools that run each step are listed in tools/README.rst.
+repair, detailed routing, an ECO stage on the routed database, fill, and the reset gates
+with the final database) are Tcl scripts in flow/, each saving a database and rerun only
+when the content of its inputs changes. The reset gate stage adds the four gates of the
+request readys to the filled layout of every configuration, with a buffer in front of each
+port, a tap on each reset and two repeaters on the path of ``rst_n``, without moving or
+resizing a cell, and routes the nets that it changes. It runs after fill because the
+released layouts were built from the sources before the gates, so synthesis and every
+stage up to fill rebuild those layouts as they were, from the functional constraints in
+which ``rst_n`` takes 450 ps (constraints/frozen/func.sdc). The tools that run each step are listed in tools/README.rst.
 
 A technology set-up script runs at build time from the installed platform and only
 tightens or removes. It writes the don't-use list (the platform's own, plus cells with no
