@@ -9,7 +9,11 @@ and registers are defined in the Kernite-RQT interface.
 Every figure comes from the closing run signoff-4, a whole ``make signoff`` of commit
 8a8244a (Runs). Sign-off figures are those of its sign-off command, and timer figures come
 from the ``make views`` and ``make check-views`` of the same run, on the layout that the
-sign-off judged (its DEF has a SHA-256 beginning ef383c3f19c1).
+sign-off judged (its DEF has a SHA-256 beginning ef383c3f19c1). That layout is the filled
+layout of release 1.6, to which the reset gate stage adds 12 cells. The tables of clock
+insertion, of the timing model against the block and of the macro clock arrivals, in every
+section, are instead from run signoff-10 (``make check-views`` and ``make macro-clocks``) on the
+finished layouts with the gates, whose DEFs are listed in Releases.
 
 Pins
 ----
@@ -389,9 +393,10 @@ constraints of each mode and requires that every port other than the clocks and
 ``scan_en`` has a max and a min budget given as a number, and that nothing is sourced and
 no library is named, and that every view names the configuration's cell (the LEF macro, the
 Liberty library and cell, the netlist's top module, the DEF and SPEF design and the GDS top
-cell) and that the abstract has the configuration's fixed outline. On the layout of
-signoff-4 all items pass, and the largest difference
-of an arc is 0.55 ps (the late arc of ``coef_ready`` at the typical corner). The table
+cell) and that the abstract has the configuration's fixed outline. It also compares each
+reset's arc to its readys, ``rst_n`` to ``coef_ready`` and ``cfg_rst_n`` to the three AXI4-Lite
+readys, late and early. On the finished layout of signoff-10 all items pass, and the largest
+difference of an arc is 0.53 ps (the early arc of ``s_axil_arready`` at the slow corner). The table
 gives, for each group of ports, the port with the largest requirement or delay, or the
 smallest early delay. ``make check-views VIEWS_TABLES=doc`` rewrites it and the table of
 insertion delays.
@@ -812,7 +817,7 @@ input of the nearest leaf buffer of ``clk``, so the macro pins see the clock lat
 registers' mean by the gate's delay. A macro clock pin does not toggle in a functional cycle with
 no access of its port, and every macro pin toggles in scan shift, since ``scan_en`` opens every
 gate. Arrival at each macro clock pin against the registers' mean, from the layout of run
-signoff-9 (``make CONFIG=kernite_rqt_8k_lp check-views macro-clocks VIEWS_TABLES=doc/kernite_rqt_8k_lp``):
+signoff-10 (``make CONFIG=kernite_rqt_8k_lp check-views macro-clocks VIEWS_TABLES=doc/kernite_rqt_8k_lp``):
 
 .. include:: kernite_rqt_8k_lp/macro_clocks.inc
 

@@ -3,7 +3,9 @@ Releases
 
 Kernite-RQT is released in eight configurations of one RTL. Each release keeps the layouts of
 the release before it, which the flow rebuilds to the same DEF, and adds its own
-configurations. ``make CONFIG=NAME final`` builds a configuration in its build folder
+configurations. Since release 1.6 the kept layout is each configuration's filled layout, the
+DEF of release 1.5, and the finished layout adds the reset gates of the request readys to it
+(Kernite-RQT specification, Flow). ``make CONFIG=NAME final`` builds a configuration in its build folder
 (``kernite_rqt`` by default), and the bench takes its design description through
 ``DESIGN``.
 
@@ -17,28 +19,28 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - Core clock
      - Layout
      - Build folder
-     - DEF SHA-256
+     - Final DEF SHA-256
    * - ``kernite_rqt``
      - 1.0
      - 2
      - 1.0 GHz
      - from synthesis (``design.json``)
      - ``build/flow``
-     - ef383c3f19c1
+     - 1203f25f1820
    * - ``kernite_rqt_8k``
      - 1.1
      - 4
      - 1.0 GHz
      - from synthesis (``designs/kernite_rqt_8k.json``)
      - ``build/flow_8k``
-     - 019b02468efe
+     - ab52b7ed0640
    * - ``kernite_rqt_eco1``
      - 1.2
      - 2
      - 1.0 GHz
      - ECO 1 on the signed-off layout of ``kernite_rqt`` (``designs/kernite_rqt_eco1.json``)
      - ``build/flow_eco1``
-     - 685b7fedfdb7
+     - 534234a94250
    * - ``kernite_rqt_8k_eco1``
      - 1.2
      - 4
@@ -46,7 +48,7 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - ECO 1 on the signed-off layout of ``kernite_rqt_8k``
        (``designs/kernite_rqt_8k_eco1.json``)
      - ``build/flow_8k_eco1``
-     - 9b5647e1263a
+     - 840e1755b9d3
    * - ``kernite_rqt_8k_1200``
      - 1.3
      - 4
@@ -54,7 +56,7 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - the patched sources of ``kernite_rqt_8k_eco1`` from synthesis, in the outline and on
        the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_1200.json``)
      - ``build/flow_8k_1200``
-     - 0c8664806173
+     - 159814bbf8e4
    * - ``kernite_rqt_8k_spares``
      - 1.4
      - 4
@@ -62,7 +64,7 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - the patched sources of ``kernite_rqt_8k_eco1`` from synthesis with 62 spare clusters, in
        the outline and on the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_spares.json``)
      - ``build/flow_8k_spares``
-     - 4c3305e3b961
+     - fa751adb74a6
    * - ``kernite_rqt_8k_eco2``
      - 1.4
      - 4
@@ -70,7 +72,7 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - ECO 2 on the metal masks of the signed-off layout of ``kernite_rqt_8k_spares``
        (``designs/kernite_rqt_8k_eco2.json``)
      - ``build/flow_8k_eco2``
-     - 9a9fd612e843
+     - 6e9095c147e1
    * - ``kernite_rqt_8k_lp``
      - 1.5
      - 4
@@ -78,12 +80,69 @@ configurations. ``make CONFIG=NAME final`` builds a configuration in its build f
      - the ECO 2 sources with eco/low_power.patch from synthesis with 60 spare clusters, in
        the outline and on the pins of ``kernite_rqt_8k`` (``designs/kernite_rqt_8k_lp.json``)
      - ``build/flow_8k_lp``
-     - b3358fe607a3
+     - 4580ead0e4ee
 
 An ECO configuration builds its base's layout first and then applies the ECO to it. The
 hand-off views of each configuration are built into ``views/`` of its build folder. The views
 of an ECO 1 configuration keep its base's cell name, so they replace the released ones, and the
 other configurations, ECO 2 among them, name their own cell.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with a reset gate on each request ready, in all eight
+configurations. ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are their
+registers ANDed with ``cfg_rst_n``, and ``coef_ready`` its register ANDed with ``rst_n``, so no
+port takes a transfer at the edge that first samples its reset low (Kernite-RQT interface,
+Resets). The gates are eco/reset_gates.patch on every configuration's sources (``make
+gated-source``). Each configuration's filled layout is its DEF of release 1.5, and a stage after
+fill adds the four gates, a buffer in front of each ready port, a tap on each reset and two
+repeaters on the path of ``rst_n``: 12 cells and 14 routed nets, with no cell moved or resized
+(Kernite-RQT specification, Flow; run record Reset gates of the request readys). The functional
+constraints give ``rst_n`` 100 ps of the ``clk`` cycle where they gave 450 ps (integration
+notes, Resets). The technology set-up's clock-tree and hold-buffer lists are the ones that the
+tree stage and hold repair apply, and all eight layouts rebuild with them to the DEFs of
+release 1.5 before the gates.
+
+All eight configurations were built and signed off from one clean clone by ``make signoff
+RECORD=1`` in run signoff-10 (Sign-off run signoff-10). It took 90
+minutes, and the sign-off command gives SIGNOFF PASS for each. The eight filled layouts rebuilt
+to the DEFs of release 1.5, the finished ones have the DEFs of the table above, and the record
+rows of all eight were written again. Every own check passes but the four listed margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure (signoff-10)
+     - Change against signoff-9
+   * - Setup slack at SS, both modes
+     - down on the four configurations whose worst path runs from ``cfg_rst_n`` into
+       ``u_config_regs.error_ctu``: ``kernite_rqt_eco1`` +43.0 ps, ``kernite_rqt_8k_eco1``
+       +58.5 ps, ``kernite_rqt_8k_eco2`` +10.4 ps, ``kernite_rqt_8k_1200`` +2.2 ps; the other
+       four unchanged
+   * - Hold slack at FF, both modes
+     - within 2.4 ps (``kernite_rqt_8k_eco2`` +11.0 ps, ``kernite_rqt_8k`` +9.9 ps,
+       ``kernite_rqt_8k_eco1`` +10.2 ps)
+   * - ``rst_n`` to ``coef_ready`` by the flow's extraction, ``rst_n`` at 100 ps
+     - +185.5 to +195.2 ps at 1.0 GHz, +17.1 ps at 1.2 GHz
+   * - Cells, cell area, power on the workload at TT (estimate)
+     - 4 more synthesized and 12 more placed, 2 um2 more, 0.005 to 0.006 mW more
+   * - Die area, static IR drop, CTU cycles, 4x4 TU latency
+     - unchanged
+
+Open in release 1.6:
+
+- The placement and clock-tree margins of the speed grade and of the low-power derivative stay
+  in signoff/pending, and ``make check-slack`` prints them OPEN.
+- The release run (``make signoff RELEASE=1``) and tag of release 1.5 and release 1.6 have not
+  been made.
+- The reset entry trials (36, behind the ``reset_core`` run) never present a request that is
+  taken at the first edge after the release, and they meet ``cfg_rst_n`` with the response
+  channels idle, so the rule for ``s_axil_bvalid`` and ``s_axil_rvalid`` is checked only on an
+  idle channel.
+- The budget of ``rst_n`` at the ``clk`` edge is 100 ps where release 1.5 gave 450 ps: the
+  integration must drive ``rst_n`` within it.
 
 Release 1.5
 -----------
@@ -123,13 +182,13 @@ added for the new configuration. The release run of release 1.5 has not been mad
      - 57,948 (the spare base 63,268)
    * - Clock gates
      - 12 on macro clock pins, 8 on the wrappers' read registers, 50 on register groups
-   * - SLVT share
-     - 0%
+   * - SLVT share, placed and finished
+     - 0%, 0.17% (118 cells, added by the repairs after placement)
 
 .. figure:: ../runs/kernite_rqt_8k_lp.png
    :alt: Final layout of kernite_rqt_8k_lp
 
-   Final layout of ``kernite_rqt_8k_lp``, run signoff-9.
+   Final layout of ``kernite_rqt_8k_lp`` with the reset gates, run signoff-10.
 
 Open in release 1.5:
 

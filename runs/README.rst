@@ -758,6 +758,28 @@ standard-cell area without taps or macros.
      - 0
      - 
      - signoff_9.rst: SIGNOFF PASS for all eight, the grade's after a second run in the same clone (the first was killed for lack of memory); the seven released DEFs unchanged; the low-power derivative at 89.79 mW; every own check passing but the four listed margins OPEN
+   * - reset-gates
+     - cdca2f9
+     - 4
+     - reset gates on the eight filled layouts
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - reset_gates.rst: 12 cells and 14 routed nets per layout, no cell moved or resized; ``rst_n`` to ``coef_ready`` +185.5 to +195.2 ps by the flow's extraction (+17.1 ps on the grade) with ``rst_n`` at 100 ps; the eight filled DEFs are those of release 1.5
+   * - signoff-10
+     - c13c5e0
+     - 4
+     - sign-off, eight configurations
+     - +44.0 / +67.0 / +43.0 / +58.5 / +2.2 / +76.4 / +10.4 / +67.6
+     - 0
+     - +9.6 / +9.9 / +7.7 / +10.2 / +6.9 / +11.0 / +11.0 / +13.4
+     - 
+     - 0
+     - 
+     - signoff_10.rst: SIGNOFF PASS for all eight with the reset gates, in 90 minutes; the eight filled DEFs those of release 1.5; every own check passing but the four listed margins OPEN
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

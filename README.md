@@ -4,43 +4,46 @@ Kernite-RQT is the residual decoder of an HEVC range-extensions video decoder. I
 transform-tree syntax and scaled coefficients of Main 4:4:4 12 and narrower profiles from the
 entropy decoder and returns residual samples to reconstruction. It is one flat block on ASAP7
 with eight SRAMs, a valid/ready stream on its west and east edges and an AXI4-Lite slave at
-500 MHz, built from one RTL in the eight configurations of Release 1.5.
+500 MHz, built from one RTL in the eight configurations of Release 1.6.
 
-<img src="runs/kernite_rqt_8k_lp.png" width="480" alt="Final layout of kernite_rqt_8k_lp, run signoff-9">
+<img src="runs/kernite_rqt_8k_lp.png" width="480" alt="Final layout of kernite_rqt_8k_lp, run signoff-10">
 
 | Target | Limit | `kernite_rqt` | `kernite_rqt_8k` | `kernite_rqt_eco1` | `kernite_rqt_8k_eco1` | `kernite_rqt_8k_1200` | `kernite_rqt_8k_spares` | `kernite_rqt_8k_eco2` | `kernite_rqt_8k_lp` |
 |---|---|---|---|---|---|---|---|---|---|
 | Core clock | | 1.0 GHz | 1.0 GHz | 1.0 GHz | 1.0 GHz | 1.2 GHz | 1.0 GHz | 1.0 GHz | 1.0 GHz |
-| Setup at SS, hold at FF | slack at least 0 | +44.0, +9.6 ps | +67.0, +10.1 ps | +44.0, +7.7 ps | +58.9, +10.3 ps | +2.8, +6.9 ps | +76.4, +11.0 ps | +11.1, +8.6 ps | +67.6, +13.4 ps |
+| Setup at SS, hold at FF | slack at least 0 | +44.0, +9.6 ps | +67.0, +9.9 ps | +43.0, +7.7 ps | +58.5, +10.2 ps | +2.2, +6.9 ps | +76.4, +11.0 ps | +10.4, +11.0 ps | +67.6, +13.4 ps |
 | 64x64 4:4:4 CTU of 32x32 TUs | 6,400 cycles at two samples per cycle, 3,200 at four | 6,144 | 3,100 | 6,144 | 3,100 | 3,100 | 3,100 | 3,100 | 3,100 |
 | 4x4 TU latency | 25 cycles | 23 | 23 | 23 | 23 | 23 | 23 | 23 | 23 |
 | Die area (um2) | at most 24,966 or 27,047 | 24,965 | 27,046 | 24,965 | 27,046 | 27,046 | 27,046 | 27,046 | 27,046 |
 | Static IR drop, VDD and VSS | at most 2% per rail | 1.42%, 0.96% | 1.40%, 1.35% | 1.42%, 0.96% | 1.40%, 1.35% | 1.68%, 1.62% | 1.40%, 1.35% | 1.40%, 1.35% | 1.05%, 1.01% |
-| SLVT share | at most 25% | 0% | 0% | 0% | 0% | 18.92% | 0% | 0% | 0% |
+| SLVT share | at most 25% | 0% | 0% | 0% | 0% | 18.91% | 0% | 0% | 0.17% |
 | Spare cells, metal-only change | | none | none | none | none | none | 62 clusters | 21 spares used, 0 cells added, removed, moved or resized | 60 clusters |
-| Power on the workload at TT (estimate) | at most 93.7 mW for `kernite_rqt_8k_lp` | 92.5 mW | 103.9 mW | 92.6 mW | 104.0 mW | 126.3 mW | 104.2 mW | 104.2 mW | 89.8 mW |
+| Power on the workload at TT (estimate) | at most 93.7 mW for `kernite_rqt_8k_lp` | 92.5 mW | 103.9 mW | 92.6 mW | 104.0 mW | 126.4 mW | 104.2 mW | 104.2 mW | 89.8 mW |
 
-The figures are those of run signoff-9, a `make signoff RECORD=1` from a clean clone of commit
-71e206f, fast-forwarded to b916509 (two pending rows and a run record) before its own checks, which
-gives SIGNOFF PASS for all eight; the speed grade's sign-off was killed for lack of memory in that
-run and passed when run again in the same clone (runs/signoff_9.rst). The seven layouts of
-release 1.4 rebuild to their DEFs, and the new one has a DEF whose SHA-256 begins b3358fe607a3.
+The figures are those of run signoff-10, a `make signoff RECORD=1` from a clean clone of commit
+c13c5e0, which gives SIGNOFF PASS for all eight (runs/signoff_10.rst). Each configuration's
+filled layout rebuilds to its DEF of release 1.5, and the reset gate stage adds 12 cells to it;
+the final DEFs are listed in [Releases](doc/releases.rst).
 
 ## Status
 
-Release 1.5 adds `kernite_rqt_8k_lp`, the function, outline and pins of `kernite_rqt_8k_eco2`
-with a clock gate on each macro clock pin and on 50 register groups (doc/plan.rst, Low-power
-derivative). Closed: SIGNOFF PASS for all eight in signoff-9; the workload power of the new
-configuration is 89.79 mW against the goal of 93.7 mW and ECO 2's 104.21 mW, with the table by
-unit, macro and kind in runs/lp_layout.rst; the power intent is asserted in the RTL and the three
-power faults fail the bench in both simulators.
+Release 1.6 gates each request ready with its port's reset in all eight configurations, so no
+port takes a transfer at the edge that first samples its reset low, and makes the technology
+set-up's clock-tree and hold-buffer lists the ones that the layout applies (doc/plan.rst, Flow).
+Closed: SIGNOFF PASS for all eight in signoff-10; the 36 reset entry trials of the bench fail
+without the gates and pass with them in both simulators, in every configuration (runs/reset_gates.rst);
+the functional constraints give `rst_n` 100 ps, which the integration notes state. Every script
+and patch of the earlier ECOs still runs in the build, since the gates go into the filled layouts
+that they make.
 
 Open:
 
-- The placement and clock-tree margins of the speed grade (80 ps against 130.9 ps, 30 ps against
-  76.0 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
+- The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps against
+  62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
-- The release run of release 1.5 (`make signoff RELEASE=1`) and its tag are not made.
+- The release runs (`make signoff RELEASE=1`) and tags of releases 1.5 and 1.6 are not made.
+- The reset entry trials never present a request that is taken at the first edge after the
+  release, and meet `cfg_rst_n` only with the response channels idle.
 - No test shifts a scan pattern and then returns to functional mode through the gated macros;
   the scan check shifts every chain with `scan_en` held high.
 - The limits of what was checked (sampled DRC, no LVS deck or antenna rules, a partly random
@@ -52,7 +55,8 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then eleven parts side by side: for each ECO and released configuration and the low-power derivative the bench in the four-state simulator and sign-off of the bench, coverage and mutants (with lock and design for ECO 2 and the low-power derivative, whose part also runs its three power faults), and for both bases, the speed grade, the spare base and the low-power derivative the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the patched ones also their lock and design, the low-power derivative also its scan shift), and last the pins of the grade, the spare base and the low-power derivative against the derivative's with the pin check's fault cases (15.8 minutes, 947 s, on a clean clone of commit ec18fb8 with an empty HOME, nothing else running) |
-| `make CONFIG=NAME final`, `make views` | synthesis to GDS, and the hand-off views |
+| `make CONFIG=NAME final`, `make views` | synthesis to GDS with the reset gates (the filled layout in `filled/`, the finished one in `final/`), and the hand-off views |
+| `make gated-source` | the sources of every configuration with the reset gates, which synthesis of the finished netlists, the benches and the checks read |
 | `make signoff` | all eight, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
 | `bash tb/run_bench.sh`, `make bench-four-state` | the bench in each simulator (`DESIGN=designs/NAME.json`, for ECO 1 after `make CONFIG=NAME eco-source`) |
 | `make bench-wrap` | the CTU_COUNT wrap run `ctu_wrap` (about 40 s) |
