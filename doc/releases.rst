@@ -110,6 +110,13 @@ minutes, and the sign-off command gives SIGNOFF PASS for each. The eight filled 
 to the DEFs of release 1.5, the finished ones have the DEFs of the table above, and the record
 rows of all eight were written again. Every own check passes but the four listed margins.
 
+The release run release-1.6 is ``make signoff RELEASE=1`` of commit ddda4bb from a clean
+checkout (run record Release 1.6). It took 126 minutes and ends in SIGNOFF PASS for all eight
+configurations with the release bars. Every fault test is caught (6, 7, 5, 6, 8, 8, 7 and 8),
+the lock and record checks pass, the eight DEFs are those of signoff-10, every own check passes
+but the four listed margins, and the hand-off views of every configuration are built. Release
+1.5 had no release run of its own; its layouts are the filled layouts of this run.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -135,8 +142,6 @@ Open in release 1.6:
 
 - The placement and clock-tree margins of the speed grade and of the low-power derivative stay
   in signoff/pending, and ``make check-slack`` prints them OPEN.
-- The release run (``make signoff RELEASE=1``) and tag of release 1.5 and release 1.6 have not
-  been made.
 - The reset entry trials (36, behind the ``reset_core`` run) never present a request that is
   taken at the first edge after the release, and they meet ``cfg_rst_n`` with the response
   channels idle, so the rule for ``s_axil_bvalid`` and ``s_axil_rvalid`` is checked only on an

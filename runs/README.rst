@@ -780,6 +780,17 @@ standard-cell area without taps or macros.
      - 0
      - 
      - signoff_10.rst: SIGNOFF PASS for all eight with the reset gates, in 90 minutes; the eight filled DEFs those of release 1.5; every own check passing but the four listed margins OPEN
+   * - release-1.6
+     - ddda4bb
+     - 4
+     - release run, eight configurations
+     - +44.0 / +67.0 / +43.0 / +58.5 / +2.2 / +76.4 / +10.4 / +67.6
+     - 0
+     - +9.6 / +9.9 / +7.7 / +10.2 / +6.9 / +11.0 / +11.0 / +13.4
+     - 
+     - 0
+     - 
+     - release_1.6.rst: SIGNOFF PASS for all eight with the release bars in 126 minutes; faults 6/7/5/6/8/8/7/8 caught; lock and record 16/16 each; the DEFs of signoff-10
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

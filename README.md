@@ -30,7 +30,8 @@ the final DEFs are listed in [Releases](doc/releases.rst).
 Release 1.6 gates each request ready with its port's reset in all eight configurations, so no
 port takes a transfer at the edge that first samples its reset low, and makes the technology
 set-up's clock-tree and hold-buffer lists the ones that the layout applies (doc/plan.rst, Flow).
-Closed: SIGNOFF PASS for all eight in signoff-10; the 36 reset entry trials of the bench fail
+Closed: SIGNOFF PASS for all eight in signoff-10, and again with the release bars, every fault
+caught and the record check passing, in the release run release-1.6 (runs/release_1.6.rst); the 36 reset entry trials of the bench fail
 without the gates and pass with them in both simulators, in every configuration (runs/reset_gates.rst);
 the functional constraints give `rst_n` 100 ps, which the integration notes state. Every script
 and patch of the earlier ECOs still runs in the build, since the gates go into the filled layouts
@@ -41,7 +42,8 @@ Open:
 - The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps against
   62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
-- The release runs (`make signoff RELEASE=1`) and tags of releases 1.5 and 1.6 are not made.
+- Release 1.5 had no release run or tag of its own; the release run of release 1.6 covers its
+  layouts as the filled layouts.
 - The reset entry trials never present a request that is taken at the first edge after the
   release, and meet `cfg_rst_n` only with the response channels idle.
 - No test shifts a scan pattern and then returns to functional mode through the gated macros;
