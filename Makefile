@@ -376,8 +376,6 @@ filled: $(FILLED_DIR)/kernite_rqt.def
 # the finished layout: the filled one with the reset gates of the request readys, timed with the
 # functional constraints of the finished layouts, and the synthesis netlist with the same gates
 RESET_GATES := flow/reset_gates/gate.tcl flow/reset_gates/layout.tcl
-# the ports whose paths the reset gates make, which no earlier stage times
-RESET_GATE_PORTS := coef_ready s_axil_awready s_axil_wready s_axil_arready
 $(BUILD_DIR)/final.hash: FORCE | $(FILLED_DIR)/kernite_rqt.def
 	$(call hash_inputs,$(RESET_GATES) $(FLOW_COMMON) $(FUNC_SDC) $(BUILD_DIR)/filled.hash)
 $(FINAL_DIR)/kernite_rqt.def: $(BUILD_DIR)/final.hash
@@ -715,7 +713,6 @@ check-slack:
 			|| { echo "FAIL $$stage slack: see $(SLACK_DIR)/$$stage.log"; exit 1; }; \
 	done
 	python3 scripts/check_slack.py --signoff $(SIGNOFF_TIMING) --tech $(TECH_DIR)/tech.json --config $(CONFIG) \
-		$(foreach port,$(RESET_GATE_PORTS),--later $(port)) \
 		$(foreach entry,$(SLACK_STAGES),--stage $(firstword $(subst :, ,$(entry)))=$(SLACK_DIR)/$(firstword $(subst :, ,$(entry))).tsv \
 		--after $(BUILD_DIR)/$(lastword $(subst :, ,$(entry))).odb)
 

@@ -125,9 +125,10 @@ Stage margins
 Each stage repairs setup to a margin above zero slack, 50 ps at placement, 30 ps at the
 clock tree and 15 ps at global routing, and hold to 10 ps. A margin must cover the
 stage's optimism, the largest amount by which the stage's slack exceeds sign-off's over
-the 500 worst endpoints of sign-off. ``make check-slack`` measures it, and also fails an
-endpoint that meets a margin and fails sign-off. For signoff-4, against its own sign-off
-timing:
+the 500 worst endpoints of sign-off. ``make check-slack`` measures it over every endpoint
+that sign-off times on the finished layout, and also fails an endpoint that meets a margin and
+fails sign-off. A miss listed in signoff/pending is printed OPEN only while the figure that
+its row states is the one measured. For signoff-4, against its own sign-off timing:
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,11 @@ measurements as follows.
    placement's optimism from 71.9 to 160.3 ps. Where the placement's optimism exceeds its
    margin, first list the later stages in ``flow(repair_few_cells)``, so that their repair
    mends only the paths under their margin, and then measure again.
+#. Put every cell of the netlist into the layout before global routing. A cell that a later
+   stage adds lies on paths that no stage before it timed, and the whole delay of the cell
+   counts as those stages' optimism: the reset gate and buffer of ``coef_ready``, added after
+   fill, give the speed grade's global routing an optimism of 34.0 ps there, beyond its
+   30 ps margin and the 25 ps correlation limit (run record Stage slack over every endpoint).
 #. Measure again after any change to the clock tree, the supply grid, the RC table or
    hold repair, since each moves the optimism. Balancing the trees took the placement's
    from 139.8 ps to 29.3 ps, and on the layout of signoff-4, after the new grid and the

@@ -4,11 +4,30 @@ import glob
 import json
 import math
 import os
+import re
 import sys
 
 WORST = 500
 LIMIT_PS = 25.0
 SIDES = {"max": "setup", "min": "hold"}
+# the figure that an open item of signoff/pending states: a margin row the optimism, a
+# global-routing row the largest difference from sign-off; the check prints the item OPEN only
+# while the measured figure, to the tenth of a picosecond, is the listed one
+FIGURES = {"margin": re.compile(r"against an optimism of ([+-]?[0-9]+\.[0-9]) ps"),
+           "slack": re.compile(r"largest ([+-][0-9]+\.[0-9]) ps")}
+
+
+def listed(pending, key, kind, measured):
+    """Verdict and note for a check that fails and may be an open item of signoff/pending."""
+    if key not in pending:
+        return "FAIL", ""
+    found = FIGURES[kind].search(pending[key])
+    if not found:
+        return "FAIL", f"; signoff/pending lists {key} without its figure"
+    figure = float(found.group(1))
+    if f"{measured:+.1f}" != f"{figure:+.1f}":
+        return "FAIL", f"; signoff/pending lists {key} with {figure:+.1f} ps, not the measured {measured:+.1f} ps"
+    return "OPEN", f" (listed in signoff/pending as {key})"
 
 
 def read_signoff(folder):
@@ -49,28 +68,21 @@ def main():
     parser.add_argument("--after", action="append", default=[], help="database that sign-off must be newer than")
     parser.add_argument("--config", default="", help="the configuration, whose open margin items signoff/pending may list")
     parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"),
-                        help="the project's open items; a margin miss listed there as slack_margin_STAGE_SIDE_CONFIG "
-                             "is printed OPEN, and a listed margin that is met fails")
-    parser.add_argument("--later", action="append", default=[],
-                        help="an endpoint whose paths a stage after the compared ones made, left out of the comparison")
+                        help="the project's open items; a miss listed there with its figure, as slack_margin_STAGE_SIDE_CONFIG "
+                             "or slack_STAGE_SIDE_CONFIG for the comparison with sign-off, is printed OPEN, and a listed "
+                             "item that is met or whose figure differs fails")
     args = parser.parse_args()
-    pending = set()
+    pending = {}
     if os.path.isfile(args.pending):
-        pending = {line.split()[0] for line in open(args.pending) if line.strip() and not line.startswith("#")}
+        for line in open(args.pending):
+            if line.strip() and not line.startswith("#"):
+                key, _, text = line.strip().partition(" ")
+                pending[key] = text
 
     corners, signoff = read_signoff(args.signoff)
     if not corners or not signoff["max"]:
         print(f"FAIL inputs: no sign-off slack under {args.signoff}")
         return 1
-    absent = [end for end in args.later if end not in signoff["max"]]
-    if absent:
-        print(f"FAIL inputs: {' '.join(absent)} not timed at sign-off")
-        return 1
-    for side in signoff:
-        for end in args.later:
-            signoff[side].pop(end, None)
-    if args.later:
-        print(f"left out, made by a later stage: {' '.join(args.later)}")
     # a layout built after sign-off ran has endpoints of its own
     oldest = min(os.path.getmtime(path) for path in glob.glob(os.path.join(args.signoff, "*", "sta.tsv")))
     stale = [path for path in args.after if os.path.isfile(path) and os.path.getmtime(path) > oldest]
@@ -101,7 +113,6 @@ def main():
         differences = sorted(((stage[end] - signoff[side][end], end) for end in worst if end in stage), key=lambda d: -abs(d[0]))
         over = [d for d in differences if abs(d[0]) > LIMIT_PS]
         ok = not missing and not over and differences
-        failed |= not ok
         if differences:
             bias = sum(d for d, _ in differences) / len(differences)
             largest, end = differences[0]
@@ -111,7 +122,15 @@ def main():
             detail = "no endpoint in common"
         if missing:
             detail += f"; {len(missing)} not timed at the stage, such as {missing[0]}"
-        print(f"{'PASS' if ok else 'FAIL'} {args.against} {word} slack: {detail}")
+        key = f"slack_{args.against}_{word}_{args.config}"
+        if ok:
+            verdict, note = ("FAIL", f"; met, but signoff/pending still lists {key}") if key in pending else ("PASS", "")
+        elif missing or not differences:
+            verdict, note = "FAIL", ""
+        else:
+            verdict, note = listed(pending, key, "slack", largest)
+        failed |= verdict == "FAIL"
+        print(f"{verdict} {args.against} {word} slack: {detail}{note}")
 
         # margins: a stage's optimism over the worst endpoints must stay under its margin
         for name, slacks in stages.items():
@@ -127,12 +146,12 @@ def main():
             escaped = [end for end in signoff[side] if signoff[side][end] < 0 and slacks[side].get(end, -math.inf) >= margin]
             ok = optimism <= margin and not escaped
             key = f"slack_margin_{name}_{word}_{args.config}"
-            verdict = "PASS" if ok else "FAIL"
-            note = ""
-            if key in pending and not ok:
-                verdict, note = "OPEN", f" (listed in signoff/pending as {key})"
-            elif key in pending:
-                verdict, note = "FAIL", f"; met, but signoff/pending still lists {key}"
+            if ok:
+                verdict, note = ("FAIL", f"; met, but signoff/pending still lists {key}") if key in pending else ("PASS", "")
+            elif escaped:
+                verdict, note = "FAIL", ""
+            else:
+                verdict, note = listed(pending, key, "margin", optimism)
             failed |= verdict == "FAIL"
             needed = max(0, 5 * math.ceil(optimism / 5))
             print(f"{verdict} {name} {word} margin: {margin:g} ps against an optimism of {optimism:+.1f} ps"

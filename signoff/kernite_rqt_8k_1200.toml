@@ -164,6 +164,18 @@ needs = ["build/flow_8k_1200/placed.odb", "build/flow_8k_1200/cts.odb", "build/f
     "build/checks_8k_1200/slack/timing/FF/sta.tsv"]
 release = true
 
+# the same check, with the figure of the grade's open global-routing item in signoff/pending
+# raised: a listed miss is printed OPEN only while its figure is the measured one
+[[fault]]
+name = "slack_listed_figure"
+build = "python3 tests/faults/pending_figure.py signoff/pending slack_grt_setup_kernite_rqt_8k_1200"
+command = "make CONFIG=kernite_rqt_8k_1200 check-slack SIGNOFF_TIMING=build/checks_8k_1200/slack/timing"
+says = "FAIL grt setup slack"
+needs = ["build/flow_8k_1200/placed.odb", "build/flow_8k_1200/cts.odb", "build/flow_8k_1200/grt.odb", "build/flow_8k_1200/grt.guide",
+    "build/checks_8k_1200/slack/timing/SS/sta.tsv", "build/checks_8k_1200/slack/timing/TT/sta.tsv",
+    "build/checks_8k_1200/slack/timing/FF/sta.tsv"]
+release = true
+
 [[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
