@@ -791,6 +791,17 @@ standard-cell area without taps or macros.
      - 0
      - 
      - release_1.6.rst: SIGNOFF PASS for all eight with the release bars in 126 minutes; faults 6/7/5/6/8/8/7/8 caught; lock and record 16/16 each; the DEFs of signoff-10
+   * - slack-readys
+     - 188c440
+     - 4
+     - stage slack against timing-only sign-off, five layouts
+     - +44.0 / +67.0 / +2.2 / +76.4 / +67.6
+     - 0
+     - +9.6 / +9.9 / +6.9 / +11.0 / +13.4
+     - 
+     - 
+     - 
+     - stage_slack.rst: every endpoint compared, the readys included; the grade's global routing +34.0 ps from sign-off at ``coef_ready`` against 25 ps and its 30 ps margin, listed OPEN; its placement and clock-tree optimism 129.7 and 62.7 ps as before; the other four unchanged
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

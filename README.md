@@ -39,6 +39,11 @@ that they make.
 
 Open:
 
+- The speed grade's global routing lies 34.0 ps above sign-off at `coef_ready`, beyond the
+  25 ps correlation limit and its 30 ps margin, because the port's reset gate and buffer are
+  placed after global routing (runs/stage_slack.rst). `make check-slack` compares every endpoint
+  that sign-off times and prints both misses OPEN, as signoff/pending lists them. They close
+  only with the gates built into each layout from synthesis, which was not done.
 - The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps against
   62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
