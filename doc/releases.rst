@@ -87,6 +87,40 @@ hand-off views of each configuration are built into ``views/`` of its build fold
 of an ECO 1 configuration keep its base's cell name, so they replace the released ones, and the
 other configurations, ECO 2 among them, name their own cell.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the stage-slack check (``make check-slack``) comparing every
+endpoint that sign-off times on the finished layout, the four request readys included. No RTL,
+constraint, flow step or layout changed, and the eight configurations rebuild to the DEFs of
+release 1.6. Release 1.6's check removed the readys from sign-off's endpoints, because their
+reset gates come after global routing, and so it did not report the speed grade's miss at
+``coef_ready`` below; release 1.6's layouts have it too.
+
+Over every endpoint, the speed grade's global routing lies +34.0 ps above sign-off at
+``coef_ready`` (+77.8 against +43.8 ps), beyond the 25 ps correlation limit of the 500 worst
+endpoints and the grade's 30 ps global-routing margin. Global routing times the ready
+register straight to the port; sign-off times it through the gate and buffer that the stage
+after fill adds. Both misses stand in signoff/pending, and the check prints them OPEN. The
+grade's placement and clock-tree optimism stays 129.7 and 62.7 ps over the same endpoints, and
+the other four configurations with stage databases give the verdicts of release 1.6, since no
+ready port is among their 500 worst (run record Stage slack over every endpoint). A miss in
+signoff/pending is now printed OPEN only while its row states the measured figure, and a
+release fault of the grade (``slack_listed_figure``) raises that figure to see the check fail.
+
+Release 1.7 has no release run on record yet; the layouts are those of release 1.6, which
+signoff-10 and the release run release-1.6 signed off.
+
+Open in release 1.7:
+
+- The speed grade's global-routing correlation and margin at ``coef_ready`` (+34.0 ps against
+  25 ps and 30 ps). They close only if the reset gates enter each layout from synthesis, which
+  redoes all eight layouts and the metal-only change of ECO 2, and was not done.
+- The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps
+  against 62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against
+  62.7 ps).
+- The reset entry trials and the budget of ``rst_n``, as in release 1.6.
+
 Release 1.6
 -----------
 

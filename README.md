@@ -4,7 +4,7 @@ Kernite-RQT is the residual decoder of an HEVC range-extensions video decoder. I
 transform-tree syntax and scaled coefficients of Main 4:4:4 12 and narrower profiles from the
 entropy decoder and returns residual samples to reconstruction. It is one flat block on ASAP7
 with eight SRAMs, a valid/ready stream on its west and east edges and an AXI4-Lite slave at
-500 MHz, built from one RTL in the eight configurations of Release 1.6.
+500 MHz, built from one RTL in the eight configurations of Release 1.7.
 
 <img src="runs/kernite_rqt_8k_lp.png" width="480" alt="Final layout of kernite_rqt_8k_lp, run signoff-10">
 
@@ -27,15 +27,18 @@ the final DEFs are listed in [Releases](doc/releases.rst).
 
 ## Status
 
-Release 1.6 gates each request ready with its port's reset in all eight configurations, so no
-port takes a transfer at the edge that first samples its reset low, and makes the technology
-set-up's clock-tree and hold-buffer lists the ones that the layout applies (doc/plan.rst, Flow).
-Closed: SIGNOFF PASS for all eight in signoff-10, and again with the release bars, every fault
-caught and the record check passing, in the release run release-1.6 (runs/release_1.6.rst); the 36 reset entry trials of the bench fail
-without the gates and pass with them in both simulators, in every configuration (runs/reset_gates.rst);
-the functional constraints give `rst_n` 100 ps, which the integration notes state. Every script
-and patch of the earlier ECOs still runs in the build, since the gates go into the filled layouts
-that they make.
+Release 1.7 makes the stage-slack check compare every endpoint that sign-off times on the
+finished layout, the four request readys included, and prints a miss that signoff/pending lists
+OPEN only while its row states the measured figure; no RTL, constraint or layout changed since
+release 1.6, which gated each request ready with its port's reset in all eight configurations.
+Closed: SIGNOFF PASS for all eight in signoff-10, on the layouts that release 1.7 rebuilds to
+the same DEFs, and with the release bars, every fault caught and the record check passing, in
+the release run release-1.6 (runs/release_1.6.rst); the stage-slack check over every endpoint on
+the five layouts with stage databases in run slack-readys (runs/stage_slack.rst); the 36 reset
+entry trials of the bench fail without the gates and pass with them in both simulators, in
+every configuration (runs/reset_gates.rst); the functional constraints give `rst_n` 100 ps,
+which the integration notes state. Every script and patch of the earlier ECOs still runs in the
+build, since the gates go into the filled layouts that they make.
 
 Open:
 
@@ -44,6 +47,8 @@ Open:
   placed after global routing (runs/stage_slack.rst). `make check-slack` compares every endpoint
   that sign-off times and prints both misses OPEN, as signoff/pending lists them. They close
   only with the gates built into each layout from synthesis, which was not done.
+- Release 1.7 has no release run on record yet, so its new fault (`slack_listed_figure`) has
+  been seen to fail only in the run record Stage slack over every endpoint.
 - The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps against
   62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
