@@ -108,8 +108,13 @@ ready port is among their 500 worst (run record Stage slack over every endpoint)
 signoff/pending is now printed OPEN only while its row states the measured figure, and a
 release fault of the grade (``slack_listed_figure``) raises that figure to see the check fail.
 
-Release 1.7 has no release run on record yet; the layouts are those of release 1.6, which
-signoff-10 and the release run release-1.6 signed off.
+The release run release-1.7 is ``make signoff RELEASE=1`` of commit 188c440 from a clean
+checkout (run record Release 1.7). It took 304 minutes and ends in SIGNOFF PASS for all eight
+configurations with the release bars. Every fault test is caught (6, 7, 5, 6, 9, 8, 7 and 8),
+the lock and record checks pass against signoff-10's rows, the eight DEFs are those of release
+1.6, and the hand-off views of every configuration are built. Every own check passes, and
+``make check-slack`` prints OPEN the grade's two global-routing misses and the four placement
+and clock-tree margins listed before.
 
 Open in release 1.7:
 

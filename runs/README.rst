@@ -802,6 +802,17 @@ standard-cell area without taps or macros.
      - 
      - 
      - stage_slack.rst: every endpoint compared, the readys included; the grade's global routing +34.0 ps from sign-off at ``coef_ready`` against 25 ps and its 30 ps margin, listed OPEN; its placement and clock-tree optimism 129.7 and 62.7 ps as before; the other four unchanged
+   * - release-1.7
+     - 188c440
+     - 4
+     - release run, eight configurations
+     - +44.0 / +67.0 / +43.0 / +58.5 / +2.2 / +76.4 / +10.4 / +67.6
+     - 0
+     - +9.6 / +9.9 / +7.7 / +10.2 / +6.9 / +11.0 / +11.0 / +13.4
+     - 
+     - 0
+     - 
+     - release_1.7.rst: SIGNOFF PASS for all eight with the release bars in 304 minutes; faults 6/7/5/6/9/8/7/8 caught; lock and record 16/16 each; the DEFs of release 1.6; check-slack prints the grade's four and the derivative's two listed items OPEN
 
 Stages of route-2 (commit 3f2392e), setup at SS and hold at FF with the tree built:
 

@@ -21,7 +21,8 @@ with eight SRAMs, a valid/ready stream on its west and east edges and an AXI4-Li
 | Power on the workload at TT (estimate) | at most 93.7 mW for `kernite_rqt_8k_lp` | 92.5 mW | 103.9 mW | 92.6 mW | 104.0 mW | 126.4 mW | 104.2 mW | 104.2 mW | 89.8 mW |
 
 The figures are those of run signoff-10, a `make signoff RECORD=1` from a clean clone of commit
-c13c5e0, which gives SIGNOFF PASS for all eight (runs/signoff_10.rst). Each configuration's
+c13c5e0, which gives SIGNOFF PASS for all eight (runs/signoff_10.rst); the release run
+release-1.7 of commit 188c440 rebuilt the same DEFs and gave the same figures. Each configuration's
 filled layout rebuilds to its DEF of release 1.5, and the reset gate stage adds 12 cells to it;
 the final DEFs are listed in [Releases](doc/releases.rst).
 
@@ -31,10 +32,10 @@ Release 1.7 makes the stage-slack check compare every endpoint that sign-off tim
 finished layout, the four request readys included, and prints a miss that signoff/pending lists
 OPEN only while its row states the measured figure; no RTL, constraint or layout changed since
 release 1.6, which gated each request ready with its port's reset in all eight configurations.
-Closed: SIGNOFF PASS for all eight in signoff-10, on the layouts that release 1.7 rebuilds to
-the same DEFs, and with the release bars, every fault caught and the record check passing, in
-the release run release-1.6 (runs/release_1.6.rst); the stage-slack check over every endpoint on
-the five layouts with stage databases in run slack-readys (runs/stage_slack.rst); the 36 reset
+Closed: SIGNOFF PASS for all eight in signoff-10, and again with the release bars, every fault
+caught and the record check passing, in the release run release-1.7 of commit 188c440, which
+rebuilt the same DEFs (runs/release_1.7.rst); the stage-slack check over every endpoint on the
+five layouts with stage databases, with the speed grade's listed misses OPEN (runs/stage_slack.rst); the 36 reset
 entry trials of the bench fail without the gates and pass with them in both simulators, in
 every configuration (runs/reset_gates.rst); the functional constraints give `rst_n` 100 ps,
 which the integration notes state. Every script and patch of the earlier ECOs still runs in the
@@ -47,8 +48,6 @@ Open:
   placed after global routing (runs/stage_slack.rst). `make check-slack` compares every endpoint
   that sign-off times and prints both misses OPEN, as signoff/pending lists them. They close
   only with the gates built into each layout from synthesis, which was not done.
-- Release 1.7 has no release run on record yet, so its new fault (`slack_listed_figure`) has
-  been seen to fail only in the run record Stage slack over every endpoint.
 - The placement and clock-tree margins of the speed grade (80 ps against 129.7 ps, 30 ps against
   62.7 ps) and of the low-power derivative (80 ps against 138.4 ps, 60 ps against 62.7 ps) stay
   in signoff/pending, and `make check-slack` prints them OPEN.
