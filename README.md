@@ -65,7 +65,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then eleven parts side by side: for each ECO and released configuration and the low-power derivative the bench in the four-state simulator and sign-off of the bench, coverage and mutants (with lock and design for ECO 2 and the low-power derivative, whose part also runs its three power faults), and for both bases, the speed grade, the spare base and the low-power derivative the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the patched ones also their lock and design, the low-power derivative also its scan shift), and last the pins of the grade, the spare base and the low-power derivative against the derivative's with the pin check's fault cases (14.2 minutes, 849 s, on a clean clone of commit 268ec1d with an empty HOME, nothing else running); every bench run includes the 36 reset entry trials behind `reset_core` |
+| `make ci` (or `bash .ci/run`) | the test command: model self-tests (frozen and both patched), the ECO 1 and ECO 2 cases against their generators, `make bench-wrap`, then eleven parts side by side: for each ECO and released configuration and the low-power derivative the bench in the four-state simulator and sign-off of the bench, coverage and mutants (with lock and design for ECO 2 and the low-power derivative, whose part also runs its three power faults), and for both bases, the speed grade, the spare base and the low-power derivative the flow through placement, reset and placed-design checks, equivalence, early sign-off, floorplan and SLVT checks (the patched ones also their lock and design, the low-power derivative also its scan shift), and last the pins of the grade, the spare base and the low-power derivative against the derivative's with the pin check's fault cases (26.2 minutes, 1,572 s, on a clean clone of commit db9e1b6 with an empty HOME, nothing else running; 849 s at release 1.6 on the same tests, this machine running slower on the day, as the release run did); every bench run includes the 36 reset entry trials behind `reset_core` |
 | `make CONFIG=NAME final`, `make views` | synthesis to GDS with the reset gates (the filled layout in `filled/`, the finished one in `final/`), and the hand-off views |
 | `make gated-source` | the sources of every configuration with the reset gates, which synthesis of the finished netlists, the benches and the checks read |
 | `make signoff` | all eight, at most three at a time (`SIGNOFF_JOBS`), or one by `make CONFIG=NAME signoff-config`. `RECORD=1` renews runs/signoff.csv and `RELEASE=1` adds the release bars |
